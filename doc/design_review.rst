@@ -1,0 +1,200 @@
+======================
+kemnay-sbd plan review
+======================
+
+The plan was reviewed before any design work by working concrete cases
+through it. Each finding below has a failing case, and the plan was fixed as
+stated. No requirement was eased. Tests are testbench runs, named as given to
+``+test=``. Status is "covered" once the named test or run exists and passes,
+and "planned" until then.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A 64x64 superblock coded as one inter block closes its unit before the
+       cutter counts the fragment, so the unit is released with a count of
+       zero and drains stale samples.
+     - Serious
+     - The close mark travels behind the unit's last fragment and takes effect
+       in the update that counts it. A count falls only when a fragment's last
+       beat has been written.
+     - ``review``
+     - planned
+   * - R2
+     - In a 128x128 VERT superblock, block A's unit-2 part waits for unit 0's
+       release with block B's unit-1 fragment behind it, so the drain idles
+       about 768 cycles a superblock, and the first such superblock can
+       deadlock.
+     - Serious
+     - Parts of later units are parked, two deep, and fragments leave in unit
+       Z order.
+     - ``review``, Murphi messages model
+     - planned
+   * - R3
+     - With returns in any order, a held beat of unit n+2 stops unit n+1's
+       returns, and unit n+1 completes about 800 cycles late.
+     - Serious
+     - MC fetch returns fragments in acceptance order (an interface rule), and
+       fragments leave in unit Z order.
+     - ``review``, ``workload``
+     - planned
+   * - R4
+     - Four inter 4x4 blocks of one 8x8 area share 4x2 chroma granules, so
+       the whole-word write of one wipes another, and an intra block in the
+       group changes the chroma vector.
+     - Serious
+     - Chroma beats carry a Cb quad with its Cr quad, one descriptor covers a
+       fragment's luma and chroma, and a group's inter chroma block after an
+       intra block carries the whole area, whose beats replace the pieces.
+     - ``subgroups``
+     - planned
+   * - R5
+     - An upright 84 um record macro needs 88 um with halos, more than the
+       86 um core at 52% and 4:1, and it walls off M1 to M4.
+     - Serious
+     - The record macros are turned (R90 above R270) and stacked at the east
+       end, with their pins facing a shared channel open to the west.
+     - Trial route of the first floorplan (run record in ``runs/``)
+     - planned
+   * - R6
+     - The 941 SRAM input pins (50 ps hold) would need 450 to 950 hold
+       buffers in B0, up to 1.9% of instances against its 3% limit.
+     - Serious
+     - A0 repairs hold to B0's 10 ps plus the flow's gap and data slew to
+       100 ps, and the SRAM clock pins are hung about 25 ps early.
+     - B0 timing of the A0 database (first full pass, not yet run)
+     - planned
+   * - R7
+     - After a core reset in mid-traffic, a tracking entry behind a closed
+       clock gate never sees the synchronous reset and stays valid.
+     - Moderate
+     - ``clock_gate`` ORs the synchronised reset into its enable.
+     - ``core_reset``, four-state simulation (not yet written)
+     - planned
+   * - R8
+     - An AXI reset during a write clears the slave at the edge where the
+       registered ``awready`` completes the handshake, so no response
+       follows. ``mi_ready`` and ``pred_ready`` do the same at a core reset.
+     - Moderate
+     - Ready registers take their reset one stage earlier than the logic
+       behind them.
+     - ``core_reset``, ``axi``
+     - planned
+   * - R9
+     - A one-cycle core event counted on ``axi_clk`` is missed when it falls
+       between two ``axi_clk`` edges, which is half of all events.
+     - Moderate
+     - Status and counters stay on ``clk`` and are read over the timed
+       synchronous path.
+     - ``axi``
+     - planned
+   * - R10
+     - With 64 entries, tag 70 or the tag of a free entry reads a stale entry
+       and decrements a live unit's count.
+     - Moderate
+     - Each entry has a valid bit. Such beats are dropped and counted.
+     - ``badtags``
+     - planned
+   * - R11
+     - At one fragment every 3 cycles, 32 entries cover only about 93 cycles
+       of round trip, and the round trip had no bound.
+     - Moderate
+     - MC fetch's round trip is bounded at 90 cycles (an interface rule), and
+       the entries are sized against it (case F4 below).
+     - ``workload`` (all-4x4 case in ``review``)
+     - planned
+   * - R12
+     - The ``pred_ready`` hold decision comes three or four beats after the
+       held beat arrives, which overruns a one-entry skid buffer.
+     - Moderate
+     - A return FIFO one entry deeper than the hold loop, with ``pred_ready``
+       from its free space and the check at its head.
+     - ``backpressure``
+     - planned
+   * - R13
+     - In a 128x128 VERT_A superblock the bottom-left block's only fragment
+       lies in unit 2, which has no store space until unit 0 is released, so
+       it cannot meet 8 cycles.
+     - Moderate
+     - None needed. Waiting for store space is back-pressure, so the bound
+       applies to admitted units with the queue empty and ``frag_ready``
+       high.
+     - Record-to-request assertion in every run
+     - planned
+   * - R14
+     - The fragment queue (21.6 um plus halos) does not fit the 22 um north
+       band, and there it would cut the return bus.
+     - Minor
+     - The queue stands east of the bank row with the ``frag`` pins above it.
+     - Floorplan
+     - planned
+   * - R15
+     - When unit 1 has no inter blocks it is released right after unit 0, and
+       unit 3 takes slot 1 while unit 0 still drains, so four units are live,
+       not three.
+     - Minor
+     - Four live units, with unit fields sized for them.
+     - ``intra``, Murphi messages model
+     - planned
+
+Further cases
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - Parking tested admission, not Z order. In a 128x128 VERT_A superblock
+       whose unit 0 is intra, unit 2 is admitted before unit 1 closes, so a
+       second record arriving after a gap would hang the cutter or issue
+       unit 2 before unit 1.
+     - Serious
+     - A part is parked until its unit is the current one in Z order and
+       admitted.
+     - ``review``, Murphi messages model
+     - planned
+   * - F2
+     - After a core reset in mid-frame, the walker starts a new frame while
+       the entropy decoder continues the old one, so every later position is
+       wrong.
+     - Serious
+     - The entropy decoder shares ``rst_n``, and the first record after a
+       core reset opens a frame.
+     - ``core_reset``
+     - planned
+   * - F3
+     - Hold between ``clk`` and ``axi_clk`` had no allowance for skew between
+       the two clock ports, so a crossing could fail hold in the SoC.
+     - Moderate
+     - A maximum port-to-port skew of 10 ps in the integration notes, added to
+       the uncertainty between the two clocks in both revisions' constraints.
+     - Sign-off timing runs
+     - planned
+   * - F4
+     - An entry lives from allocation through the queue, the 90-cycle round
+       trip, the beats, the return pipeline and retire (about 103 cycles), so
+       32 entries cannot sustain 768 cycles a unit on all-4x4 content.
+     - Moderate
+     - The least entry count is derived from the whole lifetime,
+       ``SEQ_ENTRIES`` is restricted to 40 to 96, and the all-4x4 workload
+       runs at the chosen value.
+     - ``review``, ``workload``
+     - planned

@@ -1,0 +1,523 @@
+=========================
+kemnay-sbd specification
+=========================
+
+The superblock decomposer sits in each decode core between the entropy
+decoder and the 64x64 reconstruction pipeline. It takes one 128-bit mode-info
+record per coded block, works out where the block lies, and cuts each inter
+block into one fragment for every 64x64 unit it touches. Each fragment goes to
+motion-compensation (MC) fetch as a 64-bit descriptor. The predicted samples
+come back eight per cycle into a partial-prediction store. When all fragments
+of a unit have returned, the unit is released in Z order and its records and
+768 beats of samples are sent to reconstruction.
+
+Formats, orders and port behaviour are given in *kemnay-sbd ports and
+registers*. This document gives the structure behind them and derives its
+sizes, margins and timing.
+
+Data flow
+=========
+
+A record passes through these units in order. All run on ``clk`` except
+``axi_regs``.
+
+================ =============================================================
+Unit             Function
+================ =============================================================
+``mi_in``        Port registers and skid buffer for mode info.
+``walker``       Five-level partition stack (128 down to 8) with the forced
+                 edge splits. It splits each block into parts (one per unit),
+                 writes a record copy per part, marks each unit's last part and
+                 parks parts of later units.
+``cutter``       Reference origin and chroma area of each inter part, entry
+                 allocation and descriptor push in one transfer.
+``frag_queue``   128-deep descriptor FIFO on the 128x64 macro, with a register
+                 head that bypasses the macro while it is empty.
+``sequencer``    Tracking entries, free list, a count for each of four unit
+                 ids, and the Z-order release decision.
+``pred_write``   Return FIFO, tag lookup, beat address walk, word packing,
+                 region buffers, bank writes and the region hand-off check.
+``pred_store``   Eight 256x64 banks behind wrappers.
+``drain``        Reads a released unit's 768 beats in output order.
+``record_store`` Two 256x128 macros, one record list per unit slot.
+``packer``       Reads a released unit's records and sends them.
+``axi_regs``     AXI4-Lite registers, with status, counters and configuration
+                 copies in ``clk`` registers beside them.
+================ =============================================================
+
+Every port is registered at the boundary and each ready output comes from a
+register, so each input channel has a skid buffer. SRAMs, clock gates and
+reset synchronisers sit behind the wrappers ``sram_256x64``, ``sram_256x128``,
+``sram_128x64``, ``clock_gate`` and ``reset_sync``. The kit has no behavioural
+model for ``fakeram7_128x64`` and its other models OR a write into the old
+word, so the project keeps its own model of each macro.
+
+The queue's macro is single-port, so a push and a pop take its port in
+alternate cycles. That passes a descriptor every two cycles, more than the one
+every three cycles that the hardest content needs.
+
+Unit rate
+---------
+
+A unit holds 6,144 samples (64x64 luma with 32x32 Cb and Cr), which is 768
+beats of eight samples. The drain sends one beat a cycle, so one unit every
+768 cycles is its full rate and the sustained target. An 8K frame (7680x4320)
+has 120 by 68 units, counting the bottom row that lies partly outside the
+frame, and each is output whole. That is 8,160 units or 6.27 ms a frame
+at 1.0 GHz, against 8.33 ms at 120 frames per second, so the rate leaves about
+25% in hand.
+
+The hardest content is a unit made wholly of 4x4 inter blocks. It needs 256
+records, 256 descriptors and 768 returned beats (two luma granules and one
+chroma quad pair per block). Both the return port and the drain then run at
+one beat every cycle with no slack, so neither may lose a cycle at a unit
+boundary, and the walker and cutter must sustain one block every three
+cycles.
+
+A record whose unit is admitted must reach ``frag_valid`` within 8 cycles,
+with the queue empty and ``frag_ready`` high. We allocate one cycle to the
+``mi`` port register, two to the walker, two to the cutter and one each to the
+queue head and the ``frag_valid`` register, seven in all (to be confirmed by
+the RTL). A record whose unit is not admitted waits for store space, which is
+back-pressure.
+
+Walker and parking
+==================
+
+Parts leave the walker in unit Z order. All parts of unit u go first, the last
+of them carrying the close mark, then unit u+1 follows. Unit u is admitted
+once unit u-2 has been released and the packer has read all records of unit
+u-4 (units 0 and 1 are admitted from reset). A part goes straight out only
+when its unit is the current one and admitted. Any other part is parked, two
+parts deep, and a parked part leaves, from whichever entry holds it, once its
+unit is the current one and admitted.
+
+Note that admission alone is not the test. In a 128x128 VERT_A superblock
+whose unit 0 is intra, unit 0 is released almost at once and unit 2 becomes
+admitted while unit 1 has not yet closed. If the second record (unit 2) came
+after a gap and left on admission, unit 2 would be issued ahead of unit 1.
+
+Only a 128x128 node whose blocks span units can deliver parts out of Z order.
+The table below lists the non-split 128x128 partitions (HORZ_4 and VERT_4 are
+not legal at 128) with blocks A, B and C in coding order.
+
+=========== ============================ ================== =================
+Partition   Blocks (units covered)       Parts in Z order   Out of coding
+                                                            order
+=========== ============================ ================== =================
+NONE        A (0, 1, 2, 3)               A0 A1 A2 A3        no
+HORZ        A (0, 1), B (2, 3)           A0 A1 B2 B3        no
+VERT        A (0, 2), B (1, 3)           A0 B1 A2 B3        A2
+HORZ_A      A (0), B (1), C (2, 3)       A0 B1 C2 C3        no
+HORZ_B      A (0, 1), B (2), C (3)       A0 A1 B2 C3        no
+VERT_A      A (0), B (2), C (1, 3)       A0 C1 B2 C3        B2
+VERT_B      A (0, 2), B (1), C (3)       A0 B1 A2 C3        A2
+=========== ============================ ================== =================
+
+In the three VERT types one part must wait for a later record, which
+completes the current unit. The worst case is VERT_A arriving while unit 1 is
+not yet admitted. B2 and C1 are parked, C3 waits in the walker, and once unit
+1 is admitted they leave as C1, B2 and C3. Two entries therefore cover all
+cases. While the park is full the walker takes no new record, which holds
+``mi_ready`` low.
+
+Prediction store
+================
+
+Packing
+-------
+
+A slot has four 256x64 banks, which is 65,536 bits against 61,440 bits of
+samples. A beat (80 bits) is split into a 64-bit main word holding the upper
+eight bits of each sample and 16 bits of a side word holding the lower two.
+Four beats share one side word.
+
+=================== =========== ======================= ==================
+Item                Words       Banks and addresses     Words per bank
+=================== =========== ======================= ==================
+Main words          768         4 banks, 0 to 191       192
+Side words          192         4 banks, 192 to 239     48
+Unused              64          4 banks, 240 to 255     16
+=================== =========== ======================= ==================
+
+Slot s uses banks 2j+s (j = 0 to 3), so the two slots interleave along the
+strip. Beat b of a unit goes to bank column j = b mod 4. Its main word is at
+address b/4 of bank 2j+s. The beats are grouped in blocks of 16 (m = b/16,
+three blocks a region), and the four beats of block m that share column j also
+share side word (m, j). That side word is stored in the next column, bank
+2((j+1) mod 4)+s, at address 192+m, and beat b owns lane (b/4) mod 4 of it.
+In luma a side word covers one granule column of four granule rows (4x8
+samples). In chroma it covers one quad column of four quads.
+
+As an example, take beat 34 of a unit in slot 1. It is a chroma beat of
+region 0. Its main word goes to bank 5 (column 2) at address 8, and its
+side bits go to lane 0 of side word (2, 2) in bank 7 at address 194.
+
+Each beat is written as one whole main word and one whole side word, in two
+different banks of its slot in the same cycle. The macros have no write mask,
+so the other three lanes of the side word come from a region buffer in
+``pred_write``. There are two region buffers, each holding the 12 side words
+of one (unit, region), replaced least recently used. A new buffer starts
+without reading the bank, so lanes that no fragment has written are left
+unspecified. Two buffers are enough because a region of one unit is never
+revisited after two other regions. The closest case is a 32x32 node split
+HORZ_4, whose 32x8 blocks visit regions r0, r1, r0, r1 and then r2, r3, r2,
+r3 (VERT_4 does the same with r0 and r2, then r1 and r3).
+
+Bank schedule
+-------------
+
+=============== ============= ============= =========== ==================
+Stream          Main accesses Side accesses Per bank    Duty over 768
+                a unit        a unit        a unit      cycles
+=============== ============= ============= =========== ==================
+Fill (writes)   768           768           384         50%
+Drain (reads)   768           192           240         31%
+=============== ============= ============= =========== ==================
+
+The drain reads one main word a beat, rotating through its slot's four banks.
+During each block of 16 beats it also reads the four side words of the next
+block into a small buffer, each in a cycle in which the main read uses another
+bank. In steady state unit k fills while unit k-1 drains, and these are in
+different slots, so the fill and the drain never meet in a bank and the fill
+sustains one beat a cycle. Fill and drain share a slot only when a fill has
+caught up with the drain of the unit two before it. The drain then has
+priority (``pred_store`` publishes the banks it reads next cycle) and
+``pred_write`` waits.
+
+The first idea for the store spread consecutive main words over all eight
+banks and shared a side word between four consecutive beats, merged by
+read-modify-write. This specification takes the column scheme instead, as a
+design decision. With the first idea the fill and the drain of different slots
+would contend for all banks, the merge reads would add a third stream, and a
+write buffer would have to forward its contents to the drain. The column
+scheme needs no merge read, no forwarding and no arbitration in steady state.
+
+Region hand-off
+---------------
+
+Unit n uses slot n mod 2 in both stores. A slot is divided into sixteen
+regions of 48 beats (a 16x16 luma area with its 8x8 Cb and Cr). A returned
+beat of unit u in region r is written only after the drain of unit u-2 has
+left region r. The drain publishes its position as the unit it is reading or
+will read next and the first region not yet fully read. Once the last region
+of unit u has been read, the position may show unit u with region 16 until
+unit u+1 is released, and it must then move to unit u+1. Unit u+4 fills the
+same slot and compares against unit u+2, so a position left on unit u would
+read as two units ahead and let unit u+4 overwrite unit u+2. Unit u+4 cannot
+be admitted before unit u+2 is released, which comes after unit u+1, so the
+rule closes that case.
+
+The check is applied at the head of the return FIFO, and ``pred_ready``
+follows the FIFO's free space, so a held beat stops the stream without loss.
+The FIFO is one entry deeper than the loop from its head back to the
+``pred_ready`` register.
+
+This hand-off is what keeps 768 cycles a unit. Let D(u) be the cycle at which
+the drain of unit u starts. Unit u must be complete by D(u), which is
+D(u-2) + 1,536 at full rate, and its fill needs 768 cycles of the return
+stream. If the fill had to wait until the whole slot was empty, it could
+start only at D(u-1) and would have no room at all for the latency from the
+``pred`` pins to the bank write and from the release to the first drain read.
+Each unit of all-4x4 content would then take 768 cycles plus that latency,
+roughly 780 cycles. With the hand-off the fill can run one region (48 cycles)
+behind the drain of unit u-2, which leaves 1,536 - 48 - 768 = 720 cycles of
+slack for pipeline latency and for the uneven order in which fragments visit
+regions.
+
+Fragments leave in unit Z order and MC fetch returns them in order, so a held
+beat of unit u+2 cannot stand in front of a beat of unit u+1.
+
+Record store
+------------
+
+Macro s holds the records of slot s, one address per record (up to 256, every
+4x4 block of a unit). A record write for unit u at index i waits until the
+packer has read index i of unit u-2. The walker and the packer share the
+macro's single port, and the packer has priority.
+
+Records and beats leave on separate channels, and reconstruction may take
+either ahead of the other. The record channel can therefore lag the sample
+channel by more than two units. This is why admission also waits for the
+packer to have read all of unit u-4. Without that term, unit u could write its
+records while unit u-2's records, and the tail of unit u-4's, are still unsent.
+The packer's queue of released units is four deep and the drain's is two deep.
+
+Sequencer and tracking entries
+==============================
+
+Each tracking entry holds a valid bit, the unit id and the fragment geometry.
+The cutter allocates an entry in the same transfer that pushes the
+descriptor, and a unit's close mark takes effect in the update that counts its
+last fragment (an intra last part sends a close-only update). A count falls
+only when a fragment's last beat has been written. An update and a retire can
+meet on one unit in one cycle, and both take effect. The head unit is released
+when it is closed and its count is zero. Release clears its state and moves
+the head on, so units are released strictly in Z order. Up to four units are
+live, one draining, one waiting and two filling when a unit has no inter
+blocks.
+
+Entry count
+-----------
+
+An entry is busy from its allocation at the cutter until the cutter can
+allocate it again. With all-4x4 content a fragment is issued every 3 cycles,
+so sustaining the rate needs at least (lifetime / 3) entries. The lifetime is
+far more than MC fetch's 90-cycle round trip.
+
+==================================================== ==========================
+Step of one 4x4 fragment                             Cycles (to be confirmed
+                                                     by the RTL)
+==================================================== ==========================
+Allocation and push to the ``frag_valid`` register   2
+Acceptance by MC fetch (``frag_ready`` high)         0
+Acceptance to first beat at the ``pred`` pins        90 (bound of MC fetch)
+Second and third beats                               2
+Pin register and return FIFO                         2
+Tag lookup                                           1
+Address walk, packing and hand-off check             2
+Return bus stage and bank write                      2
+Retire, entry freed and ``free_valid`` register      2
+Lifetime                                             103
+==================================================== ==========================
+
+A lifetime of 103 cycles needs 35 entries. The first estimate of 31 entries
+assumed a lifetime of 90 cycles, which leaves out the queue, the beats and
+the return pipeline. With 32 entries the cutter would stall, and an all-4x4
+unit would take about 256 x 103 / 32 = 824 cycles.
+
+``SEQ_ENTRIES`` is therefore restricted to 40 to 96. The lower bound covers a
+lifetime of 120 cycles, which leaves 17 cycles for the pipeline figures still
+to be confirmed. The upper bound is the specification's, and it keeps all
+allocated descriptors within the 128-deep queue, so a push does not find the
+queue full and the tag fits seven bits. The top level rejects any other value
+at elaboration. Entries beyond the least count hold descriptors queued ahead
+of MC fetch, and these absorb the uneven rate of the walker and cutter (close
+updates, parked parts and frame starts).
+
+A returned beat's tag is looked up once (``SEQ_ENTRIES`` to one, registered).
+This may be done as the beat enters the return FIFO, with the result
+travelling beside the beat, because an entry stays valid until its last beat
+has been written.
+
+The planned value is 64. The first synthesis sets the final value from its
+cell count, and this paragraph records it. Until then 64 is used.
+
+Protocol model
+==============
+
+The release protocol is checked in Murphi before the sequencer's RTL is
+written, in two models at the smallest size at which requests collide.
+
+The messages model covers the walker's parking and admission, the cutter's
+entry allocation with its close marks, the sequencer's counts and release, MC
+fetch returning in acceptance order, the region hand-off of the prediction
+store, the record store hand-off and the independent record and sample
+channels. A message that a state does not expect is an error. It checks that
+no slot region or record index is written while the unit before still needs
+it, that drained data is the data its unit wrote, that units are released and
+sent in Z order, and that nothing deadlocks.
+
+The sequencer model follows the sequencer's pipeline cycle by cycle, with the
+entry table, the free list, the four unit counts and the release decision. It
+contains only the stalls and bypasses stated here (``upd_ready`` low without a
+free entry, an update and a retire on one unit in one cycle). It checks that
+no count underflows, that no unit is released before its last fragment is
+counted and written, and that entries are neither lost nor allocated twice.
+
+Neither model has been run yet. Their results, and the choices their writing
+forced, go in this section, and each counterexample becomes a testbench case.
+
+Clocking
+========
+
+=========== ========== ===================================================
+Clock       Period     Use
+=========== ========== ===================================================
+``clk``     1.0 ns     Core logic and all macros (``func``).
+``axi_clk`` 2.0 ns     AXI4-Lite slave (``func``). It is ``clk`` divided by
+                       two in the clock controller, with its rising edges
+                       aligned to every other rising edge of ``clk``.
+both        10 ns      Scan shift (``shift``, 100 MHz, ``scan_en`` = 1).
+=========== ========== ===================================================
+
+None of the clocks is asynchronous. The constraints create both clocks on their
+ports with aligned edges and time all paths between them. From ``axi_clk`` to
+``clk`` the setup window is 1,000 ps (the next ``clk`` edge), and from ``clk``
+to ``axi_clk`` it is also 1,000 ps (a ``clk`` edge between two ``axi_clk``
+edges). Hold between them is checked on the shared edge. The two ports may
+arrive up to 10 ps apart at the block boundary, so 10 ps is added to the
+setup and hold uncertainty between the two clocks in both revisions.
+
+============================== ========= ========= =========
+Uncertainty                    Setup     Hold A0   Hold B0
+============================== ========= ========= =========
+Within ``clk`` or ``axi_clk``  30 ps     5 ps      10 ps
+Between the two clocks         40 ps     15 ps     20 ps
+============================== ========= ========= =========
+
+The configuration crosses into ``clk`` registers beside the AXI registers,
+reloaded every cycle, and the walker takes its own copy at a frame's first
+record, so no crossing path runs along the strip. Status bits and counters
+stay in the ``clk`` domain, because a one-cycle core event can fall between two
+``axi_clk`` edges, and are read over the same short path.
+
+``clk`` enters at the west edge and runs the strip on a buffered trunk on the
+upper layers. The ``axi_clk`` tree is small and sits at the west end, and its
+insertion delay is built up to meet the ``clk`` tree at the crossing
+registers. The SRAM clock pins are hung on the register tree after it is
+built, about 25 ps ahead of the registers that drive them. This removes most
+hold buffers from the SRAM inputs (50 ps hold in the macro view). It costs the
+write side 25 ps of setup and gives the read side 25 ps. Flops and clock
+buffers are LVT. Clock nets have a maximum transition of 100 ps.
+
+Resets
+======
+
+``rst_n`` and ``axi_rst_n`` are each synchronised to their own clock by
+``reset_sync`` (two stages, asserted asynchronously, released synchronously).
+Flops that need a reset take it synchronously, because the kit has no scan
+flop with an asynchronous reset. The ``clock_gate`` wrapper ORs its domain's
+synchronised reset into the enable, so that a gated register still sees the
+reset. Ready registers are reset one stage earlier than the logic behind them
+on assertion, and released no earlier than it, so no handshake completes on
+the edge at which that logic is cleared.
+
+MC fetch, reconstruction and the entropy decoder share ``rst_n``, so no return
+for an earlier request arrives after a core reset and the first record after
+it opens a frame. What each reset alone does at the ports is given in
+*kemnay-sbd ports and registers* (section Resets).
+
+Test
+====
+
+The block has full scan in 12 chains, stitched by placement after global
+placement and balanced to within 10% in length. A chain does not pass from one
+clock to the other without a lockup latch. The kit's scan flop has only an
+inverting output, so the chains invert. The clock gates take ``scan_en`` as
+their test enable. In ``shift`` both clocks run at 100 MHz and ``scan_en``
+is held at 1 by case analysis. In ``func`` it is held at 0. The RTL ties
+``scan_in`` off and drives ``scan_out`` low until scan insertion.
+
+Timing budgets
+==============
+
+The paths below set the clock and are planned in the RTL from the start. The
+figures are at SS, 0.63 V and 100 C, and are estimates until the first placed
+timing. Wires use the kit's M5 RC (about 19 ohm/um and 0.17 fF/um). Any
+figure that includes an SRAM rests on the macros' typical-only view with a 10%
+derate and stays an estimate after sign-off.
+
+============== ============================================= ======== ========
+Path           Contents                                      Needed   Allowed
+============== ============================================= ======== ========
+Drain          SRAM clock-to-output (218 ps, 240 derated),   460 ps   995 ps
+               170 um of wire with two repeaters (110),
+               8:1 AND-OR mux with one-hot registered
+               selects (90), output register setup (20)
+Tag lookup     Tag register (70), fan-out to 20 bits of      470 ps   970 ps
+               every entry (120), six or seven 2:1 mux
+               levels (260), setup (20)
+Count and      Count register (70), head select and zero     350 ps   970 ps
+release        test (160), release and clear (90), setup
+               (20), with the 9-bit increment and decrement
+               in parallel
+Return bus     Each leg: register (70), up to 170 um of      230 ps   945 ps
+               wire (110), SRAM input setup (50) on the
+               last leg
+Crossings      Local path between the crossing registers     150 ps   960 ps
+               at the west end
+============== ============================================= ======== ========
+
+The allowed figure is 1,000 ps less the 30 ps setup uncertainty. The drain
+gains 25 ps from the early SRAM clock and the last leg into a bank loses 25 ps
+to it. The crossings carry the 40 ps uncertainty between the two clocks. The
+return bus is registered at the ``pred`` pins and once more in each half of
+the strip. The drain's output register sits at the middle of the bank row, so
+its farthest bank is well within half the strip, and the 170 um leaves room
+for detours around the macro channels.
+
+Port budgets are the specification's (mode info in 400 ps, fragment requests
+out 450 ps, sample return in 450 ps, reconstruction out 400 ps, AXI4-Lite
+1,100 ps on ``axi_clk``). A port register placed at its pin leaves at least
+520 ps of the ``clk`` cycle for the path between the pin and the register.
+
+Hold is repaired in the A0 flow to B0's 10 ps plus the flow's gap to sign-off,
+and data slew to 100 ps, while A0's constraints state A0's figures. The
+941 SRAM input pins would otherwise need 450 to 950 hold buffers in B0, up to
+1.9% of instances before any scan path, against B0's limit of 3%.
+
+SLVT is used only where a path needs it, under 28% of cells. Hold buffers stay
+under 8% of cell area.
+
+Floorplan
+=========
+
+Core size
+---------
+
+========================= ============ ========================================
+Item                      Area (um2)   Basis
+========================= ============ ========================================
+8 x ``fakeram_256x64``    5,618        16.72 x 42 um each
+2 x ``fakeram_256x128``   2,809        16.72 x 84 um each
+1 x ``fakeram7_128x64``   361          16.72 x 21.6 um
+Macros                    8,788
+Cells (estimate)          6,500        until the first synthesis
+Core at 52%               29,400       (cells + macros) / 0.52
+========================= ============ ========================================
+
+With a 4:1 core the height is H = sqrt((A + 8,788) / 2.08) for a cell area A.
+At 6,500 um2 of cells this gives a core of about 343 by 86 um (318 rows of
+0.27 um). The first synthesis sets A, and the core follows from this formula
+with the same 52% and 4:1.
+
+Upright, a record macro (84 um plus 2 um halos) would need a core at least
+88 um high, which takes about 7,300 um2 of cells, and it would wall off M1 to
+M4 at the east end. The two record macros are therefore turned (R90 above
+R270, each 84 by 16.72 um) and stacked at the east end. Their pins face a
+shared channel between them that opens to the west, so the strip's height
+follows from 52% alone. Pin access on the turned macros is shown by a global
+and detailed route of the first floorplan before anything else is built on it.
+
+Placement
+---------
+
+From west to east the strip holds the AXI registers with the crossings, status
+and reset synchronisers (about 15 um), the bank row (about 170 um), the
+walker, cutter and sequencer (about 40 um), the fragment queue (about 25 um)
+and the record macros (about 90 um).
+
+Bank pair j holds banks 2j and 2j+1, the same column of both slots, with j = 0
+in the west. The kit puts all macro pins on the left edge, so each pair is
+placed MY beside R0 and shares one pin channel. The banks are 42 um high,
+which leaves a band of about 22 um on each side. The north band carries the
+return bus from the ``pred`` pins to all eight banks, and ``pred_write`` sits
+under those pins. The south band carries the drain bus to the output register
+and the ``rc`` pins at the middle of the bank row. The fragment queue (21.6 um
+plus halos) does not fit the north band and would cut the return bus there, so
+it stands east of the bank row. All macros have 2 um halos.
+
+The ``mi`` pins are on the north edge over the control column, the ``pred``
+pins over the middle of the bank row and the ``frag`` pins over the queue. The
+``rc`` pins are on the south edge under the middle of the bank row, and the
+AXI, clock, reset and scan pins on the west edge. The pin table is in the
+*kemnay-sbd integration notes*. Signals are routed on M1 to M7.
+
+Power grid
+==========
+
+The grid has M1 and M2 follow-pin rails on each row and M5 and M6 straps over
+the whole core. The upright banks and the queue have horizontal M4 rails,
+which the vertical M5 straps join. The turned record macros have vertical M4
+rails, so the horizontal M6 straps join them, and their pins are reached from
+M5. Upper straps on M8 and M9, above the signal layers, feed the mesh and are
+sized for the specification's 3% static drop per rail.
+
+The drop is analysed with all macros active at their stated power, which is
+36 mW in all (8 banks at 3 mW, 2 record macros at 5 mW and the queue at
+2 mW), with the cells' power taken from the sustained workload's activity.
+The 3% is the block's share, measured from its power pins. The SoC's drop
+up to those pins adds to it and is budgeted at the SoC level. The macros have
+a typical view only, so the drop at the macros is an estimate, like any
+timing figure that includes an SRAM.
