@@ -21,6 +21,7 @@
     "rtl/cutter.sv",
     "rtl/frag_queue.sv",
     "rtl/sequencer.sv",
+    "rtl/bank_writer.sv",
     "rtl/pred_write.sv",
     "rtl/pred_store.sv",
     "rtl/drain.sv",
@@ -31,29 +32,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "axi_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sbd_tb",
-    "files": ["tb/sbd_model.sv", "tb/sbd_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/sbd_model.sv",
+      "tb/sbd_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=partitions",
+      "+test=edges",
+      "+test=subgroups",
+      "+test=backpressure",
+      "+test=badtags",
+      "+test=core_reset",
+      "+test=axi",
+      "+test=review",
+      "+test=intra",
+      "+test=counterexamples"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/sbd_model.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["flow/constraints/func.sdc", "flow/constraints/shift.sdc"]
+    "sdc": [
+      "flow/constraints/func.sdc",
+      "flow/constraints/shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_unit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_unit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -11,6 +11,7 @@ module axi_regs
   input  logic        axi_rst_ready,
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   // AXI4-Lite slave
   input  logic        s_axi_awvalid,
@@ -97,20 +98,33 @@ module axi_regs
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       write_pending <= 1'b0;
+    end else begin
+      write_pending <= write_accept;
+    end
+  end
+
+  logic write_clk;
+
+  clock_gate write_gate (
+    .clk(axi_clk),
+    .enable(write_accept | axi_rst),
+    .test_enable(test_enable),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (axi_rst) begin
       write_word <= '0;
       write_ctrl <= '0;
       write_width8 <= '0;
       write_height8 <= '0;
       write_strb <= '0;
-    end else begin
-      write_pending <= write_accept;
-      if (write_accept) begin
-        write_word <= s_axi_awaddr[11:2];
-        write_ctrl <= s_axi_wdata[1:0];
-        write_width8 <= s_axi_wdata[10:0];
-        write_height8 <= s_axi_wdata[26:16];
-        write_strb <= s_axi_wstrb;
-      end
+    end else if (write_accept) begin
+      write_word <= s_axi_awaddr[11:2];
+      write_ctrl <= s_axi_wdata[1:0];
+      write_width8 <= s_axi_wdata[10:0];
+      write_height8 <= s_axi_wdata[26:16];
+      write_strb <= s_axi_wstrb;
     end
   end
 
@@ -218,14 +232,29 @@ module axi_regs
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       read_rvalid <= 1'b0;
+    end else if (read_pending) begin
+      read_rvalid <= 1'b1;
+    end else if (s_axi_rready) begin
+      read_rvalid <= 1'b0;
+    end
+  end
+
+  logic read_clk;
+
+  clock_gate read_gate (
+    .clk(axi_clk),
+    .enable(read_pending | axi_rst),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (axi_rst) begin
       read_data <= '0;
       read_resp <= RESP_OKAY;
     end else if (read_pending) begin
-      read_rvalid <= 1'b1;
       read_data <= read_mux;
       read_resp <= read_hit ? RESP_OKAY : RESP_SLVERR;
-    end else if (s_axi_rready) begin
-      read_rvalid <= 1'b0;
     end
   end
 
@@ -252,21 +281,52 @@ module axi_regs
   end
 
   // Event counters
-  always_ff @(posedge clk) begin
+  logic units_out_clk;
+  logic bad_tags_clk;
+  logic record_errors_clk;
+
+  clock_gate units_out_gate (
+    .clk(clk),
+    .enable(unit_done_q | rst),
+    .test_enable(test_enable),
+    .gated_clk(units_out_clk)
+  );
+
+  clock_gate bad_tags_gate (
+    .clk(clk),
+    .enable(err_tag_q | rst),
+    .test_enable(test_enable),
+    .gated_clk(bad_tags_clk)
+  );
+
+  clock_gate record_errors_gate (
+    .clk(clk),
+    .enable(err_record_q | rst),
+    .test_enable(test_enable),
+    .gated_clk(record_errors_clk)
+  );
+
+  always_ff @(posedge units_out_clk) begin
     if (rst) begin
       units_out <= '0;
+    end else if (unit_done_q) begin
+      units_out <= units_out + 32'd1;
+    end
+  end
+
+  always_ff @(posedge bad_tags_clk) begin
+    if (rst) begin
       bad_tags <= '0;
+    end else if (err_tag_q && bad_tags != '1) begin
+      bad_tags <= bad_tags + 32'd1;
+    end
+  end
+
+  always_ff @(posedge record_errors_clk) begin
+    if (rst) begin
       record_errors <= '0;
-    end else begin
-      if (unit_done_q) begin
-        units_out <= units_out + 32'd1;
-      end
-      if (err_tag_q && bad_tags != '1) begin
-        bad_tags <= bad_tags + 32'd1;
-      end
-      if (err_record_q && record_errors != '1) begin
-        record_errors <= record_errors + 32'd1;
-      end
+    end else if (err_record_q && record_errors != '1) begin
+      record_errors <= record_errors + 32'd1;
     end
   end
 

@@ -7,6 +7,7 @@ module cutter
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
 
   input  logic part_valid,
   output logic part_ready,
@@ -87,6 +88,7 @@ module cutter
     .clk(clk),
     .rst(rst),
     .rst_ready(rst),
+    .test_enable(test_enable),
     .accept(1'b1),
     .in_valid(part_valid),
     .in_ready(part_ready),

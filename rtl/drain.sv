@@ -10,6 +10,7 @@ module drain
   input  logic clk,
   input  logic rst,
   input  logic rst_ready,
+  input  logic test_enable,
 
   input  logic rel_valid,
   input  logic [UNIT_W-1:0] rel_unit,
@@ -112,6 +113,7 @@ module drain
   // after the main read of that beat, and the next unit is always in the other slot, so a side
   // read never meets the main read in a bank. Unless the side pointer is on the main block, the
   // main read has its side word, so main_ready stands in for main_fire here.
+  logic [3:0] queue_slot;
   logic [1:0] side_entry;
   logic side_slot;
   logic side_valid;
@@ -122,7 +124,11 @@ module drain
   logic [7:0] main_mask;
 
   assign side_entry = queue_head + {1'b0, side_ahead};
-  assign side_slot = queue_unit[side_entry][0];
+  for (genvar e = 0; e < 4; e++) begin : entry_slot
+    assign queue_slot[e] = queue_unit[e][0];
+  end
+
+  assign side_slot = queue_slot[side_entry];
   assign side_valid = side_ahead ? (queue_count >= 3'd2) : main_pending;
   assign side_behind = ~side_ahead & (side_block == next_beat[9:4]);
 
@@ -344,19 +350,40 @@ module drain
   // Side buffer
   logic [3:0][63:0] side_buffer;
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
+  for (genvar j = 0; j < 4; j++) begin : side_word
+    logic word_clk;
+    logic [63:0] word;
+
+    clock_gate gate (
+      .clk(clk),
+      .enable(data_side_fetch[j] | rst),
+      .test_enable(test_enable),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
       if (data_side_fetch[j]) begin
-        side_buffer[j] <= rd_data[{2'(j + 1), data_side_slot}];
+        word <= rd_data[{2'(j + 1), data_side_slot}];
       end
     end
+
+    assign side_buffer[j] = word;
   end
 
   // Beat assembly
+  logic [63:0] side_word_read;
   logic [15:0] side_lane;
   logic [BEAT_W-1:0] beat;
 
-  assign side_lane = side_buffer[data_lane[1:0]][16 * data_lane[3:2] +: 16];
+  assign side_word_read = side_buffer[data_lane[1:0]];
+  always_comb begin
+    side_lane = side_word_read[15:0];
+    for (int lane_index = 1; lane_index < 4; lane_index++) begin
+      if (data_lane[3:2] == 2'(lane_index)) begin
+        side_lane = side_word_read[16 * lane_index +: 16];
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -376,9 +403,20 @@ module drain
     end
   end
 
-  always_ff @(posedge clk) begin
-    capture_data <= beat;
-    capture_last <= data_last;
+  logic capture_clk;
+
+  clock_gate capture_gate (
+    .clk(clk),
+    .enable(data_main_valid | rst),
+    .test_enable(test_enable),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    if (data_main_valid) begin
+      capture_data <= beat;
+      capture_last <= data_last;
+    end
   end
 
   // Output FIFO
@@ -389,6 +427,7 @@ module drain
     .clk(clk),
     .rst(rst),
     .rst_ready(rst_ready),
+    .test_enable(test_enable),
     .in_valid(capture_valid),
     .in_data({capture_last, capture_data}),
     .out_valid(rc_px_valid),

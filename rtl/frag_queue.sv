@@ -9,6 +9,7 @@ module frag_queue
   input  logic clk,
   input  logic rst,
   input  logic rst_ready,
+  input  logic test_enable,
 
   input  logic fq_push_valid,
   output logic fq_push_ready,
@@ -66,10 +67,30 @@ module frag_queue
   assign out_valid_next = out_free ? (head_valid || arrive) : 1'b1;
   assign head_valid_next = out_free ? (head_valid && arrive) : (head_valid || arrive);
 
-  always_ff @(posedge clk) begin
+  logic out_clk;
+  logic head_clk;
+
+  clock_gate out_gate (
+    .clk(clk),
+    .enable(out_load | rst),
+    .test_enable(test_enable),
+    .gated_clk(out_clk)
+  );
+
+  clock_gate head_gate (
+    .clk(clk),
+    .enable(head_load | rst),
+    .test_enable(test_enable),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (out_load) begin
       frag_data <= head_valid ? head_data : arrive_data;
     end
+  end
+
+  always_ff @(posedge head_clk) begin
     if (head_load) begin
       head_data <= arrive_data;
     end

@@ -5,6 +5,7 @@ module mi_in
   input  logic clk,
   input  logic rst,
   input  logic rst_ready,
+  input  logic test_enable,
 
   input  logic cfg_enable,
   input  logic frame_open,
@@ -30,6 +31,7 @@ module mi_in
     .clk(clk),
     .rst(rst),
     .rst_ready(rst_ready),
+    .test_enable(test_enable),
     .accept(accept),
     .in_valid(mi_valid),
     .in_ready(mi_ready),

@@ -6,6 +6,7 @@ module output_fifo #(
   input  logic clk,
   input  logic rst,
   input  logic rst_ready,
+  input  logic test_enable,
 
   input  logic in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -47,7 +48,19 @@ module output_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic head_load;
+  logic head_clk;
+
+  assign head_load = take_stored | take_input;
+
+  clock_gate head_gate (
+    .clk(clk),
+    .enable(head_load | rst),
+    .test_enable(test_enable),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (take_stored) begin
       out_data <= storage[read_pointer];
     end else if (take_input) begin
@@ -55,11 +68,28 @@ module output_fifo #(
     end
   end
 
-  // Storage behind the head
-  always_ff @(posedge clk) begin
-    if (store_input) begin
-      storage[write_pointer] <= in_data;
+  // Storage behind the head, one gated clock per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : entry
+    logic write;
+    logic entry_clk;
+    logic [WIDTH-1:0] data;
+
+    assign write = store_input & (write_pointer == 3'(i));
+
+    clock_gate gate (
+      .clk(clk),
+      .enable(write | rst),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (write) begin
+        data <= in_data;
+      end
     end
+
+    assign storage[i] = data;
   end
 
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module packer
   input  logic clk,
   input  logic rst,
   input  logic rst_ready,
+  input  logic test_enable,
 
   input  logic rel_valid,
   input  logic [UNIT_W-1:0] rel_unit,
@@ -169,9 +170,20 @@ module packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    capture_data <= data_slot ? rd_data[1] : rd_data[0];
-    capture_last <= data_last;
+  logic capture_clk;
+
+  clock_gate capture_gate (
+    .clk(clk),
+    .enable(data_valid | rst),
+    .test_enable(test_enable),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    if (data_valid) begin
+      capture_data <= data_slot ? rd_data[1] : rd_data[0];
+      capture_last <= data_last;
+    end
   end
 
   // Output FIFO
@@ -182,6 +194,7 @@ module packer
     .clk(clk),
     .rst(rst),
     .rst_ready(rst_ready),
+    .test_enable(test_enable),
     .in_valid(capture_valid),
     .in_data({capture_last, capture_data}),
     .out_valid(rc_mi_valid),

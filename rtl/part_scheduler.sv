@@ -9,6 +9,7 @@ module part_scheduler
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
 
   input  logic block_valid,
   output logic block_busy,
@@ -91,7 +92,8 @@ module part_scheduler
 
   // Parking and output register
   logic [1:0] park_count;
-  part_t park [2];
+  part_t park_first;
+  part_t park_second;
   logic out_valid;
   logic out_written;
   part_t out_part;
@@ -174,8 +176,8 @@ module part_scheduler
   // when the current unit was not yet admitted, so either entry may leave.
   assign admit_distance = current_unit - seq_head;
   assign current_admitted = (admit_distance == 2'd0) || (admit_distance == 2'd1);
-  assign match_first = (park_count != 2'd0) && (park[0].unit == current_unit);
-  assign match_second = (park_count == 2'd2) && (park[1].unit == current_unit);
+  assign match_first = (park_count != 2'd0) && (park_first.unit == current_unit);
+  assign match_second = (park_count == 2'd2) && (park_second.unit == current_unit);
   assign parked_current = match_first || match_second;
   assign out_free = !out_valid || out_fire;
   assign release_park = parked_current && current_admitted && out_free;
@@ -184,10 +186,19 @@ module part_scheduler
   assign take_park = held_valid && !candidate_straight && (park_count != 2'd2);
   assign take = take_straight || take_park;
   assign load_out = release_park || take_straight;
-  assign load_part = !release_park ? candidate : (match_first ? park[0] : park[1]);
+  assign load_part = !release_park ? candidate : (match_first ? park_first : park_second);
 
   // Block register
-  always_ff @(posedge clk) begin
+  logic block_clk;
+
+  clock_gate block_gate (
+    .clk(clk),
+    .enable(block_valid | rst),
+    .test_enable(test_enable),
+    .gated_clk(block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (block_valid) begin
       held_record <= block_record;
       held_x4 <= block_x4;
@@ -230,19 +241,42 @@ module part_scheduler
 
   // Parking, oldest in the first entry
   logic park_shift;
+  logic park_into_first;
+  logic park_first_load;
+  logic park_second_load;
+  logic park_first_clk;
+  logic park_second_clk;
 
   assign park_shift = release_park && match_first;
+  assign park_into_first = (park_count == 2'd0) || ((park_count == 2'd1) && park_shift);
+  assign park_first_load = park_shift || (take_park && park_into_first);
+  assign park_second_load = take_park && !park_into_first;
 
-  always_ff @(posedge clk) begin
-    if (park_shift) begin
-      park[0] <= park[1];
+  clock_gate park_first_gate (
+    .clk(clk),
+    .enable(park_first_load | rst),
+    .test_enable(test_enable),
+    .gated_clk(park_first_clk)
+  );
+
+  clock_gate park_second_gate (
+    .clk(clk),
+    .enable(park_second_load | rst),
+    .test_enable(test_enable),
+    .gated_clk(park_second_clk)
+  );
+
+  always_ff @(posedge park_first_clk) begin
+    if (take_park && park_into_first) begin
+      park_first <= candidate;
+    end else if (park_shift) begin
+      park_first <= park_second;
     end
-    if (take_park) begin
-      if (park_count == 2'd0 || (park_count == 2'd1 && park_shift)) begin
-        park[0] <= candidate;
-      end else begin
-        park[1] <= candidate;
-      end
+  end
+
+  always_ff @(posedge park_second_clk) begin
+    if (park_second_load) begin
+      park_second <= candidate;
     end
   end
 
@@ -282,7 +316,16 @@ module part_scheduler
   assign part_valid = out_valid && rec_done;
   assign out_fire = part_valid && part_ready;
 
-  always_ff @(posedge clk) begin
+  logic out_clk;
+
+  clock_gate out_gate (
+    .clk(clk),
+    .enable(load_out | rst),
+    .test_enable(test_enable),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (load_out) begin
       out_part <= load_part;
     end

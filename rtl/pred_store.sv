@@ -2,6 +2,7 @@
 module pred_store (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
 
   input  logic [7:0] rd_en,
   input  logic [7:0][7:0] rd_addr,
@@ -17,6 +18,10 @@ module pred_store (
     logic we;
     logic [7:0] addr;
     logic [63:0] wdata;
+    logic write;
+    logic wdata_clk;
+
+    assign write = wr_en[k] & ~rd_en[k];
 
     // The drain wins a bank. A write that meets a read is dropped, which the writer avoids by
     // checking bank_read_next a cycle ahead.
@@ -26,13 +31,26 @@ module pred_store (
         we <= 1'b0;
       end else begin
         ce <= rd_en[k] | wr_en[k];
-        we <= wr_en[k] & ~rd_en[k];
+        we <= write;
       end
     end
 
     always_ff @(posedge clk) begin
       addr <= rd_en[k] ? rd_addr[k] : wr_addr[k];
-      wdata <= wr_data[k];
+    end
+
+    // Write data
+    clock_gate wdata_gate (
+      .clk(clk),
+      .enable(write | rst),
+      .test_enable(test_enable),
+      .gated_clk(wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+      if (write) begin
+        wdata <= wr_data[k];
+      end
     end
 
     sram_256x64 u_sram (

@@ -1,9 +1,10 @@
 // Return path from MC fetch into the prediction store. Beats are taken into
 // port registers, looked up in the sequencer and walked to their place in the
-// unit, and then wait at the head of the return FIFO for the region hand-off
-// and for banks that the drain leaves free. Each beat is written as one main
-// word and one whole side word, the side word merged in a region buffer, and
-// the last beat of a fragment retires its tracking entry.
+// unit, and then wait at the head of the return FIFO for the region hand-off.
+// Each beat is written as one main word and one whole side word, the side
+// word merged in a region buffer, and a write whose bank the drain reads is
+// held back in its bank column. The last beat of a fragment retires its
+// tracking entry once its writes have reached the banks.
 module pred_write
   import sbd_pkg::*;
 #(
@@ -12,6 +13,7 @@ module pred_write
   input  logic              clk,
   input  logic              rst,
   input  logic              rst_ready,
+  input  logic              test_enable,
 
   input  logic              pred_valid,
   output logic              pred_ready,
@@ -49,7 +51,6 @@ module pred_write
   typedef struct packed {
     logic [UNIT_W-1:0] unit;
     logic [3:0]        region;
-    logic [7:0]        banks;
     logic              last;
     logic              buffer;
     logic [5:0]        index;
@@ -62,7 +63,7 @@ module pred_write
     control_t         control;
   } entry_t;
 
-  localparam int CONTROL_W = UNIT_W + 4 + 8 + 1 + 1 + 6;
+  localparam int CONTROL_W = UNIT_W + 4 + 1 + 1 + 6;
   localparam int ENTRY_W = 64 + 16 + TAG_W + CONTROL_W;
 
   // Port registers
@@ -85,7 +86,16 @@ module pred_write
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic port_clk;
+
+  clock_gate port_gate (
+    .clk(clk),
+    .enable(accept | rst),
+    .test_enable(test_enable),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (accept) begin
       port_data <= pred_data;
     end
@@ -161,14 +171,6 @@ module pred_write
   end
 
   // Return FIFO
-  // Each entry carries the two banks it writes as a mask, so the check
-  // against bank_read_next at the head is a single AND-OR.
-  logic [2:0] walk_main_bank;
-  logic [2:0] walk_side_bank;
-
-  assign walk_main_bank = {walk_index[1:0], walk_unit[0]};
-  assign walk_side_bank = {walk_index[1:0] + 2'd1, walk_unit[0]};
-
   entry_t   push_entry;
   // Head control fields are read from the FIFO's registered copy
   /* verilator lint_off UNUSEDSIGNAL */
@@ -186,7 +188,6 @@ module pred_write
     push_entry.tag = walk_tag;
     push_entry.control.unit = walk_unit;
     push_entry.control.region = walk_region;
-    push_entry.control.banks = (8'(1) << walk_main_bank) | (8'(1) << walk_side_bank);
     push_entry.control.last = walk_last;
     push_entry.control.buffer = walk_buffer;
     push_entry.control.index = walk_index;
@@ -199,6 +200,7 @@ module pred_write
   ) fifo (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .push(walk_valid),
     .push_data(push_entry),
     .head_valid(head_valid),
@@ -223,17 +225,15 @@ module pred_write
   end
 
   // Head checks
-  logic              bank_busy;
   logic [UNIT_W-1:0] distance;
   logic              handoff_clear;
-
-  assign bank_busy = (control.banks & bank_read_next) != '0;
+  logic              writer_ready;
 
   assign distance = unit_distance(control.unit - UNIT_W'(2), drain_unit);
   assign handoff_clear = distance == UNIT_W'(1) || distance == UNIT_W'(2) ||
                          (distance == '0 && drain_region > {1'b0, control.region});
 
-  assign go = head_valid && handoff_clear && !bank_busy;
+  assign go = head_valid && handoff_clear && writer_ready;
 
   // Side word merge
   logic [63:0] merged;
@@ -241,6 +241,7 @@ module pred_write
   side_buffer buffers (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .write(go),
     .select(control.buffer),
     .word({control.index[5:4], control.index[1:0]}),
@@ -249,50 +250,45 @@ module pred_write
     .merged(merged)
   );
 
-  // Bank write registers
-  logic [7:0]  main_enable;
-  logic [7:0]  side_enable;
-  logic [7:0]  main_address;
-  logic [7:0]  side_address;
-  logic [63:0] main_word;
-  logic [63:0] side_word;
-  logic        popped;
+  // Bank writes
+  // Main address 12r + k/4, side address 192 + 3r + k/16. The write
+  // registers load whenever the head holds a beat, so that go reaches only
+  // the strobes and the FIFO.
+  logic [7:0] main_address;
+  logic [7:0] side_address;
+  logic       popped;
+
+  assign main_address = 8'(control.region) * 8'd12 + 8'(control.index[5:2]);
+  assign side_address = 8'd192 + 8'(control.region) * 8'd3 + 8'(control.index[5:4]);
+
+  bank_writer writer (
+    .clk(clk),
+    .rst(rst),
+    .test_enable(test_enable),
+    .load(head_valid),
+    .push(go),
+    .slot(control.unit[0]),
+    .column(control.index[1:0]),
+    .main_address(main_address),
+    .side_address(side_address),
+    .main_word(head.main),
+    .side_word(merged),
+    .last(control.last),
+    .tag(head.tag),
+    .ready(writer_ready),
+    .bank_read_next(bank_read_next),
+    .wr_en(wr_en),
+    .wr_addr(wr_addr),
+    .wr_data(wr_data),
+    .ret_valid(ret_valid),
+    .ret_tag(ret_tag)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      main_enable <= '0;
-      side_enable <= '0;
-      ret_valid <= 1'b0;
-      ret_tag <= '0;
       popped <= 1'b0;
     end else begin
-      main_enable <= go ? 8'(1) << {control.index[1:0], control.unit[0]} : '0;
-      side_enable <= go ? 8'(1) << {control.index[1:0] + 2'd1, control.unit[0]} : '0;
-      ret_valid <= go && control.last;
       popped <= go;
-      if (head_valid) begin
-        ret_tag <= head.tag;
-      end
-    end
-  end
-
-  // Main address 12r + k/4, side address 192 + 3r + k/16
-  // The data registers load whenever the head holds a beat, so that go
-  // reaches only the strobes and the FIFO.
-  always_ff @(posedge clk) begin
-    if (head_valid) begin
-      main_address <= 8'(control.region) * 8'd12 + 8'(control.index[5:2]);
-      side_address <= 8'd192 + 8'(control.region) * 8'd3 + 8'(control.index[5:4]);
-      main_word <= head.main;
-      side_word <= merged;
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      wr_en[b] = main_enable[b] || side_enable[b];
-      wr_addr[b] = main_enable[b] ? main_address : side_address;
-      wr_data[b] = main_enable[b] ? main_word : side_word;
     end
   end
 

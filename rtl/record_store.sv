@@ -4,6 +4,7 @@ module record_store
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
 
   input  logic rec_wr_valid,
   output logic rec_wr_ready,
@@ -25,8 +26,19 @@ module record_store
   assign write = rec_wr_valid & rec_wr_ready;
 
   // One write a cycle, so both macros share the data register
-  always_ff @(posedge clk) begin
-    wdata <= rec_wr_data;
+  logic wdata_clk;
+
+  clock_gate wdata_gate (
+    .clk(clk),
+    .enable(write | rst),
+    .test_enable(test_enable),
+    .gated_clk(wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    if (write) begin
+      wdata <= rec_wr_data;
+    end
   end
 
   for (genvar s = 0; s < 2; s++) begin : slot

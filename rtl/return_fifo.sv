@@ -6,6 +6,7 @@ module return_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
 
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -38,11 +39,28 @@ module return_fifo #(
 
   assign take = pop && head_valid;
 
-  // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store[write_pointer] <= push_data;
+  // Storage, one clock gate per entry
+  for (genvar e = 0; e < DEPTH; e++) begin : entry
+    logic             write;
+    logic             entry_clk;
+    logic [WIDTH-1:0] data;
+
+    assign write = push && write_pointer == POINTER_W'(e);
+
+    clock_gate gate (
+      .clk(clk),
+      .enable(write | rst),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (write) begin
+        data <= push_data;
+      end
     end
+
+    assign store[e] = data;
   end
 
   always_comb begin

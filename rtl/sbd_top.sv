@@ -172,22 +172,24 @@ module sbd_top
 
   // Mode info path
   mi_in u_mi_in (
-    .clk        (clk),
-    .rst        (rst),
-    .rst_ready  (rst_ready),
-    .cfg_enable (cfg_enable),
-    .frame_open (frame_open),
-    .mi_valid   (mi_valid),
-    .mi_ready   (mi_ready),
-    .mi_data    (mi_data),
-    .rec_valid  (rec_valid),
-    .rec_ready  (rec_ready),
-    .rec_data   (rec_data)
+    .clk         (clk),
+    .rst         (rst),
+    .rst_ready   (rst_ready),
+    .test_enable (scan_en),
+    .cfg_enable  (cfg_enable),
+    .frame_open  (frame_open),
+    .mi_valid    (mi_valid),
+    .mi_ready    (mi_ready),
+    .mi_data     (mi_data),
+    .rec_valid   (rec_valid),
+    .rec_ready   (rec_ready),
+    .rec_data    (rec_data)
   );
 
   walker u_walker (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (scan_en),
     .cfg_enable     (cfg_enable),
     .cfg_sb128      (cfg_sb128),
     .cfg_width8     (cfg_width8),
@@ -227,6 +229,7 @@ module sbd_top
   cutter u_cutter (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (scan_en),
     .part_valid     (part_valid),
     .part_ready     (part_ready),
     .part_unit      (part_unit),
@@ -260,6 +263,7 @@ module sbd_top
     .clk           (clk),
     .rst           (rst),
     .rst_ready     (rst_ready),
+    .test_enable   (scan_en),
     .fq_push_valid (fq_push_valid),
     .fq_push_ready (fq_push_ready),
     .fq_push_data  (fq_push_data),
@@ -274,6 +278,7 @@ module sbd_top
   ) u_sequencer (
     .clk         (clk),
     .rst         (rst),
+    .test_enable (scan_en),
     .upd_valid   (upd_valid),
     .upd_ready   (upd_ready),
     .upd_frag    (upd_frag),
@@ -309,6 +314,7 @@ module sbd_top
     .clk            (clk),
     .rst            (rst),
     .rst_ready      (rst_ready),
+    .test_enable    (scan_en),
     .pred_valid     (pred_valid),
     .pred_ready     (pred_ready),
     .pred_tag       (pred_tag),
@@ -330,14 +336,15 @@ module sbd_top
   );
 
   pred_store u_pred_store (
-    .clk     (clk),
-    .rst     (rst),
-    .rd_en   (bank_rd_en),
-    .rd_addr (bank_rd_addr),
-    .rd_data (bank_rd_data),
-    .wr_en   (bank_wr_en),
-    .wr_addr (bank_wr_addr),
-    .wr_data (bank_wr_data)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .rd_en       (bank_rd_en),
+    .rd_addr     (bank_rd_addr),
+    .rd_data     (bank_rd_data),
+    .wr_en       (bank_wr_en),
+    .wr_addr     (bank_wr_addr),
+    .wr_data     (bank_wr_data)
   );
 
   // Output
@@ -345,6 +352,7 @@ module sbd_top
     .clk            (clk),
     .rst            (rst),
     .rst_ready      (rst_ready),
+    .test_enable    (scan_en),
     .rel_valid      (rel_valid),
     .rel_unit       (rel_unit),
     .bank_read_next (bank_read_next),
@@ -363,6 +371,7 @@ module sbd_top
   record_store u_record_store (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (scan_en),
     .rec_wr_valid (rec_wr_valid),
     .rec_wr_ready (rec_wr_ready),
     .rec_wr_slot  (rec_wr_slot),
@@ -378,6 +387,7 @@ module sbd_top
     .clk         (clk),
     .rst         (rst),
     .rst_ready   (rst_ready),
+    .test_enable (scan_en),
     .rel_valid   (rel_valid),
     .rel_unit    (rel_unit),
     .rel_records (rel_records),
@@ -401,6 +411,7 @@ module sbd_top
     .axi_rst_ready (axi_rst_ready),
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),

@@ -10,6 +10,7 @@ module sequencer
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_enable,
 
   input  logic              upd_valid,
   output logic              upd_ready,
@@ -101,13 +102,30 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SEQ_ENTRIES; i++) begin
-      if (allocate && offer[i]) begin
-        entry_unit[i] <= upd_unit;
-        entry_geom[i] <= upd_geom;
+  for (genvar i = 0; i < SEQ_ENTRIES; i++) begin : entry
+    logic              write;
+    logic              entry_clk;
+    logic [UNIT_W-1:0] unit;
+    geom_t             geom;
+
+    assign write = allocate && offer[i];
+
+    clock_gate gate (
+      .clk(clk),
+      .enable(write | rst),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (write) begin
+        unit <= upd_unit;
+        geom <= upd_geom;
       end
     end
+
+    assign entry_unit[i] = unit;
+    assign entry_geom[i] = geom;
   end
 
   // Free list

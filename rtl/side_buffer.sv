@@ -2,6 +2,7 @@
 module side_buffer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        write,
   input  logic        select,
@@ -52,42 +53,60 @@ module side_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      for (int w = 0; w < WORDS; w++) begin
-        if (pending && pending_target[b*WORDS + w]) begin
-          buffer[b][w][16*pending_lane +: 16] <= pending_data;
+  for (genvar b = 0; b < 2; b++) begin : region
+    for (genvar w = 0; w < WORDS; w++) begin : side_word
+      logic        store;
+      logic        word_clk;
+      logic [63:0] lanes;
+
+      assign store = pending && pending_target[b*WORDS + w];
+
+      clock_gate gate (
+        .clk(clk),
+        .enable(store | rst),
+        .test_enable(test_enable),
+        .gated_clk(word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        for (int lane_index = 0; lane_index < 4; lane_index++) begin
+          if (store && pending_lane == 2'(lane_index)) begin
+            lanes[16*lane_index +: 16] <= pending_data;
+          end
         end
       end
+
+      assign buffer[b][w] = lanes;
     end
   end
 
   // Read
   logic [2*WORDS-1:0] word_select;
-  logic [2*WORDS-1:0] word_bits [64];
   logic [63:0]        stored;
 
   always_comb begin
+    stored = '0;
     for (int b = 0; b < 2; b++) begin
       for (int w = 0; w < WORDS; w++) begin
         word_select[b*WORDS + w] = select == 1'(b) && word == 4'(w);
-        for (int bit_index = 0; bit_index < 64; bit_index++) begin
-          word_bits[bit_index][b*WORDS + w] = word_select[b*WORDS + w] && buffer[b][w][bit_index];
-        end
+        stored = stored | ({64{word_select[b*WORDS + w]}} & buffer[b][w]);
       end
-    end
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      stored[bit_index] = |word_bits[bit_index];
     end
   end
 
   // Merge, pending lane first and this beat's lane on top
   always_comb begin
     merged = stored;
-    if (pending && pending_select == select && pending_word == word) begin
-      merged[16*pending_lane +: 16] = pending_data;
+    for (int lane_index = 0; lane_index < 4; lane_index++) begin
+      if (pending && pending_select == select && pending_word == word && pending_lane == 2'(lane_index)) begin
+        merged[16*lane_index +: 16] = pending_data;
+      end
     end
-    merged[16*lane +: 16] = lane_data;
+    for (int lane_index = 0; lane_index < 4; lane_index++) begin
+      if (lane == 2'(lane_index)) begin
+        merged[16*lane_index +: 16] = lane_data;
+      end
+    end
   end
 
 endmodule

@@ -5,6 +5,7 @@ module skid_buffer #(
   input  logic clk,
   input  logic rst,
   input  logic rst_ready,
+  input  logic test_enable,
   input  logic accept,
 
   input  logic in_valid,
@@ -21,17 +22,41 @@ module skid_buffer #(
   logic in_fire;
   logic main_load;
   logic skid_valid_next;
+  logic out_data_load;
+  logic skid_data_load;
 
   assign in_fire = in_valid & in_ready;
   assign main_load = !out_valid | out_ready;
   assign skid_valid_next = !main_load & (skid_valid | in_fire);
+  assign out_data_load = main_load & (skid_valid | in_fire);
+  assign skid_data_load = !main_load & in_fire;
 
   // Data
-  always_ff @(posedge clk) begin
-    if (main_load) begin
+  logic out_data_clk;
+  logic skid_data_clk;
+
+  clock_gate out_data_gate (
+    .clk(clk),
+    .enable(out_data_load | rst),
+    .test_enable(test_enable),
+    .gated_clk(out_data_clk)
+  );
+
+  clock_gate skid_data_gate (
+    .clk(clk),
+    .enable(skid_data_load | rst),
+    .test_enable(test_enable),
+    .gated_clk(skid_data_clk)
+  );
+
+  always_ff @(posedge out_data_clk) begin
+    if (out_data_load) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
-    if (!main_load && in_fire) begin
+  end
+
+  always_ff @(posedge skid_data_clk) begin
+    if (skid_data_load) begin
       skid_data <= in_data;
     end
   end

@@ -9,6 +9,7 @@ module walker
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
 
   input  logic cfg_enable,
   input  logic cfg_sb128,
@@ -288,8 +289,13 @@ module walker
   assign quarter4 = 6'd8 >> depth;
 
   always_ff @(posedge clk) begin
-    fourth_rows <= ({1'b0, off_y} | quarter4 | (quarter4 << 1)) < rem_yc;
-    fourth_cols <= ({1'b0, off_x} | quarter4 | (quarter4 << 1)) < rem_xc;
+    if (rst) begin
+      fourth_rows <= 1'b0;
+      fourth_cols <= 1'b0;
+    end else begin
+      fourth_rows <= ({1'b0, off_y} | quarter4 | (quarter4 << 1)) < rem_yc;
+      fourth_cols <= ({1'b0, off_x} | quarter4 | (quarter4 << 1)) < rem_xc;
+    end
   end
 
   // Blocks coded in this node
@@ -512,6 +518,7 @@ module walker
   part_scheduler scheduler (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .block_valid(advance_go),
     .block_busy(block_busy),
     .block_record(rec_data[RECORD_W-1:20]),

@@ -215,6 +215,7 @@ package sbd_model_pkg;
     int group_all_inter[5];
     int group_chroma_group[5];
     int group_chroma_intra[5];
+    int four_way_short;
 
     // Walker state for one frame
     local int frame_w;
@@ -237,6 +238,7 @@ package sbd_model_pkg;
       problem = "";
       record_errors = 0;
       frames = 0;
+      four_way_short = 0;
       foreach (coverage[i, j, k]) coverage[i][j][k] = 0;
       foreach (group_all_inter[i]) begin
         group_all_inter[i] = 0;
@@ -343,8 +345,17 @@ package sbd_model_pkg;
           block(x + half, y, half, half);
           block(x + half, y + half, half, half);
         end
-        HORZ_4: for (int i = 0; i < 4; i++) block(x, y + i * quarter, s, quarter);
-        VERT_4: for (int i = 0; i < 4; i++) block(x + i * quarter, y, quarter, s);
+        // AV1 codes no fourth block that starts outside the frame
+        HORZ_4: begin
+          for (int i = 0; i < 4; i++)
+            if (y + i * quarter < frame_h) block(x, y + i * quarter, s, quarter);
+          if (y + 3 * quarter >= frame_h) four_way_short++;
+        end
+        VERT_4: begin
+          for (int i = 0; i < 4; i++)
+            if (x + i * quarter < frame_w) block(x + i * quarter, y, quarter, s);
+          if (x + 3 * quarter >= frame_w) four_way_short++;
+        end
         default: ;
       endcase
     endfunction
@@ -563,6 +574,7 @@ package sbd_model_pkg;
     bit use_cycle[5];
     int inter_force[$];
     int unit_modes[$];
+    bit four_at_edge;
     int errors;
     logic [127:0] recs[$];
     int gen_x[$];
@@ -585,6 +597,7 @@ package sbd_model_pkg;
       inter_unit_pct = 0;
       big_mv_pct = 5;
       root_index = 0;
+      four_at_edge = 0;
       errors = 0;
       foreach (weight[l, c]) weight[l][c] = 1;
       foreach (use_cycle[l]) begin
@@ -630,9 +643,9 @@ package sbd_model_pkg;
       total = 0;
       for (int c = 0; c < 10; c++) begin
         w[c] = code_legal(c, size) ? weight[level][c] : 0;
-        // The 4:1 split is kept away from nodes whose last block starts outside the frame
-        if (c == HORZ_4 && y + 3 * size / 4 >= frame_h) w[c] = 0;
-        if (c == VERT_4 && x + 3 * size / 4 >= frame_w) w[c] = 0;
+        // Unless asked for, the 4:1 split is kept away from nodes whose last block starts outside the frame
+        if (!four_at_edge && c == HORZ_4 && y + 3 * size / 4 >= frame_h) w[c] = 0;
+        if (!four_at_edge && c == VERT_4 && x + 3 * size / 4 >= frame_w) w[c] = 0;
         total += w[c];
       end
       if (total == 0) return SPLIT;
@@ -709,8 +722,8 @@ package sbd_model_pkg;
         end else if (use_cycle[level] && cycle_codes[level].size() > 0) begin
           code = cycle_codes[level][cycle_index[level] % cycle_codes[level].size()];
           cycle_index[level]++;
-          if (code == HORZ_4 && y + 3 * quarter >= frame_h) code = SPLIT;
-          if (code == VERT_4 && x + 3 * quarter >= frame_w) code = SPLIT;
+          if (!four_at_edge && code == HORZ_4 && y + 3 * quarter >= frame_h) code = SPLIT;
+          if (!four_at_edge && code == VERT_4 && x + 3 * quarter >= frame_w) code = SPLIT;
         end else begin
           code = weighted(level, s, x, y);
         end
@@ -780,8 +793,8 @@ package sbd_model_pkg;
           emit(x + half, y, half, half);
           emit(x + half, y + half, half, half);
         end
-        HORZ_4: for (int i = 0; i < 4; i++) emit(x, y + i * quarter, s, quarter);
-        VERT_4: for (int i = 0; i < 4; i++) emit(x + i * quarter, y, quarter, s);
+        HORZ_4: for (int i = 0; i < 4; i++) if (y + i * quarter < frame_h) emit(x, y + i * quarter, s, quarter);
+        VERT_4: for (int i = 0; i < 4; i++) if (x + i * quarter < frame_w) emit(x + i * quarter, y, quarter, s);
         default: ;
       endcase
     endfunction

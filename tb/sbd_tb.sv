@@ -265,6 +265,18 @@ module sbd_tb;
   longint bound_deadline = 0;
   int bound_checked = 0;
 
+  // Port events by descriptor, record and unit, for the ordering checks
+  longint desc_seen_at[int];
+  longint record_taken_at[int];
+  longint unit_shown_at[int];
+  longint unit_last_shown_at[int];
+  int unit_frags_done[int];
+  bit unit_early[int];
+  int mc_index[$];
+  int mc_cur_index = -1;
+  int max_outstanding = 0;
+  int hold_watch_unit = -1;
+
   // Output hold checks
   bit hold_frag = 0;
   logic [63:0] held_frag;
@@ -295,6 +307,8 @@ module sbd_tb;
     gap_left = 0;
     mc_desc.delete();
     mc_due.delete();
+    mc_index.delete();
+    mc_cur_index = -1;
     mc_busy = 0;
     mc_pos = 0;
     pred_fired = 0;
@@ -318,6 +332,13 @@ module sbd_tb;
     unit_start.delete();
     bound_pending = 0;
     bound_late = 0;
+    desc_seen_at.delete();
+    record_taken_at.delete();
+    unit_shown_at.delete();
+    unit_last_shown_at.delete();
+    unit_frags_done.delete();
+    unit_early.delete();
+    max_outstanding = 0;
     hold_frag = 0;
     hold_rcm = 0;
     hold_rcp = 0;
@@ -376,6 +397,7 @@ module sbd_tb;
     tx_sent++;
     mi_fired = 1;
     last_progress = cycle;
+    record_taken_at[k] = cycle;
     if (k >= model.rec_first_desc.size()) return;
     first = model.rec_first_desc[k];
 
@@ -399,10 +421,20 @@ module sbd_tb;
     last_mi_cycle = cycle;
   endfunction
 
+  // Model descriptor that an accepted descriptor is, the expected one first
+  function automatic int match_desc(logic [63:0] d, int expected);
+    if (expected < model.descs.size() && !desc_seen_at.exists(expected) && d[63:7] === model.descs[expected][63:7])
+      return expected;
+    foreach (model.descs[j])
+      if (!desc_seen_at.exists(j) && d[63:7] === model.descs[j][63:7]) return j;
+    return -1;
+  endfunction
+
   function automatic void frag_transfer();
     logic [63:0] d;
     int index;
     int tag;
+    int match;
     d = frag_data;
     index = descs_accepted;
     tag = int'(d[6:0]);
@@ -418,6 +450,14 @@ module sbd_tb;
     tag_busy[tag] = 1;
     tag_used[tag] = 1;
     tag_unit[tag] = (index < model.desc_unit.size()) ? model.desc_unit[index] : 1 << 30;
+    if (tags_outstanding() > max_outstanding) max_outstanding = tags_outstanding();
+    match = match_desc(d, index);
+    if (match >= 0) desc_seen_at[match] = cycle;
+    if (hold_watch_unit >= 0 && match >= 0 && model.desc_unit[match] == hold_watch_unit + 4 &&
+        !unit_last_shown_at.exists(hold_watch_unit))
+      fail($sformatf("unit %0d's fragment left before unit %0d's last beat was presented on rc_px", hold_watch_unit + 4,
+                     hold_watch_unit));
+    mc_index.push_back(match);
     mc_desc.push_back(d);
     mc_due.push_back(cycle + longint'(rnd_range(mc_latency_min, mc_latency_max)));
     descs_accepted++;
@@ -434,6 +474,11 @@ module sbd_tb;
     if (mc_pos >= mc_beats.size()) begin
       tag_busy[mc_cur[6:0]] = 0;
       mc_busy = 0;
+      if (mc_cur_index >= 0) begin
+        int unit;
+        unit = model.desc_unit[mc_cur_index];
+        unit_frags_done[unit] = unit_frags_done.exists(unit) ? unit_frags_done[unit] + 1 : 1;
+      end
     end
   endfunction
 
@@ -442,6 +487,20 @@ module sbd_tb;
     count = 0;
     foreach (tag_busy[t]) count += tag_busy[t];
     return count;
+  endfunction
+
+  // A raised valid must be held until its transfer, so a record or beat that is presented has left the
+  // block. Every fragment of its unit must by then have had its last beat accepted on pred.
+  function automatic void note_shown(int unit, string what);
+    int done;
+    if (unit >= model.units.size()) return;
+    if (!unit_shown_at.exists(unit)) unit_shown_at[unit] = cycle;
+    done = unit_frags_done.exists(unit) ? unit_frags_done[unit] : 0;
+    if (done < model.units[unit].desc_count && !unit_early.exists(unit)) begin
+      unit_early[unit] = 1;
+      fail($sformatf("unit %0d: a %s is presented with %0d of its %0d fragments returned", unit, what, done,
+                     model.units[unit].desc_count));
+    end
   endfunction
 
   function automatic void note_unit_start(int unit);
@@ -565,6 +624,13 @@ module sbd_tb;
       end
     end
 
+    // Presentation is checked ahead of this edge's pred transfer
+    if (rc_mi_valid === 1'b1) note_shown(rcm_unit, "record");
+    if (rc_px_valid === 1'b1) begin
+      note_shown(rcp_unit, "beat");
+      if (rcp_beat == UNIT_BEATS - 1 && !unit_last_shown_at.exists(rcp_unit)) unit_last_shown_at[rcp_unit] = cycle;
+    end
+
     if (mi_valid && mi_ready === 1'b1) mi_transfer();
     if (frag_valid === 1'b1 && frag_ready) frag_transfer();
     if (pred_valid && pred_ready === 1'b1) pred_transfer();
@@ -631,6 +697,7 @@ module sbd_tb;
       if (!mc_busy && mc_desc.size() > 0) begin
         mc_cur = mc_desc.pop_front();
         mc_cur_due = mc_due.pop_front();
+        mc_cur_index = mc_index.pop_front();
         fragment_beats(mc_cur, mc_beats);
         mc_pos = 0;
         mc_busy = 1;
@@ -982,7 +1049,10 @@ module sbd_tb;
   task automatic test_edges();
     stim.inter_pct = 70;
     stim.invalid_pct = 15;
+    stim.four_at_edge = 1;
     mixed_weights();
+    stim.set_weights(1, 1, 1, 1, 4, 1, 3);
+    stim.set_weights(2, 1, 1, 1, 3, 1, 3);
     mc_latency_min = 5;
     rc_px_ready_pct = 80;
     rc_mi_ready_pct = 80;
@@ -995,9 +1065,22 @@ module sbd_tb;
     generate_frame(17, 9, 1);
     generate_frame(1, 0, 0);
     generate_frame(23, 15, 1);
+
+    // 4:1 splits at the right and bottom edges, at 64 in both superblock sizes
+    stim.root_codes = '{HORZ_4, VERT_4, HORZ_4, VERT_4};
+    generate_frame(13, 13, 0);
+    stim.root_codes = '{SPLIT};
+    stim.use_cycle[1] = 1;
+    stim.cycle_codes[1] = '{HORZ_4, VERT_4};
+    generate_frame(13, 13, 1);
+    stim.root_codes.delete();
+    stim.use_cycle[1] = 0;
+    generate_frame(5, 6, 0);
     wait_traffic();
     check_counters(0);
     if (model.record_errors == 0) fail("coverage: no invalid partition code in the edge frames");
+    $display("NOTE %0d HORZ_4 or VERT_4 nodes lose their fourth block to the frame edge", model.four_way_short);
+    if (model.four_way_short == 0) fail("coverage: no HORZ_4 or VERT_4 node lost its fourth block to the frame edge");
   endtask
 
   task automatic test_subgroups();
@@ -1099,14 +1182,16 @@ module sbd_tb;
     forever begin
       @(posedge clk);
       #(1.5 * drive_delay);
-      if (mi_valid && !mi_fired && pred_valid && !pred_fired) break;
+      if (mi_valid && !mi_fired && pred_valid && !pred_fired && tx_sent < tx_rec.size() && tx_frame[tx_sent] < 0) break;
       if (++wait_cycles > 20000) begin
-        fail($sformatf("core_reset: no cycle with a record and a beat both offered (%0d of %0d records sent)",
+        fail($sformatf("core_reset: no cycle inside a frame with a record and a beat both offered (%0d of %0d records sent)",
                        tx_sent, tx_rec.size()));
         break;
       end
     end
-    $display("NOTE core reset asserted at cycle %0d after %0d units", cycle, rcp_unit);
+    $display("NOTE core reset asserted at cycle %0d after %0d units, record %0d offered", cycle, rcp_unit, tx_sent);
+    if (tx_sent >= tx_rec.size() || tx_frame[tx_sent] >= 0)
+      fail($sformatf("core_reset: the reset did not fall inside a frame (record %0d)", tx_sent));
     rst_n = 0;
     clear_phase();
     generate_frame(16, 16, 1);
@@ -1371,9 +1456,42 @@ module sbd_tb;
     if (bad_sent < 6) fail("axi: the bad-tag burst was not sent");
   endtask
 
+  // VERT_A at 128 with unit 0 intra and a gap before the second record. The case only tests the park
+  // if unit 0 was out before that record, and then unit 1's fragment must still lead unit 2's.
+  function automatic void check_vert_a(string name, int first_unit, int first_record);
+    int unit1_desc;
+    int unit2_desc;
+    unit1_desc = model.units[first_unit + 1].first_desc;
+    unit2_desc = model.units[first_unit + 2].first_desc;
+    if (!unit_shown_at.exists(first_unit) || !record_taken_at.exists(first_record + 1) ||
+        unit_shown_at[first_unit] >= record_taken_at[first_record + 1])
+      fail($sformatf("%s: unit %0d was not out before the second record, so the case was not reached", name,
+                     first_unit));
+    else if (!desc_seen_at.exists(unit1_desc) || !desc_seen_at.exists(unit2_desc))
+      fail($sformatf("%s: the fragments of units %0d and %0d were not both seen", name, first_unit + 1,
+                     first_unit + 2));
+    else if (desc_seen_at[unit2_desc] <= desc_seen_at[unit1_desc])
+      fail($sformatf("%s: unit %0d's fragment left at cycle %0d, before unit %0d's at cycle %0d", name,
+                     first_unit + 2, desc_seen_at[unit2_desc], first_unit + 1, desc_seen_at[unit1_desc]));
+    else
+      $display("NOTE %s: unit %0d out at cycle %0d, second record at %0d, fragments of units %0d and %0d at %0d and %0d",
+               name, first_unit, unit_shown_at[first_unit], record_taken_at[first_record + 1], first_unit + 1,
+               first_unit + 2, desc_seen_at[unit1_desc], desc_seen_at[unit2_desc]);
+  endfunction
+
   task automatic test_review();
     int frame_first[$];
     int start;
+    int vert_a_unit;
+    int vert_a_record;
+
+    // F1: unit 0 intra in a VERT_A superblock, 20 cycles before the second record, from an idle block
+    stim.root_codes = '{VERT_A};
+    stim.inter_force = '{0, 1, 1};
+    vert_a_unit = model.units.size();
+    vert_a_record = next_record();
+    generate_frame(16, 16, 1);
+    tx_gap[vert_a_record + 1] = 20;
 
     // R1: 64x64 superblocks as one inter block each
     stim.inter_pct = 100;
@@ -1381,7 +1499,7 @@ module sbd_tb;
     frame_first.push_back(model.units.size());
     generate_frame(32, 8, 0);
 
-    // R1: earlier fragments all back old_value the unit's last record, last block intra and then inter
+    // R1: earlier fragments all back before the unit's last record, last block intra and then inter
     stim.root_codes = '{VERT_A};
     stim.inter_force = '{1, 1, 0};
     start = next_record();
@@ -1410,13 +1528,6 @@ module sbd_tb;
     stim.inter_pct = 60;
     generate_frame(8, 8, 0);
 
-    // Unit 0 intra in a VERT_A superblock, 20 cycles old_value the second record
-    stim.root_codes = '{VERT_A};
-    stim.inter_force = '{0, 1, 1};
-    start = next_record();
-    generate_frame(16, 16, 1);
-    tx_gap[start + 1] = 20;
-
     // All-4x4 inter units
     stim.root_codes.delete();
     stim.inter_pct = 100;
@@ -1426,9 +1537,167 @@ module sbd_tb;
 
     wait_traffic();
     check_counters(0);
+    check_vert_a("F1 VERT_A after a gap", vert_a_unit, vert_a_record);
     check_rate("R2 vertical 128", frame_first[1] + 4, frame_first[1] + 31);
     check_rate("R3 mixed 64", frame_first[2] + 4, frame_first[2] + 11);
     check_rate("all 4x4", frame_first[3] + 4, frame_first[3] + 11);
+  endtask
+
+  // Each case starts on an idle block with the generator's directed knobs cleared
+  task automatic case_start(string name, output int first_unit, output int first_record);
+    wait_traffic();
+    $display("NOTE case %s from cycle %0d", name, cycle);
+    stim.root_codes.delete();
+    stim.root_index = 0;
+    stim.inter_force.delete();
+    stim.unit_modes.delete();
+    foreach (stim.use_cycle[level]) begin
+      stim.use_cycle[level] = 0;
+      stim.cycle_index[level] = 0;
+    end
+    max_outstanding = 0;
+    first_unit = model.units.size();
+    first_record = next_record();
+  endtask
+
+  string only_case = "";
+
+  function automatic bit case_on(string name);
+    return only_case == "" || only_case == name;
+  endfunction
+
+  task automatic wait_records(string name, int count, int limit);
+    int wait_cycles;
+    wait_cycles = 0;
+    while (tx_sent < count && wait_cycles < limit) begin
+      @(posedge clk);
+      wait_cycles++;
+    end
+    if (tx_sent < count) fail($sformatf("%s: only %0d of %0d records taken in %0d cycles", name, tx_sent, count, limit));
+  endtask
+
+  function automatic void check_units(string name, int first_unit, int count);
+    if (model.units.size() - first_unit != count)
+      fail($sformatf("%s: the model has %0d units, the case needs %0d", name, model.units.size() - first_unit, count));
+    if (rcp_unit < model.units.size() || rcm_unit < model.units.size())
+      fail($sformatf("%s: units out on rc_px %0d and rc_mi %0d of %0d", name, rcp_unit, rcm_unit, model.units.size()));
+  endfunction
+
+  // The Murphi models' counterexamples at the ports, all with 128x128 superblocks. Besides the checks
+  // named in each case, every record and beat is compared with the model, the watchdog catches a
+  // deadlock, a tag is never reissued while outstanding, and no record or beat of a unit is presented
+  // before the last beat of every fragment of that unit has been accepted.
+  task automatic test_counterexamples();
+    int first_unit;
+    int first_record;
+    string name;
+    mc_latency_min = MC_BOUND;
+
+    // PARK_FIFO: unit 5's part parked behind unit 6's must still leave first
+    name = "PARK_FIFO";
+    if (case_on(name)) begin
+      case_start(name, first_unit, first_record);
+      stim.root_codes = '{NONE, VERT};
+      stim.inter_force = '{0, 0, 0};
+      rc_px_ready_pct = 0;
+      generate_frame(32, 16, 1);
+      wait_records(name, first_record + 3, 4000);
+      rc_px_ready_pct = 100;
+      wait_traffic();
+      check_units(name, first_unit, 8);
+    end
+
+    // PARK_BY_ADMISSION_ONLY: unit 2 is admitted during the gap but must wait for unit 1
+    name = "PARK_BY_ADMISSION_ONLY";
+    if (case_on(name)) begin
+      case_start(name, first_unit, first_record);
+      stim.root_codes = '{VERT_A};
+      stim.inter_force = '{0, 1, 1};
+      generate_frame(16, 16, 1);
+      tx_gap[first_record + 1] = 50;
+      wait_traffic();
+      check_units(name, first_unit, 4);
+      check_vert_a(name, first_unit, first_record);
+    end
+
+    // CLOSE_AT_WALKER: the close must not overtake fragments held back by frag_ready
+    name = "CLOSE_AT_WALKER";
+    if (case_on(name)) begin
+      case_start(name, first_unit, first_record);
+      stim.root_codes = '{NONE};
+      stim.inter_force = '{1};
+      frag_ready_pct = 0;
+      generate_frame(16, 16, 1);
+      wait_records(name, first_record + 1, 2000);
+      repeat (100) @(posedge clk);
+      frag_ready_pct = 100;
+      wait_traffic();
+      check_units(name, first_unit, 4);
+    end
+
+    // COPIES_BEFORE_CUTTER: unit 2's record copy must not block unit 0's close. The deadlock stops every
+    // channel, so the watchdog ends the run and the units never come out.
+    name = "COPIES_BEFORE_CUTTER";
+    if (case_on(name)) begin
+      case_start(name, first_unit, first_record);
+      stim.root_codes = '{VERT};
+      stim.inter_force = '{0, 0};
+      generate_frame(16, 16, 1);
+      wait_traffic();
+      check_units(name, first_unit, 4);
+    end
+
+    // RELEASE_HOLD: intra units 1 to 3 must not let unit 4 into unit 0's slot while unit 0 waits on rc_px
+    name = "RELEASE_HOLD";
+    if (case_on(name)) begin
+      case_start(name, first_unit, first_record);
+      stim.root_codes = '{SPLIT};
+      stim.use_cycle[1] = 1;
+      stim.cycle_codes[1] = '{NONE};
+      stim.inter_force = '{1, 0, 0, 0, 1, 0, 0, 0};
+      hold_watch_unit = first_unit;
+      rc_px_ready_pct = 0;
+      generate_frame(32, 16, 1);
+      repeat (3000) @(posedge clk);
+      rc_px_ready_pct = 100;
+      wait_traffic();
+      check_units(name, first_unit, 8);
+      hold_watch_unit = -1;
+      if (!desc_seen_at.exists(model.units[first_unit + 4].first_desc) || !unit_last_shown_at.exists(first_unit))
+        fail($sformatf("%s: unit %0d's fragment or unit %0d's last beat was not seen", name, first_unit + 4,
+                       first_unit));
+      else
+        $display("NOTE %s: unit %0d's last beat presented at cycle %0d, unit %0d's fragment left at %0d", name,
+                 first_unit, unit_last_shown_at[first_unit], first_unit + 4,
+                 desc_seen_at[model.units[first_unit + 4].first_desc]);
+    end
+
+    // FREE_TAG_FROM_REGISTERS: two fragments of one block allocated back to back need two tags
+    name = "FREE_TAG_FROM_REGISTERS";
+    if (case_on(name)) begin
+      case_start(name, first_unit, first_record);
+      stim.root_codes = '{HORZ};
+      stim.inter_force = '{1, 1};
+      generate_frame(16, 16, 1);
+      wait_traffic();
+      check_units(name, first_unit, 4);
+      if (max_outstanding < 2) fail($sformatf("%s: at most %0d fragment outstanding, so no tag could be shared", name,
+                                              max_outstanding));
+    end
+
+    // RELEASE_ON_NEW_CLOSE: a lone inter unit whose fragment and close come in one update
+    name = "RELEASE_ON_NEW_CLOSE";
+    if (case_on(name)) begin
+      case_start(name, first_unit, first_record);
+      stim.use_cycle[1] = 1;
+      stim.cycle_codes[1] = '{NONE};
+      stim.inter_force = '{1};
+      generate_frame(8, 8, 1);
+      wait_traffic();
+      check_units(name, first_unit, 1);
+    end
+
+    check_counters(0);
   endtask
 
   task automatic test_intra();
@@ -1449,6 +1718,7 @@ module sbd_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%s", only_case));
     rng_state = 32'(seed) * 32'h2545F491 + 32'h9E3779B9;
     if (rng_state == 0) rng_state = 1;
     stim = new(32'(seed));
@@ -1475,6 +1745,7 @@ module sbd_tb;
       "axi": test_axi();
       "review": test_review();
       "intra": test_intra();
+      "counterexamples": test_counterexamples();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
