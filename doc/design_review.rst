@@ -5,8 +5,9 @@ kemnay-sbd plan review
 The plan was reviewed before any design work by working concrete cases
 through it. Each finding below has a failing case, and the plan was fixed as
 stated. No requirement was eased. Tests are testbench runs, named as given to
-``+test=``. Status is "covered" once the named test or run exists and passes,
-and "planned" until then.
+``+test=``, and all eleven pass on the current RTL. Status is "covered" once
+the named test or run exists and passes, "partial" where only part of the
+case is exercised, and "planned" until the run exists.
 
 Findings
 ========
@@ -30,7 +31,7 @@ Findings
        in the update that counts it. A count falls only when a fragment's last
        beat has been written.
      - ``review``
-     - planned
+     - covered
    * - R2
      - In a 128x128 VERT superblock, block A's unit-2 part waits for unit 0's
        release with block B's unit-1 fragment behind it, so the drain idles
@@ -39,8 +40,8 @@ Findings
      - Serious
      - Parts of later units are parked, two deep, and fragments leave in unit
        Z order.
-     - ``review``, Murphi messages model
-     - planned
+     - ``review``, Murphi message model
+     - covered
    * - R3
      - With returns in any order, a held beat of unit n+2 stops unit n+1's
        returns, and unit n+1 completes about 800 cycles late.
@@ -48,7 +49,7 @@ Findings
      - MC fetch returns fragments in acceptance order (an interface rule), and
        fragments leave in unit Z order.
      - ``review``, ``workload``
-     - planned
+     - covered
    * - R4
      - Four inter 4x4 blocks of one 8x8 area share 4x2 chroma granules, so
        the whole-word write of one wipes another, and an intra block in the
@@ -58,7 +59,7 @@ Findings
        fragment's luma and chroma, and a group's inter chroma block after an
        intra block carries the whole area, whose beats replace the pieces.
      - ``subgroups``
-     - planned
+     - covered
    * - R5
      - An upright 84 um record macro needs 88 um with halos, more than the
        86 um core at 52% and 4:1, and it walls off M1 to M4.
@@ -73,15 +74,16 @@ Findings
      - Serious
      - A0 repairs hold to B0's 10 ps plus the flow's gap and data slew to
        100 ps, and the SRAM clock pins are hung about 25 ps early.
-     - B0 timing of the A0 database (first full pass, not yet run)
+     - B0 timing of the A0 database at the first full pass
      - planned
    * - R7
      - After a core reset in mid-traffic, a tracking entry behind a closed
        clock gate never sees the synchronous reset and stays valid.
      - Moderate
-     - ``clock_gate`` ORs the synchronised reset into its enable.
-     - ``core_reset``, four-state simulation (not yet written)
-     - planned
+     - Every user of ``clock_gate`` ORs its domain's synchronised reset into
+       the gate's enable.
+     - ``core_reset`` (covered), four-state simulation (planned)
+     - partial
    * - R8
      - An AXI reset during a write clears the slave at the edge where the
        registered ``awready`` completes the handshake, so no response
@@ -89,8 +91,9 @@ Findings
      - Moderate
      - Ready registers take their reset one stage earlier than the logic
        behind them.
-     - ``core_reset``, ``axi``
-     - planned
+     - ``core_reset`` for ``mi`` and ``pred``. ``axi`` checks the readies
+       through an AXI reset but starts none during a write handshake.
+     - partial
    * - R9
      - A one-cycle core event counted on ``axi_clk`` is missed when it falls
        between two ``axi_clk`` edges, which is half of all events.
@@ -98,22 +101,22 @@ Findings
      - Status and counters stay on ``clk`` and are read over the timed
        synchronous path.
      - ``axi``
-     - planned
+     - covered
    * - R10
      - With 64 entries, tag 70 or the tag of a free entry reads a stale entry
        and decrements a live unit's count.
      - Moderate
      - Each entry has a valid bit. Such beats are dropped and counted.
      - ``badtags``
-     - planned
+     - covered
    * - R11
      - At one fragment every 3 cycles, 32 entries cover only about 93 cycles
        of round trip, and the round trip had no bound.
      - Moderate
      - MC fetch's round trip is bounded at 90 cycles (an interface rule), and
        the entries are sized against it (case F4 below).
-     - ``workload`` (all-4x4 case in ``review``)
-     - planned
+     - ``review`` (all-4x4 at 768 cycles a unit, 64 entries)
+     - covered
    * - R12
      - The ``pred_ready`` hold decision comes three or four beats after the
        held beat arrives, which overruns a one-entry skid buffer.
@@ -121,7 +124,7 @@ Findings
      - A return FIFO one entry deeper than the hold loop, with ``pred_ready``
        from its free space and the check at its head.
      - ``backpressure``
-     - planned
+     - covered
    * - R13
      - In a 128x128 VERT_A superblock the bottom-left block's only fragment
        lies in unit 2, which has no store space until unit 0 is released, so
@@ -130,8 +133,8 @@ Findings
      - None needed. Waiting for store space is back-pressure, so the bound
        applies to admitted units with the queue empty and ``frag_ready``
        high.
-     - Record-to-request assertion in every run
-     - planned
+     - Record-to-request check in every run
+     - covered
    * - R14
      - The fragment queue (21.6 um plus halos) does not fit the 22 um north
        band, and there it would cut the return bus.
@@ -145,8 +148,8 @@ Findings
        not three.
      - Minor
      - Four live units, with unit fields sized for them.
-     - ``intra``, Murphi messages model
-     - planned
+     - ``intra``, Murphi message model
+     - covered
 
 Further cases
 =============
@@ -169,8 +172,8 @@ Further cases
      - Serious
      - A part is parked until its unit is the current one in Z order and
        admitted.
-     - ``review``, Murphi messages model
-     - planned
+     - ``review``, Murphi message model
+     - covered
    * - F2
      - After a core reset in mid-frame, the walker starts a new frame while
        the entropy decoder continues the old one, so every later position is
@@ -179,7 +182,7 @@ Further cases
      - The entropy decoder shares ``rst_n``, and the first record after a
        core reset opens a frame.
      - ``core_reset``
-     - planned
+     - covered
    * - F3
      - Hold between ``clk`` and ``axi_clk`` had no allowance for skew between
        the two clock ports, so a crossing could fail hold in the SoC.
@@ -190,11 +193,56 @@ Further cases
      - planned
    * - F4
      - An entry lives from allocation through the queue, the 90-cycle round
-       trip, the beats, the return pipeline and retire (about 103 cycles), so
+       trip, the beats, the return pipeline and retire (104 cycles), so
        32 entries cannot sustain 768 cycles a unit on all-4x4 content.
      - Moderate
-     - The least entry count is derived from the whole lifetime,
-       ``SEQ_ENTRIES`` is restricted to 40 to 96, and the all-4x4 workload
-       runs at the chosen value.
-     - ``review``, ``workload``
-     - planned
+     - The least entry count (35) is derived from the whole lifetime, and
+       ``SEQ_ENTRIES`` is restricted to 40 to 96. The final value is
+       pending the first synthesis.
+     - ``review``, ``workload`` at 64 entries
+     - covered
+
+Protocol model findings
+=======================
+
+The Murphi models found three faults that changed the design. Each rejected
+rule is kept as a switch in its model, and its trace is a case of the
+``counterexamples`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - Intra units are released as fast as they close. With unit 0 held by
+       reconstruction and units 1 to 3 intra, unit 4 is admitted, and its
+       beats overwrite unit 0's samples because the two-bit unit numbers
+       alias.
+     - Serious
+     - Release hold: unit n is released only once the drain and the packer
+       have both finished unit n-2.
+     - ``counterexamples`` (``RELEASE_HOLD``), ``intra``, ``edges``
+     - covered
+   * - M2
+     - The park lets out its oldest entry only. A part of the current unit
+       parked behind a part of a later unit never leaves, and the block
+       deadlocks.
+     - Serious
+     - The oldest parked part of the current unit leaves first, wherever it
+       sits in the park.
+     - ``counterexamples`` (``PARK_FIFO``)
+     - covered
+   * - M3
+     - The free-tag register loads from the current valid bits, so two
+       fragments allocated on consecutive cycles get the same tag.
+     - Serious
+     - The free-tag register is loaded from the valid bits with the entry
+       being allocated counted as taken.
+     - ``counterexamples`` (``FREE_TAG_FROM_REGISTERS``)
+     - covered

@@ -147,7 +147,9 @@ hasRows     hasCols     Rule
 =========== =========== ======================================================
 
 A SPLIT child that starts outside the frame (x >= 8W or y >= 8H) has no
-records. An invalid code, a code not legal at its level, or a code not allowed
+records. HORZ_4 and VERT_4 likewise code no block that starts outside the
+frame, as in AV1. Only their fourth block can, and the node then has three
+blocks. An invalid code, a code not legal at its level, or a code not allowed
 at the edge is taken as SPLIT and counted in RECORD_ERRORS.
 
 The frame ends with the last block of its last superblock, and the next record
@@ -171,6 +173,9 @@ inside a unit are in 4-sample units: x0 and y0 from 0 to 15, and w and h from
 
 Fragment descriptors
 ====================
+
+Descriptors leave in the order in which their units are sent (unit Z order),
+and within a unit in bitstream order.
 
 ======= ============== ========================================================
 Bits    Field          Meaning
@@ -281,8 +286,10 @@ Bits   Field         Meaning
 ====== ============= ==========================================================
 
 ``rc_mi_last`` marks the unit's last record. A unit's records and beats are
-sent only once the unit is released, which is when all its fragments have
-returned and all units before it have been released.
+sent only once the unit is released. Unit u is released when all its
+fragments have returned, all units before it have been released, the last
+beat of unit u-2 has been sent and the last record of unit u-2 has been read
+for sending.
 
 Registers
 =========
@@ -334,11 +341,10 @@ An inter record's first descriptor appears on ``frag_valid`` within 8 cycles
 of its ``mi`` handshake if, at the handshake, all descriptors of the earlier
 records have been accepted, ``frag_ready`` stays high and the record's first
 part lies in an admitted unit. Unit u is admitted once unit u-2 has been
-released and all records of unit u-4 has been read out of the record store.
-Neither is seen at the ports directly, but both have certainly happened once
-the first beat or record of unit u-2 and the last record of unit u-4 have
-been sent. A record that waits for admission is back-pressure, and
-``mi_ready`` falls once the walker can hold no more.
+released. This is not seen at the ports directly, but it has certainly
+happened once the first beat or record of unit u-2 has been sent. A record
+that waits for admission is back-pressure, and ``mi_ready`` falls once the
+walker can hold no more.
 
 Errors
 ======
@@ -350,7 +356,8 @@ goes on with its next beat. Invalid partition codes are handled as given in
 Frames and edges above. Other breaches of the return order by MC fetch are
 protocol errors with an unspecified outcome. These are beats of a fragment
 that are not contiguous, fragments out of acceptance order, and extra beats,
-including a late beat whose tag has meanwhile been given to a new fragment.
+including a late beat whose tag has meanwhile been given to a new fragment,
+which the block cannot detect.
 
 Resets
 ======
@@ -403,8 +410,10 @@ Shared addresses and resources
      - The later beats replace the pieces, and the output carries the
        chroma block's prediction over the whole area.
    * - A fill write and a drain read on one bank in one cycle
-     - The drain reads and the write waits. ``pred_ready`` may fall, and
-       ``rc_px`` is not affected.
+     - The drain reads, and the write waits in a queue and is written in a
+       later cycle, after any earlier write to the same bank column. A
+       fragment is not retired before its queued writes are done. ``rc_px``
+       is not affected, and ``pred_ready`` falls only if a queue fills.
    * - A returned beat of unit u for a region that the drain of unit u-2
        has not left
      - The beat is held until the drain leaves the region, and
@@ -418,7 +427,7 @@ Shared addresses and resources
    * - A unit's close and its last fragment
      - They take effect in one update, and the unit is released only after
        that fragment's last beat has been written.
-   * - A bad or stale tag
+   * - A bad tag, or the tag of an entry with no fragment outstanding
      - The beat is dropped and counted, as under Errors.
    * - A handshake at the reset edge of its domain
      - No transfer takes place, because the ready is already low.

@@ -36,7 +36,8 @@ Unit             Function
 ``sequencer``    Tracking entries, free list, a count for each of four unit
                  ids, and the Z-order release decision.
 ``pred_write``   Return FIFO, tag lookup, beat address walk, word packing,
-                 region buffers, bank writes and the region hand-off check.
+                 region buffers, the region hand-off check and the bank
+                 writer.
 ``pred_store``   Eight 256x64 banks behind wrappers.
 ``drain``        Reads a released unit's 768 beats in output order.
 ``record_store`` Two 256x128 macros, one record list per unit slot.
@@ -72,7 +73,7 @@ records, 256 descriptors and 768 returned beats (two luma granules and one
 chroma quad pair per block). Both the return port and the drain then run at
 one beat every cycle with no slack, so neither may lose a cycle at a unit
 boundary, and the walker and cutter must sustain one block every three
-cycles.
+cycles. The bench run ``test=workload`` measures 768.0 cycles a unit.
 
 A record whose unit is admitted must reach ``frag_valid`` within 8 cycles,
 with the queue empty and ``frag_ready`` high. We allocate one cycle to the
@@ -84,18 +85,17 @@ back-pressure.
 Walker and parking
 ==================
 
-Parts leave the walker in unit Z order. All parts of unit u go first, the last
-of them carrying the close mark, then unit u+1 follows. Unit u is admitted
-once unit u-2 has been released and the packer has read all records of unit
-u-4 (units 0 and 1 are admitted from reset). A part goes straight out only
-when its unit is the current one and admitted. Any other part is parked, two
-parts deep, and a parked part leaves, from whichever entry holds it, once its
-unit is the current one and admitted.
+Parts leave the walker in unit Z order. All parts of unit u go first, in
+bitstream order, the last of them carrying the close mark, then unit u+1
+follows. Unit u is admitted once unit u-2 has been released (units 0 and 1 are
+admitted from reset). A part goes straight out only when its unit is the
+current one and admitted and the park holds no part of that unit. Any other
+part is parked, two parts deep. Once the current unit is admitted, its oldest
+parked part leaves first, from whichever entry holds it.
 
 Note that admission alone is not the test. In a 128x128 VERT_A superblock
-whose unit 0 is intra, unit 0 is released almost at once and unit 2 becomes
-admitted while unit 1 has not yet closed. If the second record (unit 2) came
-after a gap and left on admission, unit 2 would be issued ahead of unit 1.
+whose unit 0 is intra, unit 2 is admitted before unit 1 closes, so a second
+record (unit 2) that came after a gap would otherwise be issued first.
 
 Only a 128x128 node whose blocks span units can deliver parts out of Z order.
 The table below lists the non-split 128x128 partitions (HORZ_4 and VERT_4 are
@@ -178,20 +178,38 @@ Drain (reads)   768           192           240         31%
 The drain reads one main word a beat, rotating through its slot's four banks.
 During each block of 16 beats it also reads the four side words of the next
 block into a small buffer, each in a cycle in which the main read uses another
-bank. In steady state unit k fills while unit k-1 drains, and these are in
-different slots, so the fill and the drain never meet in a bank and the fill
-sustains one beat a cycle. Fill and drain share a slot only when a fill has
-caught up with the drain of the unit two before it. The drain then has
-priority (``pred_store`` publishes the banks it reads next cycle) and
-``pred_write`` waits.
+bank. In steady state unit k fills while unit k-1 drains in the other slot, so
+the two streams meet only at a unit boundary. There the fill of unit k+1
+starts while the drain of unit k-1 is still reading the same slot, and for
+about 6 cycles they use the same banks. The drain has priority
+(``pred_store`` publishes the banks it reads next cycle).
 
-The first idea for the store spread consecutive main words over all eight
-banks and shared a side word between four consecutive beats, merged by
-read-modify-write. This specification takes the column scheme instead, as a
-design decision. With the first idea the fill and the drain of different slots
-would contend for all banks, the merge reads would add a third stream, and a
-write buffer would have to forward its contents to the drain. The column
-scheme needs no merge read, no forwarding and no arbitration in steady state.
+With all-inter content MC fetch returns one beat a cycle with no slack, so a
+write that waits for the drain costs the return stream a cycle, 2 cycles a
+unit in all. The ``bank_writer`` stage of ``pred_write`` therefore holds a
+write whose bank the drain reads in that cycle in a queue of its bank column,
+three entries deep. Each column writes its oldest queued word first, so writes
+to one address keep their order, and the FIFO head waits only when a column
+queue or the four-deep retire queue is full. A fragment's retire leaves only
+when every older queued write has been written, because the release that
+follows lets the drain read those words.
+
+Three entries are enough. In 16 cycles the drain reads at most 4 main words
+and 1 side word in a column and the fill brings 8 writes to it, so a column is
+busy for at most 13 of the 16 cycles and its queue empties again.
+
+================================== ============= ============= =============
+Cycles a unit                      Head waits    Queues of 2   Queues of 3
+================================== ============= ============= =============
+All-4x4 stream of ``test=review``  770           not run       768.0
+``test=workload``                  768.6         768.1         768.0
+================================== ============= ============= =============
+
+The first store scheme spread consecutive main words over all eight banks and
+merged side words by read-modify-write. We use the column scheme instead,
+because there the fill and the drain would contend for every bank, the merge
+reads would add a third stream and a write buffer would have to forward its
+words to the drain.
 
 Region hand-off
 ---------------
@@ -237,11 +255,9 @@ packer has read index i of unit u-2. The walker and the packer share the
 macro's single port, and the packer has priority.
 
 Records and beats leave on separate channels, and reconstruction may take
-either ahead of the other. The record channel can therefore lag the sample
-channel by more than two units. This is why admission also waits for the
-packer to have read all of unit u-4. Without that term, unit u could write its
-records while unit u-2's records, and the tail of unit u-4's, are still unsent.
-The packer's queue of released units is four deep and the drain's is two deep.
+either ahead of the other, so the record channel can lag the sample channel.
+The release hold below keeps both within one unit of the release. The
+packer's queue of released units is four deep and the drain's is two deep.
 
 Sequencer and tracking entries
 ==============================
@@ -252,10 +268,23 @@ descriptor, and a unit's close mark takes effect in the update that counts its
 last fragment (an intra last part sends a close-only update). A count falls
 only when a fragment's last beat has been written. An update and a retire can
 meet on one unit in one cycle, and both take effect. The head unit is released
-when it is closed and its count is zero. Release clears its state and moves
-the head on, so units are released strictly in Z order. Up to four units are
-live, one draining, one waiting and two filling when a unit has no inter
-blocks.
+when it is closed, its count is zero and the release hold allows it. Release
+clears its state and moves the head on, so units are released strictly in Z
+order. Up to four units are live, one draining, one waiting and two filling
+when a unit has no inter blocks. The free-tag register is loaded from the
+valid bits with the entry being allocated counted as taken, so fragments
+allocated on consecutive cycles get different tags.
+
+Release hold
+------------
+
+The sequencer releases unit n only once the drain has sent the last beat of
+unit n-2 (``drain_done``) and the packer has read its last record
+(``pack_done``). The store hand-off tests compare two-bit unit numbers, which
+alias once the drain or the packer is more than one unit behind. Without the
+hold, intra units are released as fast as they close, and unit n+4 can
+overwrite unit n's samples while reconstruction holds them (``RELEASE_HOLD``).
+In steady state unit n-2 has long finished, so the hold costs nothing.
 
 Entry count
 -----------
@@ -266,8 +295,7 @@ so sustaining the rate needs at least (lifetime / 3) entries. The lifetime is
 far more than MC fetch's 90-cycle round trip.
 
 ==================================================== ==========================
-Step of one 4x4 fragment                             Cycles (to be confirmed
-                                                     by the RTL)
+Step of one 4x4 fragment                             Cycles
 ==================================================== ==========================
 Allocation and push to the ``frag_valid`` register   2
 Acceptance by MC fetch (``frag_ready`` high)         0
@@ -277,56 +305,50 @@ Pin register and return FIFO                         2
 Tag lookup                                           1
 Address walk, packing and hand-off check             2
 Return bus stage and bank write                      2
+Bank writer stage                                    1
 Retire, entry freed and ``free_valid`` register      2
-Lifetime                                             103
+Lifetime                                             104
 ==================================================== ==========================
 
-A lifetime of 103 cycles needs 35 entries. The first estimate of 31 entries
-assumed a lifetime of 90 cycles, which leaves out the queue, the beats and
-the return pipeline. With 32 entries the cutter would stall, and an all-4x4
-unit would take about 256 x 103 / 32 = 824 cycles.
+A lifetime of 104 cycles needs 35 entries, not the 31 that a 90-cycle round
+trip alone suggests. A unit-level bench of the sequencer and the return path
+on all-4x4 content gave 768 cycles a unit with 35 entries and 775 with 34.
+With 32 the cutter would stall, and a unit would take about
+256 x 104 / 32 = 832 cycles.
 
 ``SEQ_ENTRIES`` is therefore restricted to 40 to 96. The lower bound covers a
-lifetime of 120 cycles, which leaves 17 cycles for the pipeline figures still
-to be confirmed. The upper bound is the specification's, and it keeps all
-allocated descriptors within the 128-deep queue, so a push does not find the
-queue full and the tag fits seven bits. The top level rejects any other value
-at elaboration. Entries beyond the least count hold descriptors queued ahead
-of MC fetch, and these absorb the uneven rate of the walker and cutter (close
-updates, parked parts and frame starts).
+lifetime of 120 cycles, 16 more than the path above. The upper bound is the
+specification's, and it keeps all allocated descriptors within the 128-deep
+queue, so a push does not find the queue full and the tag fits seven bits.
+Entries beyond the least count hold descriptors queued ahead of MC fetch, and
+these absorb the uneven rate of the walker and cutter (close updates, parked
+parts and frame starts).
 
-A returned beat's tag is looked up once (``SEQ_ENTRIES`` to one, registered).
-This may be done as the beat enters the return FIFO, with the result
-travelling beside the beat, because an entry stays valid until its last beat
-has been written.
+A returned beat's tag is looked up once (``SEQ_ENTRIES`` to one, registered),
+as the beat leaves the port register, and the result travels beside the beat
+through the return FIFO. This is safe because an entry stays valid until its
+last beat has been written.
 
-The planned value is 64. The first synthesis sets the final value from its
-cell count, and this paragraph records it. Until then 64 is used.
+The planned value and the RTL default are 64. The final value is set from the
+first synthesis (pending).
 
 Protocol model
 ==============
 
-The release protocol is checked in Murphi before the sequencer's RTL is
-written, in two models at the smallest size at which requests collide.
-
-The messages model covers the walker's parking and admission, the cutter's
-entry allocation with its close marks, the sequencer's counts and release, MC
-fetch returning in acceptance order, the region hand-off of the prediction
-store, the record store hand-off and the independent record and sample
-channels. A message that a state does not expect is an error. It checks that
-no slot region or record index is written while the unit before still needs
-it, that drained data is the data its unit wrote, that units are released and
-sent in Z order, and that nothing deadlocks.
-
-The sequencer model follows the sequencer's pipeline cycle by cycle, with the
-entry table, the free list, the four unit counts and the release decision. It
-contains only the stalls and bypasses stated here (``upd_ready`` low without a
-free entry, an update and a retire on one unit in one cycle). It checks that
-no count underflows, that no unit is released before its last fragment is
-counted and written, and that entries are neither lost nor allocated twice.
-
-Neither model has been run yet. Their results, and the choices their writing
-forced, go in this section, and each counterexample becomes a testbench case.
+The unit protocol is checked in two Murphi models at the smallest size at
+which requests collide. The message model follows records, parts, fragments
+and beats from the walker to the drain and the packer, with the parking, both
+store hand-offs and the independent output channels. The sequencer model
+follows the sequencer's tables cycle by cycle, with only the stalls and
+bypasses stated here (``upd_ready`` low without a free entry, an update and a
+retire on one unit in one cycle). Both run in rumur without error. Their
+checks, sizes, omissions and the trace of every rejected rule are given in
+*Protocol models*, and each trace is a case of the bench run
+``test=counterexamples``. The models forced five rules, all stated above: the
+release hold (``RELEASE_HOLD``), the park's choice of the oldest part of the
+current unit wherever it sits (``PARK_FIFO``), the wait of a new part behind a
+parked part of its unit, the close-only update of an intra last part, and the
+free-tag rule (``FREE_TAG_FROM_REGISTERS``).
 
 Clocking
 ========
@@ -375,18 +397,35 @@ Resets
 ======
 
 ``rst_n`` and ``axi_rst_n`` are each synchronised to their own clock by
-``reset_sync`` (two stages, asserted asynchronously, released synchronously).
-Flops that need a reset take it synchronously, because the kit has no scan
-flop with an asynchronous reset. The ``clock_gate`` wrapper ORs its domain's
-synchronised reset into the enable, so that a gated register still sees the
-reset. Ready registers are reset one stage earlier than the logic behind them
-on assertion, and released no earlier than it, so no handshake completes on
-the edge at which that logic is cleared.
+``reset_sync``, which has three flops. Two form the synchroniser, set
+asynchronously by the raw reset and released synchronously. The second of
+them drives ``rst_ready``, which resets the ready registers. A third, plain
+flop samples the first stage and drives ``rst``, which resets the logic.
+``rst_ready`` is therefore asserted one edge before ``rst``, so a ready is
+already low at the edge at which the logic behind it is cleared, and both are
+released on the same edge. ``reset_sync`` has no test bypass. Flops that need
+a reset take it synchronously, because the kit has no scan flop with an
+asynchronous reset.
 
 MC fetch, reconstruction and the entropy decoder share ``rst_n``, so no return
 for an earlier request arrives after a core reset and the first record after
 it opens a frame. What each reset alone does at the ports is given in
 *kemnay-sbd ports and registers* (section Resets).
+
+Clock gating
+============
+
+``clock_gate`` is a latch-based gate in the RTL, and synthesis maps it to the
+kit's ICG cell (``ICGx1_ASAP7_75t_L``). Its test enable is ``scan_en``. The
+wrapper does not see the reset, so every caller ORs its domain's synchronised
+reset into the enable. Otherwise a synchronous reset would not reach a
+register whose gate is shut, such as an event counter.
+
+The RTL has 153 gates: 64 on the sequencer entries, 24 on the region buffer
+words, 9 on the return FIFO entries and the ``pred`` data register, 13 in the
+bank writer, 10 in the front end (``mi_in``, walker, cutter and queue), 12 in
+the drain, 7 in the packer, 9 on the store write data and 5 in the AXI
+registers and counters.
 
 Test
 ====
@@ -394,10 +433,10 @@ Test
 The block has full scan in 12 chains, stitched by placement after global
 placement and balanced to within 10% in length. A chain does not pass from one
 clock to the other without a lockup latch. The kit's scan flop has only an
-inverting output, so the chains invert. The clock gates take ``scan_en`` as
-their test enable. In ``shift`` both clocks run at 100 MHz and ``scan_en``
-is held at 1 by case analysis. In ``func`` it is held at 0. The RTL ties
-``scan_in`` off and drives ``scan_out`` low until scan insertion.
+inverting output, so the chains invert. In ``shift`` both clocks run at
+100 MHz and ``scan_en`` is held at 1 by case analysis. In ``func`` it is held
+at 0. The RTL ties ``scan_in`` off and drives ``scan_out`` low until scan
+insertion.
 
 Timing budgets
 ==============
@@ -437,10 +476,9 @@ the strip. The drain's output register sits at the middle of the bank row, so
 its farthest bank is well within half the strip, and the 170 um leaves room
 for detours around the macro channels.
 
-Port budgets are the specification's (mode info in 400 ps, fragment requests
-out 450 ps, sample return in 450 ps, reconstruction out 400 ps, AXI4-Lite
-1,100 ps on ``axi_clk``). A port register placed at its pin leaves at least
-520 ps of the ``clk`` cycle for the path between the pin and the register.
+The port budgets are the specification's and are listed in the *kemnay-sbd
+integration notes*. A port register placed at its pin leaves at least 520 ps
+of the ``clk`` cycle for the path between the pin and the register.
 
 Hold is repaired in the A0 flow to B0's 10 ps plus the flow's gap to sign-off,
 and data slew to 100 ps, while A0's constraints state A0's figures. The
@@ -517,7 +555,13 @@ sized for the specification's 3% static drop per rail.
 The drop is analysed with all macros active at their stated power, which is
 36 mW in all (8 banks at 3 mW, 2 record macros at 5 mW and the queue at
 2 mW), with the cells' power taken from the sustained workload's activity.
-The 3% is the block's share, measured from its power pins. The SoC's drop
-up to those pins adds to it and is budgeted at the SoC level. The macros have
-a typical view only, so the drop at the macros is an estimate, like any
-timing figure that includes an SRAM.
+The 3% is the block's share, measured from its power pins. The macros have a
+typical view only, so the drop at the macros is an estimate.
+
+Implementation notes
+====================
+
+Yosys with the slang front end sizes the base of an indexed part-select such
+as ``lanes[16*lane +: 16]`` too narrow, so in the netlist every write went to
+lane 0 while RTL simulation was right. The RTL therefore selects lanes with
+constant bases, one compare for each lane.

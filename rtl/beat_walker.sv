@@ -7,7 +7,7 @@
 module beat_walker
   import sbd_pkg::*;
 #(
-  parameter int SEQ_ENTRIES = 64
+  parameter int SEQ_ENTRIES = 56
 ) (
   input  logic              clk,
   input  logic              rst,

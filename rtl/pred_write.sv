@@ -8,7 +8,7 @@
 module pred_write
   import sbd_pkg::*;
 #(
-  parameter int SEQ_ENTRIES = 64
+  parameter int SEQ_ENTRIES = 56
 ) (
   input  logic              clk,
   input  logic              rst,

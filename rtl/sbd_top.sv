@@ -2,16 +2,17 @@
 module sbd_top
   import sbd_pkg::*;
 #(
-  parameter int SEQ_ENTRIES = 64
+  parameter int SEQ_ENTRIES = 56
 ) (
   input  logic                clk,
   input  logic                axi_clk,
   input  logic                rst_n,
   input  logic                axi_rst_n,
 
-  // Scan is stitched after synthesis, so the scan inputs drive no RTL logic
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Scan chains are stitched after placement, so scan_in drives no RTL logic
+  // and scan_en reaches only the clock gates' test enables
   input  logic                scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]         scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [11:0]         scan_out,

@@ -6,7 +6,7 @@
 module sequencer
   import sbd_pkg::*;
 #(
-  parameter int SEQ_ENTRIES = 64
+  parameter int SEQ_ENTRIES = 56
 ) (
   input  logic              clk,
   input  logic              rst,

@@ -4,7 +4,7 @@ module sbd_tb;
   import sbd_model_pkg::*;
 
   // Tags at and above the default SEQ_ENTRIES are out of range
-  localparam int TAG_LIMIT = 64;
+  localparam int TAG_LIMIT = 56;
   localparam int MC_BOUND = 90;
   localparam longint RECORD_BOUND = 8;
   localparam longint MAX_CYCLES = 300000;
