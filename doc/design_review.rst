@@ -197,9 +197,9 @@ Further cases
        32 entries cannot sustain 768 cycles a unit on all-4x4 content.
      - Moderate
      - The least entry count (35) is derived from the whole lifetime, and
-       ``SEQ_ENTRIES`` is restricted to 40 to 96. The final value is
-       pending the first synthesis.
-     - ``review``, ``workload`` at 64 entries
+       ``SEQ_ENTRIES`` is restricted to 40 to 96. It is set to 56,
+       nearest the planned cell count.
+     - ``review``, ``workload`` at 56 entries
      - covered
 
 Protocol model findings

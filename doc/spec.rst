@@ -329,8 +329,10 @@ as the beat leaves the port register, and the result travels beside the beat
 through the return FIFO. This is safe because an entry stays valid until its
 last beat has been written.
 
-The planned value and the RTL default are 64. The final value is set from the
-first synthesis (pending).
+The plan's value was 64. The first synthesis gave 51,008 cells at 64 entries
+against the planned 50,000, and about 150 cells an entry, so the RTL default is
+56 entries (49,804 cells). The counts at the other values tried are in the
+run record *Cell count against SEQ_ENTRIES*.
 
 Protocol model
 ==============

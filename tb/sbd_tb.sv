@@ -287,6 +287,7 @@ module sbd_tb;
   int reset_edges = 0;
   int live_edges = 0;
   int reset_idle_from = 3;
+  bit reset_pulse = 0;
   longint last_progress = 0;
 
   // Phase state, cleared by a core reset
@@ -574,7 +575,10 @@ module sbd_tb;
   endfunction
 
   function automatic void sample_core();
-    if (!rst_n) begin
+    // A reset pulse between two edges is seen by the block at the next edge, so that edge is
+    // handled as a reset edge here.
+    if (!rst_n || reset_pulse) begin
+      reset_pulse = 0;
       reset_edges++;
       if (reset_edges >= reset_idle_from &&
           (mi_ready !== 1'b0 || pred_ready !== 1'b0 || frag_valid !== 1'b0 || rc_mi_valid !== 1'b0 ||
@@ -1066,6 +1070,9 @@ module sbd_tb;
     generate_frame(1, 0, 0);
     generate_frame(23, 15, 1);
 
+    // 96 samples left in the last superblock column and row, with the second unit of each in the frame
+    generate_frame(12, 28, 1);
+
     // 4:1 splits at the right and bottom edges, at 64 in both superblock sizes
     stim.root_codes = '{HORZ_4, VERT_4, HORZ_4, VERT_4};
     generate_frame(13, 13, 0);
@@ -1232,6 +1239,32 @@ module sbd_tb;
     s_axi_rready = 0;
     s_axi_arvalid = 0;
     axi_busy = 0;
+
+    // Reset pulse shorter than a clock period while a unit's records stream out
+    wait_cycles = 0;
+    forever begin
+      @(posedge clk);
+      #(1.5 * drive_delay);
+      if (cfg_done == fr_width8.size() - 1 && !axi_busy && rc_mi_valid === 1'b1 && rc_mi_ready &&
+          rcm_unit < model.units.size() && model.units[rcm_unit].records.size() - rcm_index >= 8) break;
+      if (++wait_cycles > 20000) begin
+        fail("core_reset: no unit with 8 records still to send for the short reset pulse");
+        break;
+      end
+    end
+    $display("NOTE short core reset pulse at cycle %0d, rc_mi at unit %0d record %0d", cycle, rcm_unit, rcm_index);
+    rst_n = 0;
+    reset_pulse = 1;
+    mi_valid = 0;
+    pred_valid = 0;
+    frag_ready = 0;
+    rc_mi_ready = 0;
+    rc_px_ready = 0;
+    clear_phase();
+    generate_frame(16, 16, 0);
+    #(0.5 * period_ns);
+    rst_n = 1;
+    read_check(A_UNITS_OUT, 32'hFFFF_FFFF, 32'h0, 2'b00);
 
     wait_traffic();
     check_counters(0);
