@@ -1,0 +1,38 @@
+# kemnay-sbd: RTL checks, implementation flow and sign-off
+
+SIGNOFF ?= signoff
+SIGNOFF_THREADS ?= 8
+CONFIG = signoff/sbd.toml
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: all lint bench mutants function early ci clean
+
+all: bench
+
+include flow/Makefile.inc
+include models/model.mk
+
+# RTL
+lint:
+	verilator --lint-only -Wall --top-module sbd_top $(RTL_FILES)
+
+# Bench and mutants on the RTL
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --only mutants --out build/signoff/mutants
+
+function:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps of the globally placed design
+early:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# Continuous integration: function checks, the flow through global
+# placement, the early sign-off and the floorplan check
+ci: function flow-ci early
+
+clean:
+	rm -rf build/flow build/signoff build/model

@@ -1,0 +1,91 @@
+# ORFS configuration of sbd_top on ASAP7
+
+SBD_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SBD_ROOT := $(abspath $(SBD_FLOW)/..)
+export SBD_FLOW SBD_ROOT
+
+export PLATFORM = asap7
+export DESIGN_NAME = sbd_top
+export DESIGN_NICKNAME = sbd
+WORK_HOME ?= $(SBD_ROOT)/build/flow
+
+# Sources
+# The RTL list comes from design.json. Macro models are left out because
+# Yosys would replace the Liberty black boxes with them, and the clock gate
+# is swapped for its ICG view.
+DESIGN_JSON ?= $(SBD_ROOT)/design.json
+SBD_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SBD_INCLUDES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(DESIGN_JSON))
+export VERILOG_FILES = $(addprefix $(SBD_ROOT)/,$(filter-out rtl/macros/% %/clock_gate.sv,$(SBD_RTL))) \
+                       $(SBD_FLOW)/synth/clock_gate.v
+export VERILOG_INCLUDE_DIRS = $(addprefix $(SBD_ROOT)/,$(SBD_INCLUDES))
+ifneq ($(SEQ_ENTRIES),)
+export VERILOG_TOP_PARAMS = SEQ_ENTRIES $(SEQ_ENTRIES)
+endif
+export SDC_FILE = $(SBD_FLOW)/constraints/func.sdc
+
+# Macros
+SBD_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_128x64
+SBD_RECORD_LEF = $(WORK_HOME)/abstracts/fakeram_256x128.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(SBD_RECORD_LEF)
+export ADDITIONAL_LIBS = $(foreach m,$(SBD_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Turned, the record macro has its pins on a horizontal edge, where M4 may
+# only run east to west, so the router must drop a via from M5 onto each
+# pin. The kit's abstract obstructs all of M4 and starts its supply rails
+# 24 nm from the pins, which leaves no room for that via (DRT-0073). The
+# run-time copy clears M4 for 0.1 um along the pin edge and starts the
+# rails 0.148 um in.
+$(SBD_RECORD_LEF): $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+	mkdir -p $(dir $@)
+	sed -e '/^  PIN VDD/,/^  END VDD/s/RECT 0\.048 /RECT 0.148 /' \
+	    -e '/^  PIN VSS/,/^  END VSS/s/RECT 0\.048 /RECT 0.148 /' \
+	    -e '/^  OBS/,/^  END/{/LAYER M4/{n;s/RECT 0 0 /RECT 0.100 0 /}}' $< > $@
+
+# Libraries and corners
+# LVT comes first, so flops and clock buffers are LVT. SLVT is allowed where
+# a path needs it, up to the specification's share of cells.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Constraint variables read by the SDC
+# The flow leaves scan_en free so that shift paths get hold repair, and
+# repairs data slew to the B0 figure.
+export SCAN_EN_FREE = 1
+export MAX_DATA_TRANSITION = 100
+
+# Synthesis
+# The block is one flat level. The stock adder map (FAx1, HAxp5) is slow at
+# this clock, so adders stay with Yosys and ABC runs the speed script.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan
+export CORE_UTILIZATION_TARGET = 52
+export DIE_ASPECT_RATIO = 4
+export CORE_MARGIN = 1.35
+export PRE_FLOORPLAN_TCL = $(SBD_FLOW)/scripts/floorplan.tcl
+export FOOTPRINT_TCL = $(SBD_FLOW)/scripts/io_placement.tcl
+export MACRO_PLACEMENT_TCL = $(SBD_FLOW)/scripts/macro_placement.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(SBD_FLOW)/scripts/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(SBD_FLOW)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 12
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

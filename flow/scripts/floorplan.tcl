@@ -1,0 +1,54 @@
+# Scan replacement and die size, ahead of initialize_floorplan
+
+source $::env(SBD_FLOW)/scripts/scan_replace.tcl
+
+# Cell and macro area
+# The scan twins are in before the sum, so the placer starts from the
+# specification's utilization of the netlist that it places.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Core and die
+# The die is a 4:1 strip and the core sits inside it by CORE_MARGIN on every
+# side. With core height h, margin m and ratio r, the die condition
+# (w + 2m) = r (h + 2m) and the core area A = w h give
+# r h^2 + 2m (r - 1) h - A = 0.
+set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
+set ratio $::env(DIE_ASPECT_RATIO)
+set margin $::env(CORE_MARGIN)
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set b [expr {2.0 * $margin * ($ratio - 1)}]
+set height [expr {(-$b + sqrt($b * $b + 4.0 * $ratio * $core_area)) / (2.0 * $ratio)}]
+set width [expr {$core_area / $height}]
+
+# Snap to whole rows and sites
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} break
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set height [expr {round($height / $row_height) * $row_height}]
+set width [expr {round($width / $site_width) * $site_width}]
+set die_width [expr {$width + 2 * $margin}]
+set die_height [expr {$height + 2 * $margin}]
+
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$margin + $width}] [expr {$margin + $height}]]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+
+utl::info FLW 903 [format "Cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f%%), die %.2f x %.2f um (%.2f:1)." \
+  $cell_area $macro_area $width $height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] \
+  $die_width $die_height [expr {$die_width / $die_height}]]
