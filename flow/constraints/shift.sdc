@@ -16,6 +16,16 @@ create_clock -name axi_clk -period 10000 -waveform {0 5000} [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
+# Port-to-port skew
+# clk and axi_clk reach the block on separate nets from the clock
+# controller, and the integration notes allow 10 ps of skew between the two
+# ports, so the paths between the clocks carry it on top of the uncertainty.
+set port_skew 10
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -setup [expr {30 + $port_skew}] -from $from -to $to
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_skew}] -from $from -to $to
+}
+
 # Design rules
 set_max_transition $max_data_transition [current_design]
 set_max_transition 100 -clock_path [all_clocks]
