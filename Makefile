@@ -5,7 +5,7 @@ SIGNOFF_THREADS ?= 8
 CONFIG = signoff/sbd.toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint bench mutants function early ci clean
+.PHONY: all lint bench mutants function early ci clean picture
 
 all: bench
 
@@ -36,3 +36,9 @@ ci: function flow-ci early
 
 clean:
 	rm -rf build/flow build/signoff build/model
+
+# Layout picture of the placed design (doc/layout.png)
+picture:
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def build/place.def' > build/picture.tcl
+	openroad -no_splash -exit build/picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/place.def doc/layout.png

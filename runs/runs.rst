@@ -1,0 +1,18 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack and hold are in ps at
+the slow and fast corner of the flow's own report, area is the placed
+design area in um2 (cells and macros). "n/a" means the stage had no such
+figure yet.
+
+============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================
+Run                          Commit   Stage reached     WNS      TNS   Hold     Overflow DRC   Area      Record
+============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================
+``make model``               567556a  model check       n/a      n/a   n/a      n/a      n/a   n/a       ``models/README.rst``
+bench, first integration     b25ce3c  RTL simulation    n/a      n/a   n/a      n/a      n/a   n/a       *Fill stalls at the unit boundary*
+``make function``            91b9dcb  mutants (error)   n/a      n/a   n/a      n/a      n/a   n/a       *Mutant check: the netlist lost side lanes*
+``make function``            91b9dcb  mutants           n/a      n/a   n/a      n/a      n/a   n/a       *Mutant check: the netlist lost side lanes*
+``make synth SEQ_ENTRIES=N`` 91b9dcb  synthesis         n/a      n/a   n/a      n/a      n/a   15,229    *Cell count against SEQ_ENTRIES*
+``make place``               cf30e51  detailed place    +100.3   0     -8.0     n/a      n/a   16,704    *Placement at 56 entries*
+============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================
