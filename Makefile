@@ -26,12 +26,12 @@ mutants:
 function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/function
 
-# Constraints and taps of the globally placed design
+# Constraints and taps of the placed design
 early:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-# Continuous integration: function checks, the flow through global
-# placement, the early sign-off and the floorplan check
+# Continuous integration: function checks, the flow through placement with
+# its checks, and the early sign-off on the placed database
 ci: function flow-ci early
 
 clean:

@@ -65,9 +65,14 @@ Findings
        86 um core at 52% and 4:1, and it walls off M1 to M4.
      - Serious
      - The record macros are turned (R90 above R270) and stacked at the east
-       end, with their pins facing a shared channel open to the west.
-     - Trial route of the first floorplan (run record in ``runs/``)
-     - planned
+       end, with their pins facing a shared channel open to the west. With
+       the kit's abstract the router reaches no pin of a turned macro
+       (DRT-0073), because the abstract obstructs all of M4 up to the pin
+       edge. The flow uses a run-time copy that clears M4 for 0.1 um along
+       that edge, which assumes the macro's own M4 stops there.
+     - Trial route of the first floorplan (run record *Trial route of the
+       first floorplan*): every pin reached with the trimmed abstract
+     - partial: the trimmed abstract is an assumption to be confirmed
    * - R6
      - The 941 SRAM input pins (50 ps hold) would need 450 to 950 hold
        buffers in B0, up to 1.9% of instances against its 3% limit.

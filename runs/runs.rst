@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that decided something, newest last. Slack and hold are in ps at
+Every run that decided something. The trial route ran on the working tree
+of 17:56 (64 entries, before the bank writer), as its record says. Slack and hold are in ps at
 the slow and fast corner of the flow's own report, area is the placed
 design area in um2 (cells and macros). "n/a" means the stage had no such
 figure yet.
@@ -14,5 +15,6 @@ bench, first integration     b25ce3c  RTL simulation    n/a      n/a   n/a      
 ``make function``            91b9dcb  mutants (error)   n/a      n/a   n/a      n/a      n/a   n/a       *Mutant check: the netlist lost side lanes*
 ``make function``            91b9dcb  mutants           n/a      n/a   n/a      n/a      n/a   n/a       *Mutant check: the netlist lost side lanes*
 ``make synth SEQ_ENTRIES=N`` 91b9dcb  synthesis         n/a      n/a   n/a      n/a      n/a   15,229    *Cell count against SEQ_ENTRIES*
+``make route`` (trial)       see rec. detailed route    +99.3    0     -8.6     0        0     16,476    *Trial route of the first floorplan*
 ``make place``               cf30e51  detailed place    +100.3   0     -8.0     n/a      n/a   16,704    *Placement at 56 entries*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -1,0 +1,39 @@
+Own checks on a bad input
+=========================
+
+The floorplan check (``scripts/check_floorplan.tcl``, run by ``make
+check-floorplan`` and in ``make ci``) was run on the placed database of
+commit cf30e51 and on a copy of an earlier placed database in which one
+record macro was turned back to R0 and left unfixed
+(``CHECK_ODB=... make check-floorplan``). The good database passed all 34
+items; the bad one failed, with exit status 2::
+
+    FAIL  u_record_store.g_slot\[0\].u_record.u_macro is fixed (PLACED)
+    FAIL  record macros are turned R90 above R270 (R0 above R270)
+    FAIL  record macros stand at the east end
+    FAIL  no cell lies within 2 um of a macro (1736)
+
+The bad copy was made from an older RTL whose instance names differ, which
+the check reports by name as it finds the macros by master.
+
+``make early`` failed its own first run on the constraints, not on a planted
+fault: the ``sdc`` check found ports with no budget in the configuration
+(scan ports in ``func``, every port in ``shift``)::
+
+    FAIL  sdc  19 of 23 items passed, 192 s
+      fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 9 more:
+      no [[timing.port]] gives input_ns (the SDC has [0, 0.5] ns as written at SS)
+
+After the budgets were added to ``signoff/sbd.toml`` (commit e465a22) the
+early run passed lock, placement, exceptions, constrained and sdc.
+
+The flow's constraint, macro and supply check (``scripts/check_flow.tcl``)
+was run on the placed database with a copy of an earlier functional SDC in
+which one output port is misspelled (``rc_px_lst``). It failed::
+
+    FAIL  constraint matches nothing: [WARNING STA-0366] port 'rc_px_lst' not found.
+    FAIL  check_setup: Warning: There are 13 input ports missing set_input_delay.
+
+The second line comes from that older copy, which lacks the scan port
+budgets. Not planted yet: an illegal macro and an unconnected supply for
+this check.

@@ -51,6 +51,11 @@ view, so they are estimates.
 - The four-state simulation, the scan shift simulation and the other own
   checks of the sign-off plan are not written yet.
 - Pin orders for the neighbours are not generated yet.
+- Review finding R5 is only partly closed. With the kit's abstract of the
+  256x128 macro the router reaches no pin of a turned record macro, so the
+  flow uses a run-time copy of that abstract with M4 cleared for 0.1 um along
+  the pin edge. That assumes the macro's own M4 stops there, which must be
+  confirmed (run record *Trial route of the first floorplan*).
 
 ## Running it
 
