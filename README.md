@@ -24,11 +24,11 @@ no run of `signoff run signoff/sbd.toml` has given SIGNOFF PASS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 | bench run `test=workload` in `make function`, commit 56e1137 |
-| Unit rate, all-4x4 inter stream | at most 768 cycles a unit | 768.0 | bench run `test=review`, commit 56e1137 |
-| Record to first request | within 8 cycles | held by an assertion (at most 8) in every run | every bench run, commit 56e1137 |
-| Bench | every run passes | 11 of 11 | `make function`, commit 56e1137 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | `make function`, commit 56e1137 |
+| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 | bench run `test=workload` in `make function`, clean clone of commit cf30e51 |
+| Unit rate, all-4x4 inter stream | at most 768 cycles a unit | 768.0 | bench run `test=review`, same run |
+| Record to first request | within 8 cycles | held by an assertion (at most 8) in every run | every bench run, same run |
+| Bench | every run passes | 11 of 11 | same run |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | same run |
 | Cell count | about 50,000 | 49,804 at synthesis | run record *Cell count against SEQ_ENTRIES* |
 | Core clock at SS with OCV | 1.0 GHz | +100.3 ps worst setup slack, placed, ideal clocks | `make place`, commit cf30e51 |
 | SLVT share | at most 28% of cells | 3.0% of placed cells | `make place`, commit cf30e51 |
