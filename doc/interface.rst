@@ -12,7 +12,7 @@ Ports
 =====
 
 ``sbd_top`` has one parameter, ``SEQ_ENTRIES`` (tracking entries, 40 to 96,
-default 64). Every input and output is registered at the boundary, and no path
+default 56). Every input and output is registered at the boundary, and no path
 runs combinationally from an input port to an output port.
 
 ================= ===== ====== =========== ====================================
