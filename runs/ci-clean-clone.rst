@@ -1,0 +1,43 @@
+CI in a clean clone
+===================
+
+``.ci/run`` was run in a fresh clone of commit cf30e51 with ``HOME`` unset
+and an empty ``build/`` (not a link), the way CI starts. It ran
+``make function`` and the flow, and stopped in the floorplan check::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        15 of 15 items passed, 61 s
+    PASS  mutants      2 of 2 items passed, 347 s
+    check_flow: all passed
+    FAIL  no cell lies within 2 um of a macro (203)
+
+The floorplan check read the globally placed database, in which cells still
+sit inside the macro keep-outs until legalisation. ``flow-ci`` now legalises
+before that check, and ``make early`` reads the placed database (commit
+3ca4844). The same clone, pulled to that commit, then ran ``make flow-ci``
+and ``make early`` (six threads)::
+
+    check_flow: all passed          (flow's SDC variant)
+    check_flow: all passed          (sign-off's SDC variant)
+    check_floorplan: all passed     (34 items)
+    PASS  placement    2 of 2 items passed, 16 s
+    PASS  exceptions   3 of 3 items passed, 110 s
+    PASS  constrained  19 of 19 items passed, 111 s
+    PASS  sdc          23 of 23 items passed, 112 s
+
+``lock`` reads N/A in a clone outside the project's own folder, because the
+locked limits are compared against a folder beside the checkout.
+
+================================= =========================================
+Step                              Time (wall)
+================================= =========================================
+``make function``                 7 minutes (bench 61 s, mutants 347 s)
+synthesis and floorplan           6 minutes
+global placement                  11.5 minutes
+resize and legalisation           7 minutes
+checks and ``make early``         4 minutes
+================================= =========================================
+
+So ``make ci`` takes about 36 minutes on this machine, above the 20 that
+CI aims at and well inside its 180. Global placement is the largest part;
+it runs timing- and routability-driven.

@@ -76,7 +76,8 @@ rumur.
 | `make picture` | `doc/layout.png` from the placed database |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
-uses and runs `make ci`.
+uses and runs `make ci`, which takes about 36 minutes (run record *CI in a
+clean clone*).
 
 ## Where things are
 
