@@ -5,7 +5,7 @@ SIGNOFF_THREADS ?= 8
 CONFIG = signoff/sbd.toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint bench mutants function early ci clean picture
+.PHONY: all lint bench mutants function early ci clean picture fourstate
 
 all: bench
 
@@ -32,7 +32,7 @@ early:
 
 # Continuous integration: function checks, the flow through placement with
 # its checks, and the early sign-off on the placed database
-ci: function flow-ci early
+ci: function fourstate flow-ci early
 
 clean:
 	rm -rf build/flow build/signoff build/model
@@ -42,3 +42,7 @@ picture:
 	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def build/place.def' > build/picture.tcl
 	openroad -no_splash -exit build/picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/place.def doc/layout.png
+
+# Four-state simulation in Icarus: no control output unknown after reset
+fourstate:
+	scripts/fourstate.sh

@@ -87,8 +87,8 @@ Findings
      - Moderate
      - Every user of ``clock_gate`` ORs its domain's synchronised reset into
        the gate's enable.
-     - ``core_reset`` (covered), four-state simulation (planned)
-     - partial
+     - ``core_reset``, and the four-state simulation ``make fourstate``
+     - covered
    * - R8
      - An AXI reset during a write clears the slave at the edge where the
        registered ``awready`` completes the handshake, so no response

@@ -180,11 +180,19 @@ module pred_write
   logic     head_valid;
   logic     go;
 
+  logic [63:0] walk_main;
+  logic [15:0] walk_side;
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      push_entry.main[8*i +: 8] = walk_data[10*i+2 +: 8];
-      push_entry.side[2*i +: 2] = walk_data[10*i +: 2];
+      walk_main[8*i +: 8] = walk_data[10*i+2 +: 8];
+      walk_side[2*i +: 2] = walk_data[10*i +: 2];
     end
+  end
+
+  always_comb begin
+    push_entry.main = walk_main;
+    push_entry.side = walk_side;
     push_entry.tag = walk_tag;
     push_entry.control.unit = walk_unit;
     push_entry.control.region = walk_region;

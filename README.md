@@ -38,6 +38,7 @@ no run of `signoff run signoff/sbd.toml` has given SIGNOFF PASS.
 | Static IR drop | 3% per rail | not run | open |
 | Hold buffers | under 8% of cell area | not run | open |
 | Scan | 12 chains | 12 chains stitched after global placement | `make place`, commit cf30e51 |
+| Control outputs after reset | never unknown | known from the fourth core edge of reset | `make fourstate` (Icarus), run record *Four-state simulation after reset* |
 
 Figures that rest on the SRAM macros carry a 10% derate on a typical-only
 view, so they are estimates.
@@ -48,8 +49,9 @@ view, so they are estimates.
   (`func`, `shift`) are not done. The A0 and B0 sign-off and the B0 ECO
   follow from them.
 - Coverage has not been measured, and RTL freeze is not declared.
-- The four-state simulation, the scan shift simulation and the other own
-  checks of the sign-off plan are not written yet.
+- The scan shift simulation and the other own checks of the sign-off plan
+  (SLVT share, hold-buffer share, starting utilization against 52%) are not
+  written yet; the four-state simulation is (`make fourstate`).
 - Pin orders for the neighbours are not generated yet.
 - Review finding R5 is only partly closed. With the kit's abstract of the
   256x128 macro the router reaches no pin of a turned record macro, so the
@@ -66,7 +68,7 @@ rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: `make function`, then the flow through global placement with its checks (`flow-ci`), then `make early` |
+| `make ci` | the test command of CI: `make function`, `make fourstate`, then the flow through placement with its checks (`flow-ci`), then `make early` |
 | `make function` | `signoff run signoff/sbd.toml --only lock,design,bench,mutants` |
 | `make bench` | the testbench's eleven runs only |
 | `make model` | both Murphi models with rumur (outside CI, about two minutes) |
@@ -74,6 +76,7 @@ rumur.
 | `make route` | the trial global and detailed route of the placed design |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make picture` | `doc/layout.png` from the placed database |
+| `make fourstate` | the four-state simulation of reset in Icarus |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
 uses and runs `make ci`, which takes about 36 minutes (run record *CI in a
