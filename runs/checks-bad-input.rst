@@ -35,5 +35,17 @@ which one output port is misspelled (``rc_px_lst``). It failed::
     FAIL  check_setup: Warning: There are 13 input ports missing set_input_delay.
 
 The second line comes from that older copy, which lacks the scan port
-budgets. Not planted yet: an illegal macro and an unconnected supply for
-this check.
+budgets.
+
+It was also run on a copy of the globally placed database in which one bank
+was unfixed and moved onto its neighbour and every special wire of VDD was
+removed (set through ``CHECK_ODB``; the script that made the copy is not kept in
+the repository). It failed with exit status 2::
+
+    FAIL  u_pred_store.bank\[0\].u_sram.u_macro overlaps u_pred_store.bank\[1\].u_sram.u_macro
+    FAIL  u_pred_store.bank\[1\].u_sram.u_macro is not fixed (PLACED)
+    FAIL  check_power_grid VDD: PSM-0069
+    check_flow: 4 failed
+
+An unconstrained endpoint is caught by the same ``check_setup`` lines that
+fired on the older SDC above.
