@@ -251,3 +251,42 @@ rule is kept as a switch in its model, and its trace is a case of the
        being allocated counted as taken.
      - ``counterexamples`` (``FREE_TAG_FROM_REGISTERS``)
      - covered
+
+Architecture changes since the plan
+-----------------------------------
+
+Changes to the plan's architecture made after its review are listed here
+with the case that called for them. They have not had a review by a second
+party.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A1
+     - With all-inter content MC fetch returns one beat per cycle with no
+       slack. At each unit boundary the fill of unit k+1 overlaps the drain
+       of unit k-1 in one slot for about 6 cycles, and waiting for the
+       drain's banks cost 2 cycles a unit (770 against 768).
+     - Serious
+     - A bank writer keeps such writes in three-entry column queues and
+       holds each retire until the writes before it have landed.
+     - ``review`` (all 4x4), ``workload``
+     - covered
+   * - A2
+     - Consecutive beats spread over all eight banks let a fill and a drain
+       in different slots meet on one bank, and a merged side word needed a
+       bank read.
+     - Moderate
+     - Each slot keeps to four interleaved banks, side words are shared by
+       the four beats of a bank column in a 16-beat block, and two region
+       buffers supply the other lanes, so every beat is one main and one
+       side write.
+     - every bench run
+     - covered
