@@ -38,6 +38,19 @@ resize and legalisation           7 minutes
 checks and ``make early``         4 minutes
 ================================= =========================================
 
-So ``make ci`` takes about 36 minutes on this machine, above the 20 that
-CI aims at and well inside its 180. Global placement is the largest part;
-it runs timing- and routability-driven.
+A third run of ``.ci/run`` in a fresh clone of commit dea1331, which adds
+the four-state simulation to ``make ci``, passed every step with exit status
+0 in 27 minutes of wall time::
+
+    PASS  bench        15 of 15 items passed, 57 s
+    PASS  mutants      2 of 2 items passed, 270 s
+    FOURSTATE PASS: every control output known after reset for 204 cycles
+    check_flow: all passed
+    check_flow: all passed
+    check_floorplan: all passed
+    PASS  sdc          23 of 23 items passed, 108 s
+    rc=0
+
+So ``make ci`` takes about 27 minutes on this machine, above the 20 that CI
+aims at and well inside its 180. Global placement is the largest part; it
+runs timing- and routability-driven.

@@ -17,7 +17,7 @@ bench, first integration     b25ce3c  RTL simulation    n/a      n/a   n/a      
 ``make synth SEQ_ENTRIES=N`` 91b9dcb  synthesis         n/a      n/a   n/a      n/a      n/a   15,229    *Cell count against SEQ_ENTRIES*
 ``make route`` (trial)       see rec. detailed route    +99.3    0     -8.6     0        0     16,476    *Trial route of the first floorplan*
 ``make place``               cf30e51  detailed place    +100.3   0     -8.0     n/a      n/a   16,704    *Placement at 56 entries*
-``.ci/run``, clean clone     3ca4844  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *CI in a clean clone*
+``.ci/run``, clean clone     dea1331  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *CI in a clean clone*
 own checks on bad inputs     dea1331  placed database   n/a      n/a   n/a      n/a      n/a   n/a       *Own checks on a bad input*
 ``make fourstate``           dea1331  RTL simulation    n/a      n/a   n/a      n/a      n/a   n/a       *Four-state simulation after reset*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -79,7 +79,7 @@ rumur.
 | `make fourstate` | the four-state simulation of reset in Icarus |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
-uses and runs `make ci`, which takes about 36 minutes (run record *CI in a
+uses and runs `make ci`, which takes about 27 minutes (run record *CI in a
 clean clone*).
 
 ## Where things are
