@@ -5,7 +5,8 @@ SIGNOFF_THREADS ?= 8
 CONFIG = signoff/sbd.toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint bench mutants function early ci clean picture fourstate
+.PHONY: all lint bench mutants function early ci clean picture fourstate \
+  coverage scan-shift check-layout pin-order power-sources b0-count signoff signoff-a0 signoff-b0 own-checks
 
 all: bench
 
@@ -24,7 +25,10 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --only mutants --out build/signoff/mutants
 
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --only coverage --out build/signoff/coverage
 
 # Constraints and taps of the placed design
 early:
@@ -46,3 +50,67 @@ picture:
 # Four-state simulation in Icarus: no control output unknown after reset
 fourstate:
 	scripts/fourstate.sh
+
+# Own checks of the layout
+# Scan shift through every chain of the final netlist; SLVT share,
+# hold-buffer area and starting utilization. Each writes its misses, under
+# keys without a colon, to build/own/, and own-checks merges them into
+# signoff/pending.
+OWN = build/own
+OWN_KEYS = scan_shift|fourstate|slvt_share|hold_buffer_area|floorplan_utilization|layout_checks
+
+scan-shift:
+	mkdir -p $(OWN)
+	echo "scan_shift  the scan shift simulation stopped before its verdict" > $(OWN)/scan_shift.txt
+	scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.txt > $(OWN)/scan_shift.log 2>&1; \
+	  status=$$?; tail -15 $(OWN)/scan_shift.log; \
+	  if [ $$status -eq 0 ]; then : > $(OWN)/scan_shift.txt; \
+	  else echo "scan_shift  $$(grep -m1 -E 'FAIL|scan_shift:' $(OWN)/scan_shift.log)" > $(OWN)/scan_shift.txt; fi; \
+	  exit $$status
+
+check-layout:
+	CHECK_FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
+	CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+	CHECK_MISSES=$(OWN)/layout.txt \
+	openroad -no_splash -exit scripts/check_layout.tcl
+
+own-checks:
+	mkdir -p $(OWN)
+	status=0; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) check-layout || status=1; \
+	if $(MAKE) fourstate; then : > $(OWN)/fourstate.txt; \
+	else echo "fourstate  a control output is unknown after reset (build/fourstate/run.log)" > $(OWN)/fourstate.txt; status=1; fi; \
+	touch signoff/pending; \
+	grep -v -E '^($(OWN_KEYS))  ' signoff/pending > $(OWN)/pending.new || true; \
+	cat $(OWN)/scan_shift.txt $(OWN)/layout.txt $(OWN)/fourstate.txt >> $(OWN)/pending.new; \
+	mv $(OWN)/pending.new signoff/pending; \
+	exit $$status
+
+# Neighbour pin orders and sign-off feed points, from the layout
+pin-order:
+	PIN_ORDER_ODB=$(FLOW_RESULTS)/6_final.odb openroad -no_splash -exit scripts/pin_order.tcl
+
+power-sources:
+	POWER_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_TOML=signoff/sbd_power.toml \
+	openroad -no_splash -exit scripts/power_sources.tcl
+
+# Sign-off of A0, B0's count on A0's database, and the own checks. Every
+# part runs, and the target fails at the end if any failed.
+signoff-a0:
+	$(SIGNOFF) run signoff/sbd.toml -j $(SIGNOFF_THREADS) --out build/signoff/sbd
+
+signoff-b0:
+	$(SIGNOFF) run signoff/sbd_b0.toml -j $(SIGNOFF_THREADS) --out build/signoff/sbd_b0
+
+b0-count:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/b0_count.tcl RUN_LOG_NAME_STEM=b0_count \
+	  B0_SPEF_DIR=$(CURDIR)/build/signoff/sbd_b0/parasitics
+
+signoff: final
+	status=0; \
+	$(MAKE) signoff-a0 || status=1; \
+	$(MAKE) signoff-b0 || status=1; \
+	$(MAKE) b0-count || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

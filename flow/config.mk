@@ -53,9 +53,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Constraint variables read by the SDC
 # The flow leaves scan_en free so that shift paths get hold repair, and
-# repairs data slew to the B0 figure.
+# repairs hold and data slew to the B0 figures, so that the B0 ECO starts
+# from a database that already meets most of them.
 export SCAN_EN_FREE = 1
 export MAX_DATA_TRANSITION = 100
+export HOLD_UNCERTAINTY = 10
+
+# Reports
+# Sign-off judges the layout, and the stock metrics report takes about
+# four minutes a stage at this size.
+export SKIP_REPORT_METRICS = 1
 
 # Synthesis
 # The block is one flat level. The stock adder map (FAx1, HAxp5) is slow at
@@ -84,6 +91,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SBD_FLOW)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 12
+
+# Clock tree
+# The SDC is sourced again once the tree is built, so that the port budgets
+# count from the registers' real clock arrival. Timing repair then runs in
+# the hook, on top of the flow's own hold margin for the gap to sign-off.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(SBD_FLOW)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(SBD_FLOW)/scripts/cts_post.tcl
+export SBD_SDC_FILE = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2

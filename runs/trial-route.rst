@@ -5,7 +5,7 @@ The plan turns the two record macros (R90 above R270) so that the strip's
 height follows from 52% utilization, and asks for a global and detailed
 route of the first floorplan before anything else is built on it, to show
 that the turned macros' pins are reached (review finding R5). We ran
-``make route`` on the placed database (real RTL as of 17:56, 64 entries, no
+``make trial-route`` (then named ``make route``) on the placed database (real RTL as of 17:56, 64 entries, no
 clock tree, four threads) and on a stub with the same ports and macros.
 
 With the kit's ``fakeram_256x128`` abstract, pin access stopped at once::

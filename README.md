@@ -73,7 +73,7 @@ rumur.
 | `make bench` | the testbench's eleven runs only |
 | `make model` | both Murphi models with rumur (outside CI, about two minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, in `build/flow` |
-| `make route` | the trial global and detailed route of the placed design |
+| `make trial-route` | the trial global and detailed route of the placed design |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make picture` | `doc/layout.png` from the placed database |
 | `make fourstate` | the four-state simulation of reset in Icarus |
