@@ -3,7 +3,7 @@ kemnay-sbd integration notes
 ============================
 
 The block (``sbd_top``) is hardened flat as one macro, a 4:1 strip whose core
-is about 343 by 86 um. The entropy decoder and MC fetch abut its north edge
+is 359.3 by 89.9 um (die). The entropy decoder and MC fetch abut its north edge
 and reconstruction its south edge. Revisions A0 and B0 have the same RTL,
 footprint and pins. B0 is an ECO on the routed A0 database that moves no macro
 or pin, so the notes below hold for both.
@@ -83,10 +83,13 @@ West         ``s_axi_*``, ``clk``, ``axi_clk``, ``rst_n``,     135
 
 The east edge has no signal pins. Signals inside the block use M1 to M7.
 
-The pin orders for both neighbours (the north edge for the entropy decoder and
-MC fetch, the south edge for reconstruction) are generated from the placed
-pins of each revision. They will be delivered with that revision's hand-off
-views (GDS, LEF, Liberty, netlist, SPEF and SDC), which ``make`` builds.
+The pin orders are generated from the placed pins by ``make pin-order``
+(``scripts/pin_order.tcl``) into ``doc/pin_order_north.txt`` (entropy decoder
+and MC fetch), ``doc/pin_order_south.txt`` (reconstruction) and
+``doc/pin_order_west.txt`` (AXI4-Lite, clocks, resets and scan). Each lists the
+pins from west to east (south to north on the west edge) with direction,
+layer and position. The committed files come from the routed A0 database.
+B0 moves no pin, so they hold for both revisions.
 
 Power
 =====
@@ -102,10 +105,14 @@ Macro                    Count   Each         Total
 ``fakeram7_128x64``      1       2 mW         2 mW
 ======================== ======= ============ ========
 
-The cells' share comes from the activity of the sustained workload run. The
-3% static drop per rail is the block's share, measured from its power
-pins. The SoC's drop up to those pins adds to it, so the SoC grid must be
-budgeted for its level with that sum in mind. The macros have a typical
+The block's supply pins are its vertical M7 straps, a VDD and a VSS strap
+every 10.8 um across the whole strip. The SoC is expected to pass over the
+block on M8 with each rail at least every 21.6 um and to drop onto every M7
+strap of the same net that it crosses. Sign-off feeds the block at exactly
+those crossings. The cells' share of the power comes from the activity of the
+sustained workload run. The 3% static drop per rail is the block's share,
+measured from those feed points. The SoC's drop down to M8 adds to it, so the
+SoC grid must be budgeted for its level with that sum in mind. The macros have a typical
 view only, so the block's figures are estimates.
 
 Scan
@@ -117,4 +124,7 @@ shift and must be 0 in functional mode. It also serves as the test enable of
 each clock gate. Both clocks run at 100 MHz during shift, and a chain that
 passes from one clock to the other does so through a lockup latch. The kit's
 scan flop has only an inverting output, so a chain may invert. Scan insertion
-reports each chain's length and polarity for the pattern generator.
+reports each chain's order (``scan_chains.txt`` beside the database), and
+``make scan-shift`` reports each chain's length and polarity for the pattern
+generator. The four reset-synchroniser flops that are set asynchronously are
+not on any chain.

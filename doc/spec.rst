@@ -386,14 +386,28 @@ record, so no crossing path runs along the strip. Status bits and counters
 stay in the ``clk`` domain, because a one-cycle core event can fall between two
 ``axi_clk`` edges, and are read over the same short path.
 
-``clk`` enters at the west edge and runs the strip on a buffered trunk on the
-upper layers. The ``axi_clk`` tree is small and sits at the west end, and its
-insertion delay is built up to meet the ``clk`` tree at the crossing
-registers. The SRAM clock pins are hung on the register tree after it is
-built, about 25 ps ahead of the registers that drive them. This removes most
-hold buffers from the SRAM inputs (50 ps hold in the macro view). It costs the
-write side 25 ps of setup and gives the read side 25 ps. Flops and clock
-buffers are LVT. Clock nets have a maximum transition of 100 ps.
+``clk`` enters at the west edge. The tree builder makes one tree for the
+clock gates and the free registers, and a tree behind each of the 143 gates
+that remain after synthesis, from LVT ``BUFx12`` buffers with the clock wires
+estimated on M5. Three steps then follow in the flow's own hook, before any
+timing repair:
+
+#. The ``axi_clk`` tree is small and sits at the west end, so its registers
+   are clocked about 300 ps before the mean ``clk`` register at the slow
+   corner. Buffers are added at the ``axi_clk`` root until the two means meet
+   (13 buffers, leaving ``axi_clk`` 10 ps later than ``clk``), because
+   registers of the two clocks exchange data at the crossings.
+#. The SRAM clock pins are taken off the tree before it is built, because the
+   tree builder would give the macros a tree of their own and clock them well
+   before their registers. Each is then hung, through one buffer beside the
+   pin, on the free ``clk`` tree net that lands it about 25 ps ahead of the
+   mean clock of the registers that drive its inputs. This removes most hold
+   buffers from the SRAM inputs (50 ps hold in the macro view). It costs the
+   write side 25 ps of setup and gives the read side 25 ps.
+#. The constraints are read again with the tree built, so that every port
+   budget counts from the registers' real mean clock arrival.
+
+Clock nets have a maximum transition of 100 ps.
 
 Resets
 ======
@@ -439,6 +453,23 @@ inverting output, so the chains invert. In ``shift`` both clocks run at
 100 MHz and ``scan_en`` is held at 1 by case analysis. In ``func`` it is held
 at 0. The RTL ties ``scan_in`` off and drives ``scan_out`` low until scan
 insertion.
+
+Every flop is on a chain except the four flops of the two reset
+synchronisers that are set asynchronously by the raw reset (the first and the
+ready stage of each ``reset_sync``). The kit has no scan flop with an
+asynchronous set or reset, so these stay plain flops. The third stage of each
+synchroniser is a scan flop. No chain ends on a synchroniser's first stage.
+
+The chains are first stitched before the clock tree exists, so consecutive
+flops of a chain often hang on different branches of the tree, and those
+shift paths need hold buffers (5,346 of the 7,326 after the tree in the first
+full pass). Once the tree is built, each single-clock segment of a chain is
+therefore stitched again by clock leaf: the flops of one leaf net stay
+together in their old order, and the next leaf is the one with the lowest
+cost, counted as the distance to it plus 5 um for every tree stage that the
+two leaves do not share. Members, lengths, the end buffers and the lockup
+latch stay as they were. This cuts the changes of leaf along the chains from
+7,861 to 2,331 and roughly doubles the scan wire (19.9 to 41.6 mm).
 
 Timing budgets
 ==============
@@ -551,14 +582,36 @@ The grid has M1 and M2 follow-pin rails on each row and M5 and M6 straps over
 the whole core. The upright banks and the queue have horizontal M4 rails,
 which the vertical M5 straps join. The turned record macros have vertical M4
 rails, so the horizontal M6 straps join them, and their pins are reached from
-M5. Upper straps on M8 and M9, above the signal layers, feed the mesh and are
-sized for the specification's 3% static drop per rail.
+M5. Vertical M7 straps, 0.544 um wide, a VDD and a VSS strap 0.32 um apart
+every 10.8 um, carry the block's supply pins. Signals also use M7, so the grid stops
+there.
+
+The SoC's grid passes over the block on M8 with each rail every 21.6 um and
+drops onto every M7 strap of its net that it crosses. Sign-off feeds each
+rail at exactly those crossings (132 points a rail, ``signoff/sbd_power.toml``,
+generated from the floorplan database by ``make power-sources``), so that the
+drop includes the M7 straps and everything below them. The SoC's own drop
+down to M8 comes on top and is the SoC's share.
 
 The drop is analysed with all macros active at their stated power, which is
 36 mW in all (8 banks at 3 mW, 2 record macros at 5 mW and the queue at
 2 mW), with the cells' power taken from the sustained workload's activity.
-The 3% is the block's share, measured from its power pins. The macros have a
-typical view only, so the drop at the macros is an estimate.
+The 3% is the block's share, measured from those feed points. The macros have
+a typical view only, so the drop at the macros is an estimate.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit dea1331, whose RTL is the one taken to GDS in the
+first full pass. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and its commit message gives that reason.
+At freeze the bench's eleven runs reach 100% of the RTL's lines and 99.2% of
+its branches (``make coverage``). The five branches left are hold arms of
+registers in ``axi_regs`` behind a clock gate that opens only with the same
+condition or the reset, so with ``scan_en`` low the arm is never clocked. Two
+of them, in the ``BAD_TAGS`` and ``RECORD_ERRORS`` counters, are also reached
+at a saturated count, which takes 2^32 - 1 errors. No exclusion is set. CI
+runs the coverage check from freeze on.
 
 Implementation notes
 ====================

@@ -20,4 +20,6 @@ bench, first integration     b25ce3c  RTL simulation    n/a      n/a   n/a      
 ``.ci/run``, clean clone     dea1331  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *CI in a clean clone*
 own checks on bad inputs     dea1331  placed database   n/a      n/a   n/a      n/a      n/a   n/a       *Own checks on a bad input*
 ``make fourstate``           dea1331  RTL simulation    n/a      n/a   n/a      n/a      n/a   n/a       *Four-state simulation after reset*
+``make cts``                 e99c4a5  clock tree        +6.6     0     +3.1     n/a      n/a   17,582    *Clock trees of the first full pass*
+``make grt``                 e99c4a5  global route      +2.6     0     +5.0     0        n/a   n/a       *Clock trees of the first full pass*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -24,7 +24,7 @@ proc sbd_centre {box} {
 
 proc sbd_add_buffer {name input x y} {
   set inst [odb::dbInst_create $::sbd_block $::sbd_buffer $name]
-  set output [odb::dbNet_create $::sbd_block $name]
+  set output [odb::dbNet_create $::sbd_block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -186,6 +186,9 @@ foreach entry $macros {
   set reached [sbd_arrival [[$inst findITerm clk] getName] clk]
   puts [format "SRAM clock %-44s target %6.1f ps reached %6.1f ps" [$inst getName] $target $reached]
 }
+
+# Scan chains by clock leaf
+source $::env(SBD_FLOW)/scripts/scan_restitch.tcl
 
 # Port budgets from the built tree
 set ::clock_tree_built 1

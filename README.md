@@ -69,12 +69,16 @@ rumur.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI: `make function`, `make fourstate`, then the flow through placement with its checks (`flow-ci`), then `make early` |
-| `make function` | `signoff run signoff/sbd.toml --only lock,design,bench,mutants` |
-| `make bench` | the testbench's eleven runs only |
+| `make function` | `signoff run signoff/sbd.toml --only lock,design,bench,mutants,coverage` |
+| `make bench`, `make coverage` | the testbench's eleven runs, or their coverage, only |
 | `make model` | both Murphi models with rumur (outside CI, about two minutes) |
-| `make synth`, `make floorplan`, `make place` | the flow by stage, in `build/flow` |
-| `make trial-route` | the trial global and detailed route of the placed design |
-| `make early` | `signoff run --early` on the globally placed database |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage, in `build/flow` |
+| `make signoff` | the flow to GDS, then `signoff run` on A0 (`signoff/sbd.toml`) and on B0's configuration, B0's count of changes and the own checks (hours) |
+| `make own-checks` | scan shift through every chain, SLVT share, hold-buffer area, starting utilization and the four-state simulation, with their misses merged into `signoff/pending` |
+| `make b0-count` | the repairs B0 needs, made in a scratch session on A0's routed database and counted |
+| `make pin-order`, `make power-sources` | the neighbours' pin orders in `doc/`, and sign-off's supply feed points, from the layout |
+| `make trial-route` | the trial global and detailed route of the placed design, for macro pin access |
+| `make early` | `signoff run --early` on the placed database |
 | `make picture` | `doc/layout.png` from the placed database |
 | `make fourstate` | the four-state simulation of reset in Icarus |
 
@@ -91,6 +95,6 @@ clean clone*).
 | `models/` | the Murphi models of the unit protocol |
 | `doc/` | the specification, ports and registers, integration notes and review table |
 | `flow/` | constraints by mode and the ORFS configuration and hooks |
-| `scripts/` | the project's own checks of the flow and the floorplan |
+| `scripts/` | the project's own checks (flow, floorplan, layout targets, scan shift, four-state reset) and the pin-order and feed-point generators |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
