@@ -41,11 +41,11 @@ ci: function fourstate flow-ci early
 clean:
 	rm -rf build/flow build/signoff build/model
 
-# Layout picture of the placed design (doc/layout.png)
+# Layout picture of the routed design (doc/layout.png)
 picture:
-	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def build/place.def' > build/picture.tcl
+	echo 'read_db $(FLOW_RESULTS)/6_final.odb; write_def build/final.def' > build/picture.tcl
 	openroad -no_splash -exit build/picture.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py build/place.def doc/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py build/final.def doc/layout.png
 
 # Four-state simulation in Icarus: no control output unknown after reset
 fourstate:
