@@ -414,14 +414,15 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` are each synchronised to their own clock by
 ``reset_sync``, which has three flops. Two form the synchroniser, set
-asynchronously by the raw reset and released synchronously. The second of
-them drives ``rst_ready``, which resets the ready registers. A third, plain
-flop samples the first stage and drives ``rst``, which resets the logic.
-``rst_ready`` is therefore asserted one edge before ``rst``, so a ready is
-already low at the edge at which the logic behind it is cleared, and both are
-released on the same edge. ``reset_sync`` has no test bypass. Flops that need
-a reset take it synchronously, because the kit has no scan flop with an
-asynchronous reset.
+asynchronously by the raw reset and released synchronously, and the first
+of them feeds nothing but the second. A third, plain flop samples the second
+stage and drives ``rst``, which resets the logic. ``rst_ready``, which resets
+the ready registers, is the OR of the second stage and ``rst``. It is
+therefore asserted one edge before ``rst``, so a ready is already low at the
+edge at which the logic behind it is cleared, and it is released on the same
+edge as ``rst``. ``reset_sync`` has no test bypass. Flops that need a reset
+take it synchronously, because the kit has no scan flop with an asynchronous
+reset.
 
 MC fetch, reconstruction and the entropy decoder share ``rst_n``, so no return
 for an earlier request arrives after a core reset and the first record after

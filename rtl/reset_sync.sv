@@ -21,14 +21,15 @@ module reset_sync (
     end
   end
 
-  // The logic reset samples the first stage beside ready_stage, so it releases on the
-  // same edge but asserts one edge later. Ready registers are then already low on the
-  // edge at which the logic behind them is cleared.
+  // The logic reset is one flop behind the synchroniser, so it asserts and
+  // releases one edge after ready_stage. The ready reset holds until the logic
+  // reset has released, so a ready register is low on the edge at which the
+  // logic behind it is cleared and never rises before that logic is out of reset.
   always_ff @(posedge clk) begin
-    logic_stage <= first_stage;
+    logic_stage <= ready_stage;
   end
 
   assign rst = logic_stage;
-  assign rst_ready = ready_stage;
+  assign rst_ready = ready_stage | logic_stage;
 
 endmodule
