@@ -603,9 +603,12 @@ a typical view only, so the drop at the macros is an estimate.
 RTL freeze
 ==========
 
-The RTL is frozen at commit dea1331, whose RTL is the one taken to GDS in the
-first full pass. From here on an RTL change needs a reason from a report, a
-review finding or a failing test, and its commit message gives that reason.
+The RTL is frozen at commit a639193. The first full pass to GDS was made from
+commit dea1331's RTL, and its sign-off crossings check found that the first
+stage of each reset synchroniser fed two flops, which a639193 corrects. From
+here on an RTL change needs a reason from a report, a review finding or a
+failing test, and its commit message gives that reason.
+
 At freeze the bench's eleven runs reach 100% of the RTL's lines and 99.2% of
 its branches (``make coverage``). The five branches left are hold arms of
 registers in ``axi_regs`` behind a clock gate that opens only with the same

@@ -9,55 +9,53 @@ fragment, collects the predicted samples in an eight-bank store and sends
 each finished unit to reconstruction in Z order. It is one flat block with
 eleven SRAM macros in a 4:1 strip, built for ASAP7 at 1.0 GHz.
 
-![Placed design, west (AXI, clocks, scan) on the left](doc/layout.png)
+![Routed design, west (AXI, clocks, scan) on the left](doc/layout.png)
 
-The picture is the placed database at `SEQ_ENTRIES` = 56, drawn by
-`make picture`: the eight prediction banks in facing pairs along the middle,
-the fragment queue east of them, and the two record macros turned and
-stacked at the east end.
+The picture is the routed database of the first full pass before filler
+cells, drawn by `make picture`: the eight prediction banks in facing pairs
+along the middle, the fragment queue east of them, and the two record
+macros turned and stacked at the east end. The cells are densest at the west
+end (AXI registers, crossings and scan entry) and along the north edge under
+the `mi` and `pred` pins, and the east end beside the record macros is
+nearly empty.
 
 ## Status
 
-The RTL, testbench, protocol models and constraints are in, and the design
-is placed. It has not been routed to GDS, so nothing here is signed off:
-no run of `signoff run signoff/sbd.toml` has given SIGNOFF PASS.
+The RTL is frozen at commit a639193 (see the specification, section RTL
+freeze). The RTL before it, commit dea1331's, has been taken to GDS once at
+full size (the first full pass, run record *First full pass to GDS*): 63,765
+cells and 11 macros, detailed routing with no violation. Nothing here is
+signed off. No run of `signoff run signoff/sbd.toml` has given SIGNOFF PASS,
+and the full run of both modes on this GDS is not complete. What the
+sign-off groups and the own checks found on it is below and in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 | bench run `test=workload` in `make function`, clean clone of commit cf30e51 |
+| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 | bench run `test=workload` in `make function`, CI in a clean clone of commit 93d0743 |
 | Unit rate, all-4x4 inter stream | at most 768 cycles a unit | 768.0 | bench run `test=review`, same run |
 | Record to first request | within 8 cycles | held by an assertion (at most 8) in every run | every bench run, same run |
 | Bench | every run passes | 11 of 11 | same run |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | same run |
-| Cell count | about 50,000 | 49,804 at synthesis | run record *Cell count against SEQ_ENTRIES* |
-| Core clock at SS with OCV | 1.0 GHz | +100.3 ps worst setup slack, placed, ideal clocks | `make place`, commit cf30e51 |
-| SLVT share | at most 28% of cells | 3.0% of placed cells | `make place`, commit cf30e51 |
-| Outline | 4:1 strip, 52% start | 359.3 x 89.9 um, 52% target | `make place`, commit cf30e51 |
-| Hold, both revisions | 5 ps (A0), 10 ps (B0) | not measured: no clock tree yet | open |
-| Max transition | 100 ps clock, 150 ps (A0) / 100 ps (B0) data | not measured after the tree | open |
-| Static IR drop | 3% per rail | not run | open |
-| Hold buffers | under 8% of cell area | not run | open |
-| Scan | 12 chains | 12 chains stitched after global placement | `make place`, commit cf30e51 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `make coverage`, same run |
+| Cell count | about 50,000 | 49,804 at synthesis, 63,765 routed (7,867 hold buffers) | run records *Cell count against SEQ_ENTRIES*, *First full pass to GDS* |
+TIMING_ROWS
+| SLVT share | at most 28% of cells | 2.96% of routed cells | `make check-layout` on the first pass |
+| Hold buffers | under 8% of cell area | 6.49% (7,867 buffers); 2.15% at global route of the second pass | `make check-layout`, run record *Scan chains stitched again after the tree* |
+| Outline | 4:1 strip, 52% start | 359.3 x 89.9 um, 51.98% at the floorplan | `make check-layout` on the first pass |
+| Routing | M1 to M7, no violation | 0 router violations, 0 overflow, M7 top | `make route`, first pass |
+| Scan | 12 chains, within 10% | 12 chains of 839 and 840 | `make place`; shift simulation in *What is open* |
 | Control outputs after reset | never unknown | known from the fourth core edge of reset | `make fourstate` (Icarus), run record *Four-state simulation after reset* |
 
 Figures that rest on the SRAM macros carry a 10% derate on a typical-only
 view, so they are estimates.
 
+Flat timing across a hierarchy does not apply: the block is one flat level,
+and sign-off times it whole.
+
 ## What is open
 
-- Clock trees, routing, GDS and a full `signoff run` in both modes
-  (`func`, `shift`) are not done. The A0 and B0 sign-off and the B0 ECO
-  follow from them.
-- Coverage has not been measured, and RTL freeze is not declared.
-- The scan shift simulation and the other own checks of the sign-off plan
-  (SLVT share, hold-buffer share, starting utilization against 52%) are not
-  written yet; the four-state simulation is (`make fourstate`).
-- Pin orders for the neighbours are not generated yet.
-- Review finding R5 is only partly closed. With the kit's abstract of the
-  256x128 macro the router reaches no pin of a turned record macro, so the
-  flow uses a run-time copy of that abstract with M4 cleared for 0.1 um along
-  the pin edge. That assumes the macro's own M4 stops there, which must be
-  confirmed (run record *Trial route of the first floorplan*).
+OPEN_ITEMS
 
 ## Running it
 
