@@ -41,11 +41,11 @@ ci: function fourstate flow-ci early
 clean:
 	rm -rf build/flow build/signoff build/model
 
-# Layout picture of the routed design (doc/layout.png)
+# Layout picture of the routed design before filler cells (doc/layout.png)
 picture:
-	echo 'read_db $(FLOW_RESULTS)/6_final.odb; write_def build/final.def' > build/picture.tcl
+	echo 'read_db $(FLOW_RESULTS)/5_2_route.odb; write_def build/route.def' > build/picture.tcl
 	openroad -no_splash -exit build/picture.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py build/final.def doc/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py build/route.def doc/layout.png
 
 # Four-state simulation in Icarus: no control output unknown after reset
 fourstate:
@@ -65,7 +65,7 @@ scan-shift:
 	scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.txt > $(OWN)/scan_shift.log 2>&1; \
 	  status=$$?; tail -15 $(OWN)/scan_shift.log; \
 	  if [ $$status -eq 0 ]; then : > $(OWN)/scan_shift.txt; \
-	  else echo "scan_shift  $$(grep -m1 -E 'FAIL|scan_shift:' $(OWN)/scan_shift.log)" > $(OWN)/scan_shift.txt; fi; \
+	  else echo "scan_shift  $$(grep 'scan_shift:' $(OWN)/scan_shift.log | tail -1)" > $(OWN)/scan_shift.txt; fi; \
 	  exit $$status
 
 check-layout:

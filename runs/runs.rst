@@ -22,4 +22,10 @@ own checks on bad inputs     dea1331  placed database   n/a      n/a   n/a      
 ``make fourstate``           dea1331  RTL simulation    n/a      n/a   n/a      n/a      n/a   n/a       *Four-state simulation after reset*
 ``make cts``                 e99c4a5  clock tree        +6.6     0     +3.1     n/a      n/a   17,582    *Clock trees of the first full pass*
 ``make grt``                 e99c4a5  global route      +2.6     0     +5.0     0        n/a   n/a       *Clock trees of the first full pass*
+``make route``, ``final``    e99c4a5  GDS               +2.6     0     +5.0     0        0     17,628    *First full pass to GDS*
+``signoff`` groups, A0       e99c4a5  sign-off timing   +9.6     0     -11.7    n/a      0     n/a       *First full pass to GDS*
+``signoff`` timing, B0       e99c4a5  sign-off timing   +9.6     0     -16.7    n/a      n/a   n/a       *B0's changes counted on A0's first full pass*
+``make b0-count``            e99c4a5  scratch ECO       +4.0     0     0.0      n/a      n/a   n/a       *B0's changes counted on A0's first full pass*
+restitch, scratch            e99c4a5  clock tree        -12.5    n/a   n/a      n/a      n/a   n/a       *Scan chains stitched again after the tree*
+``make cts``, ``grt`` (2)    e3d183a  global route      +2.6     0     +5.0     0        n/a   n/a       *First full pass to GDS*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

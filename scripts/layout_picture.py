@@ -17,6 +17,10 @@ lefs += [os.path.join(platform, name + ".lef") for name in ("fakeram_256x64", "f
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
+# Cells and macros only: the routed wires would cover the whole strip
+options.lefdef_config.produce_routing = False
+options.lefdef_config.produce_special_routing = False
+options.lefdef_config.produce_via_geometry = False
 
 view = lay.LayoutView()
 view.load_layout(def_file, options, True)

@@ -46,11 +46,30 @@ repair_timing -hold -hold_margin 0 -verbose
 report_worst_slack -min
 report_worst_slack -max
 
-# Count by unit: the first level of the name of the instance that an added
-# cell drives, or of the resized instance itself
+# Count by unit: for an added cell, the first unit (an instance name that
+# starts with u_) found downstream through other buffers; for a resized
+# one, its own unit
 proc sbd_unit {name} {
   set name [string map {\\ {}} $name]
+  if {![string match u_* $name]} { return "" }
   return [lindex [split $name .] 0]
+}
+proc sbd_load_unit {inst} {
+  set queue [list $inst]
+  for {set step 0} {$step < 20 && [llength $queue]} {incr step} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set unit [sbd_unit [[$load getInst] getName]]
+        if {$unit ne ""} { return $unit }
+        lappend queue [$load getInst]
+      }
+      if {[llength [[$iterm getNet] getBTerms]]} { return "(ports)" }
+    }
+  }
+  return "(other)"
 }
 set added 0
 set resized 0
@@ -59,20 +78,12 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     incr added
-    set unit "(none)"
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          set unit [sbd_unit [[$load getInst] getName]]
-          break
-        }
-      }
-    }
-    dict incr units "$unit added"
+    dict incr units "[sbd_load_unit $inst] added"
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr resized
-    dict incr units "[sbd_unit $name] resized"
+    set unit [sbd_unit $name]
+    if {$unit eq ""} { set unit [sbd_load_unit $inst] }
+    dict incr units "$unit resized"
   }
 }
 

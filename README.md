@@ -39,7 +39,11 @@ sign-off groups and the own checks found on it is below and in
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | same run |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `make coverage`, same run |
 | Cell count | about 50,000 | 49,804 at synthesis, 63,765 routed (7,867 hold buffers) | run records *Cell count against SEQ_ENTRIES*, *First full pass to GDS* |
-TIMING_ROWS
+| Core clock at SS with OCV | 1.0 GHz, 30 ps setup uncertainty | setup met in both modes: +9.6 ps (`func`, SS), +23.7 ps (`shift`, SS) | `signoff run --only timing` on the first pass |
+| Hold | 5 ps (A0), 10 ps (B0) uncertainty | A0 -11.7 ps on 33 endpoints (clk to axi_clk into `s_axi_rdata`); B0 -16.7 ps on 92 at FF | same run, and the B0 configuration on A0's database |
+| Max transition | 100 ps clock, 150 ps (A0) / 100 ps (B0) data | A0: 20 pins over at SS, worst `rc_mi_data[93]` 208 ps; B0: 228 pins over at SS | same runs |
+| B0 changes | at most 3% of instances | 195 (175 added, 20 resized), 0.13% of A0's instances | `make b0-count` on the first pass |
+| Static IR drop | 3% per rail | not measured: the first pass's netlist does not read (see *What is open*) | open |
 | SLVT share | at most 28% of cells | 2.96% of routed cells | `make check-layout` on the first pass |
 | Hold buffers | under 8% of cell area | 6.49% (7,867 buffers); 2.15% at global route of the second pass | `make check-layout`, run record *Scan chains stitched again after the tree* |
 | Outline | 4:1 strip, 52% start | 359.3 x 89.9 um, 51.98% at the floorplan | `make check-layout` on the first pass |
@@ -55,7 +59,42 @@ and sign-off times it whole.
 
 ## What is open
 
-OPEN_ITEMS
+The full `signoff run` of both modes on a GDS has not been completed and
+recorded. On the first full pass the sign-off groups were run one by one
+(`--only timing`, `layout`, `decks`, `logic`, `gatesim`, each with its own
+`--out`). These passed: placement, macros, grid, routing (no router
+violation, no open or short), LVS, corners and the synthesized-netlist
+gate simulation. DRC had not finished. What failed is listed with its figure
+in `signoff/pending`:
+
+- The clock-tree hook named the output net of each buffer it adds after the
+  buffer. Sign-off's extraction leaves those 24 nets unannotated, and Yosys,
+  Verilator and Icarus refuse the written netlist, so equivalence, the
+  netlist-against-RTL check, gate simulation of the final netlist, power,
+  IR drop and the scan shift simulation could not run. On a copy with those
+  nets renamed, equivalence, the RTL check and all 22 gate-simulation runs
+  passed. The hook names the nets `NAME_out` now.
+- On that copy the crossings check found the first stage of each reset
+  synchroniser feeding two flops. The RTL is corrected (commit a639193) and
+  frozen there; the layout has not been rebuilt from it.
+- Hold misses by 11.7 ps on 33 crossing endpoints from `clk` to `axi_clk`,
+  and 20 output pins exceed the 150 ps data slew (worst `rc_mi_data[93]`,
+  208 ps). B0's figures add 59 hold endpoints and 208 slew pins.
+- The second pass, with the chains stitched again after the tree, has been
+  taken through global routing only (the tree and global-route steps added
+  2,402 hold buffers in place of 7,633,
+  0 overflow, setup +2.6 ps). Detailed routing of the first pass took three
+  hours on twelve threads.
+- The B0 ECO itself is not written. `make b0-count` makes B0's repairs in a
+  scratch session on A0's routed database and counts them.
+- Review finding R5 is only partly closed. With the kit's abstract of the
+  256x128 macro the router reaches no pin of a turned record macro, so the
+  flow uses a run-time copy of that abstract with M4 cleared for 0.1 um along
+  the pin edge, and sign-off reads that copy. That assumes the macro's own
+  M4 stops there, which must be confirmed (run record *Trial route of the
+  first floorplan*).
+- The four flops of the reset synchronisers that are set asynchronously are
+  not scanned, because the kit has no scan flop with an asynchronous set.
 
 ## Running it
 
