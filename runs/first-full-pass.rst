@@ -63,6 +63,10 @@ grid                   pass     7 of 7
 routing                pass     no router violation, no open or short
 lvs                    pass     7 of 7
 corners                pass     11 of 11
+sdc, constrained,      pass     23, 19 and 3 items
+exceptions
+clocks                 fail     clock-pin slew 90.2 ps at TT on 87 pins (limit 60);
+                                skew 107 ps, port skew 41.6 ps pass
 slack, setup           pass     +9.6 ps ``func`` SS, +23.7 ps ``shift`` SS
 slack, hold            fail     -11.7 ps at FF, 33 endpoints ``clk`` to ``axi_clk``
 electrical             fail     20 pins over 150 ps at SS, worst ``rc_mi_data[93]``
@@ -78,7 +82,10 @@ drc                    open     not finished when this record was written
 
 On a scratch copy of the final database with those 24 nets renamed, the
 logic and simulation checks ran: equivalence (6 of 6), the RTL check (6 of
-6) and gate simulation (22 of 22) passed. Structure listed the scan lockup
+6) and gate simulation (22 of 22) passed, and power and IR drop were
+measured: 79.5 mW on the workload (67.5 mW in the macros at the
+specification's figures) and a static drop of 1.46% (9.2 mV), fed at the
+132 M7 points of each rail. Structure listed the scan lockup
 latch, the constant bit 0 of both AXI responses and 14 AXI input bits that no
 register stores, which the configuration now allows with their reasons.
 Crossings failed both resets::
@@ -88,3 +95,10 @@ Crossings failed both resets::
 
 The RTL was corrected at commit a639193 and frozen there. The clock-tree hook
 now names the nets ``NAME_out``. Neither fix is in this layout.
+
+Sign-off places the ``axi_clk`` registers 42 ps after the ``clk`` registers
+at the slow corner (0.439 against 0.397 ns mean arrival), where the flow's
+own estimate after the root buffers was 10 ps. The hold misses from ``clk``
+into ``s_axi_rdata`` follow from that gap, and the 13 root buffers' nets are
+among the 24 that sign-off could not annotate, so the gap is measured again
+on the next pass before the root is changed.

@@ -41,9 +41,9 @@ sign-off groups and the own checks found on it is below and in
 | Cell count | about 50,000 | 49,804 at synthesis, 63,765 routed (7,867 hold buffers) | run records *Cell count against SEQ_ENTRIES*, *First full pass to GDS* |
 | Core clock at SS with OCV | 1.0 GHz, 30 ps setup uncertainty | setup met in both modes: +9.6 ps (`func`, SS), +23.7 ps (`shift`, SS) | `signoff run --only timing` on the first pass |
 | Hold | 5 ps (A0), 10 ps (B0) uncertainty | A0 -11.7 ps on 33 endpoints (clk to axi_clk into `s_axi_rdata`); B0 -16.7 ps on 92 at FF | same run, and the B0 configuration on A0's database |
-| Max transition | 100 ps clock, 150 ps (A0) / 100 ps (B0) data | A0: 20 pins over at SS, worst `rc_mi_data[93]` 208 ps; B0: 228 pins over at SS | same runs |
+| Max transition | 100 ps clock, 150 ps (A0) / 100 ps (B0) data | A0: 20 data pins over at SS, worst `rc_mi_data[93]` 208 ps; B0: 228 pins over at SS; clock pins at TT up to 90.2 ps against sign-off's 60 ps on 87 pins | same runs |
 | B0 changes | at most 3% of instances | 195 (175 added, 20 resized), 0.13% of A0's instances | `make b0-count` on the first pass |
-| Static IR drop | 3% per rail | not measured: the first pass's netlist does not read (see *What is open*) | open |
+| Static IR drop | 3% per rail | 1.46% (9.2 mV) at 79.5 mW, fed at the 132 M7 points of each rail (estimate: macro views are typical only) | `signoff run --only power,ir` on a copy of the first pass with 24 net names repaired |
 | SLVT share | at most 28% of cells | 2.96% of routed cells | `make check-layout` on the first pass |
 | Hold buffers | under 8% of cell area | 6.49% (7,867 buffers); 2.15% at global route of the second pass | `make check-layout`, run record *Scan chains stitched again after the tree* |
 | Outline | 4:1 strip, 52% start | 359.3 x 89.9 um, 51.98% at the floorplan | `make check-layout` on the first pass |
@@ -73,13 +73,17 @@ in `signoff/pending`:
   netlist-against-RTL check, gate simulation of the final netlist, power,
   IR drop and the scan shift simulation could not run. On a copy with those
   nets renamed, equivalence, the RTL check and all 22 gate-simulation runs
-  passed. The hook names the nets `NAME_out` now.
+  passed, and power (79.5 mW) and IR drop (1.46%) were measured. The hook
+  names the nets `NAME_out` now.
 - On that copy the crossings check found the first stage of each reset
   synchroniser feeding two flops. The RTL is corrected (commit a639193) and
   frozen there; the layout has not been rebuilt from it.
-- Hold misses by 11.7 ps on 33 crossing endpoints from `clk` to `axi_clk`,
-  and 20 output pins exceed the 150 ps data slew (worst `rc_mi_data[93]`,
-  208 ps). B0's figures add 59 hold endpoints and 208 slew pins.
+- Hold misses by 11.7 ps on 33 crossing endpoints from `clk` to `axi_clk`
+  (sign-off sees `axi_clk` 42 ps later than `clk` at the registers, where
+  the flow saw 10 ps), 20 output pins exceed the 150 ps data slew (worst
+  `rc_mi_data[93]`, 208 ps), and 87 clock pins exceed sign-off's 60 ps clock
+  slew at the typical corner (up to 90.2 ps). B0's figures add 59 hold
+  endpoints and 208 slew pins.
 - The second pass, with the chains stitched again after the tree, has been
   taken through global routing only (the tree and global-route steps added
   2,402 hold buffers in place of 7,633,
