@@ -54,3 +54,18 @@ the four-state simulation to ``make ci``, passed every step with exit status
 So ``make ci`` takes about 27 minutes on this machine, above the 20 that CI
 aims at and well inside its 180. Global placement is the largest part; it
 runs timing- and routability-driven.
+
+A fourth run, in a fresh clone of commit ad437a7 (coverage in ``make
+function``, the frozen RTL, the clock-tree and restitch hooks in the flow),
+passed with exit status 0 in 21 minutes of wall time while a detailed route
+and sign-off runs shared the machine::
+
+    PASS  bench        15 of 15 items passed, 42 s
+    PASS  coverage     3 of 3 items passed, 48 s
+    PASS  mutants      2 of 2 items passed, 271 s
+    FOURSTATE PASS: every control output known after reset for 204 cycles
+    check_flow: all passed
+    check_flow: all passed
+    check_floorplan: all passed
+    PASS  sdc          23 of 23 items passed, 99 s
+    exit 0

@@ -28,4 +28,5 @@ own checks on bad inputs     dea1331  placed database   n/a      n/a   n/a      
 ``make b0-count``            e99c4a5  scratch ECO       +4.0     0     0.0      n/a      n/a   n/a       *B0's changes counted on A0's first full pass*
 restitch, scratch            e99c4a5  clock tree        -12.5    n/a   n/a      n/a      n/a   n/a       *Scan chains stitched again after the tree*
 ``make cts``, ``grt`` (2)    e3d183a  global route      +2.6     0     +5.0     0        n/a   n/a       *First full pass to GDS*
+``.ci/run``, clean clone     ad437a7  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *CI in a clean clone*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -124,7 +124,7 @@ rumur.
 | `make fourstate` | the four-state simulation of reset in Icarus |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
-uses and runs `make ci`, which takes about 27 minutes (run record *CI in a
+uses and runs `make ci`, which took 21 minutes in a clean clone of ad437a7 (run record *CI in a
 clean clone*).
 
 ## Where things are
