@@ -32,11 +32,11 @@ sign-off groups and the own checks found on it is below and in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 | bench run `test=workload` in `make function`, CI in a clean clone of commit 93d0743 |
+| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 | bench run `test=workload` in `make function`, CI in a clean clone of commit ad437a7 |
 | Unit rate, all-4x4 inter stream | at most 768 cycles a unit | 768.0 | bench run `test=review`, same run |
 | Record to first request | within 8 cycles | held by an assertion (at most 8) in every run | every bench run, same run |
 | Bench | every run passes | 11 of 11 | same run |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | same run |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 (one new survivor since the reset change, listed in `tb/README.rst`) | same run |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `make coverage`, same run |
 | Cell count | about 50,000 | 49,804 at synthesis, 63,765 routed (7,867 hold buffers) | run records *Cell count against SEQ_ENTRIES*, *First full pass to GDS* |
 | Core clock at SS with OCV | 1.0 GHz, 30 ps setup uncertainty | setup met in both modes: +9.6 ps (`func`, SS), +23.7 ps (`shift`, SS) | `signoff run --only timing` on the first pass |
