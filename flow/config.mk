@@ -102,6 +102,13 @@ export POST_CTS_TCL = $(SBD_FLOW)/scripts/cts_post.tcl
 export SBD_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
+# Flow-only margins set in the tree hook (see there), from the first full
+# pass's sign-off: leaf nets wider than this many um are cut in two, the
+# paths between the trees get this many ps more hold uncertainty, and output
+# ports this data slew limit in ps.
+export SBD_LEAF_SPAN = 45
+export SBD_CROSSING_HOLD_MARGIN = 30
+export SBD_OUTPUT_TRANSITION = 60
 export SETUP_SLACK_MARGIN = 10
 
 # Routing

@@ -33,6 +33,63 @@ proc sbd_add_buffer {name input x y} {
   return $inst
 }
 
+# Wide leaves
+# A gated clock with few registers spread along the strip gets leaf nets of
+# its own up to 110 um across (the writer's beat registers), whose far pins
+# missed the clock slew limit at TT by up to 30 ps on the first full pass.
+# Each leaf net whose sinks span more than SBD_LEAF_SPAN um is cut in two
+# along its longer side, each half behind a tree buffer at its centre, so
+# that every sink of the net keeps the same number of stages.
+proc sbd_split_wide_leaves {span} {
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set split 0
+  foreach net [$::sbd_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set leaf 0; break }
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {!$leaf || [llength $sinks] < 4} continue
+    set xs [lmap s $sinks {lindex $s 1}]
+    set ys [lmap s $sinks {lindex $s 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $span * 1000} continue
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set part 0
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]]] / [llength $group])}]
+      set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]]] / [llength $group])}]
+      set name sbd_leaf_split_${split}_$part
+      set inst [odb::dbInst_create $::sbd_block $master $name]
+      set output [odb::dbNet_create $::sbd_block ${name}_out]
+      $output setSigType CLOCK
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $output
+      $inst setLocation $cx $cy
+      $inst setPlacementStatus PLACED
+      foreach s $group {
+        set iterm [lindex $s 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr part
+    }
+    incr split
+  }
+  return $split
+}
+puts "wide leaves: [sbd_split_wide_leaves $::env(SBD_LEAF_SPAN)] nets cut in two"
+estimate_parasitics -placement
+
 # axi_clk built up to clk
 # The AXI registers sit at the west end, so their tree is far shorter than
 # the core tree. Buffers go in at the root until the two mean arrivals at
@@ -193,6 +250,18 @@ source $::env(SBD_FLOW)/scripts/scan_restitch.tcl
 # Port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(SBD_SDC_FILE)
+
+# Flow-only margins for the gap to sign-off, written into the stage's SDC
+# and so carried through global routing, never into the sign-off SDC:
+# - hold between the two trees: on the first full pass sign-off found the
+#   clk to axi_clk paths at least 21.7 ps worse than the flow's estimate;
+# - output ports: rc_mi_data[93], 110 um from its driver, met the flow's
+#   100 ps and reached 208 ps at sign-off.
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_skew + $::env(SBD_CROSSING_HOLD_MARGIN)}] \
+    -from [get_clocks $from] -to [get_clocks $to]
+}
+set_max_transition $::env(SBD_OUTPUT_TRANSITION) [all_outputs]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
