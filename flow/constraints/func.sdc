@@ -109,8 +109,11 @@ sbd_port_budget $core_clock 500 \
 sbd_port_budget $core_clock 200 [get_ports scan_en] {}
 
 # Resets
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$axi_clock 0 [get_ports axi_rst_n]
+# Their bound counts from the pin, so the input delay is taken at the ideal
+# clock edge and not at the registers' mean arrival, which would use up the
+# bound once the tree is built.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
 # Both resets are asynchronous and only reach the synchronisers, so they get
 # a bounded delay in place of a clocked check.
 set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
