@@ -389,14 +389,21 @@ stay in the ``clk`` domain, because a one-cycle core event can fall between two
 ``clk`` enters at the west edge. The tree builder makes one tree for the
 clock gates and the free registers, and a tree behind each of the 143 gates
 that remain after synthesis, from LVT ``BUFx12`` buffers with the clock wires
-estimated on M5. Three steps then follow in the flow's own hook, before any
+estimated on M5. Four steps then follow in the flow's own hook, before any
 timing repair:
 
+#. A gate whose few registers are spread along the strip gets leaf nets of
+   its own up to 110 um across (the writer's beat registers), and their far
+   pins reached 90 ps of clock slew at TT on the first full pass, against
+   sign-off's 60 ps. Every leaf net whose registers span more than 45 um
+   (half the perimeter of their box) is therefore cut in two along its
+   longer side, each half behind a buffer at its centre, so all registers
+   of the net keep the same number of stages (35 nets on the third pass).
 #. The ``axi_clk`` tree is small and sits at the west end, so its registers
    are clocked about 300 ps before the mean ``clk`` register at the slow
    corner. Buffers are added at the ``axi_clk`` root until the two means meet
-   (13 buffers, leaving ``axi_clk`` 10 ps later than ``clk``), because
-   registers of the two clocks exchange data at the crossings.
+   (14 buffers on the third pass), because registers of the two clocks
+   exchange data at the crossings.
 #. The SRAM clock pins are taken off the tree before it is built, because the
    tree builder would give the macros a tree of their own and clock them well
    before their registers. Each is then hung, through one buffer beside the
@@ -406,6 +413,13 @@ timing repair:
    write side 25 ps of setup and gives the read side 25 ps.
 #. The constraints are read again with the tree built, so that every port
    budget counts from the registers' real mean clock arrival.
+
+The flow's own copy of the constraints then gets two margins for the gap
+between its parasitics and sign-off's, which the sign-off constraints do not
+carry. Paths between the two clocks get 30 ps more hold uncertainty, because
+sign-off found them at least 21.7 ps worse than the flow did on the first
+pass. Outputs get a 60 ps slew limit, because ``rc_mi_data[93]``, 110 um
+from its driver, met the flow's 100 ps and reached 208 ps at sign-off.
 
 Clock nets have a maximum transition of 100 ps.
 
@@ -428,6 +442,12 @@ MC fetch, reconstruction and the entropy decoder share ``rst_n``, so no return
 for an earlier request arrives after a core reset and the first record after
 it opens a frame. What each reset alone does at the ports is given in
 *kemnay-sbd ports and registers* (section Resets).
+
+Both resets are asynchronous to the block and reach only the synchronisers,
+so instead of a clocked check they get a bound of 500 ps from the pin to the
+synchroniser flops. The bound counts from the ideal clock edge, since the
+registers' mean arrival, from which the port budgets count, is itself about
+500 ps at the slow corner.
 
 Clock gating
 ============
@@ -521,6 +541,22 @@ and data slew to 100 ps, while A0's constraints state A0's figures. The
 
 SLVT is used only where a path needs it, under 28% of cells. Hold buffers stay
 under 8% of cell area.
+
+ECO on the routed database
+--------------------------
+
+The flow repairs on estimated and then global-route parasitics, which on the
+first full pass put long port nets and the paths between the two trees well
+off sign-off's figures. The routed database therefore gets one ECO round
+(``make eco``, a flow variant of its own) before sign-off. It extracts the
+layout as sign-off does, with the kit's extraction rules and the via
+resistances that the technology LEF leaves out, and on the first pass its
+timing matched sign-off's to the picosecond (208.34 ps on
+``rc_mi_data[93]``). On those parasitics it repairs data slew to 100 ps and
+hold with 10 ps of uncertainty plus the flow's 5 ps margin, in both modes at
+once, then setup. Only the new and resized cells are legalised, every other
+cell stays locked, and only the nets whose pins changed or moved are routed
+again. Sign-off reads the variant's ``6_final`` database and GDS.
 
 Floorplan
 =========

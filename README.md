@@ -115,13 +115,14 @@ rumur.
 | `make bench`, `make coverage` | the testbench's eleven runs, or their coverage, only |
 | `make model` | both Murphi models with rumur (outside CI, about two minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage, in `build/flow` |
-| `make signoff` | the flow to GDS, then `signoff run` on A0 (`signoff/sbd.toml`) and on B0's configuration, B0's count of changes and the own checks (hours) |
+| `make eco` | the timing and slew ECO on the routed database, on extracted parasitics, into the flow variant `eco` that sign-off reads |
+| `make signoff` | the flow to GDS and the ECO, then `signoff run` on A0 (`signoff/sbd.toml`) and on B0's configuration, B0's count of changes and the own checks (hours) |
 | `make own-checks` | scan shift through every chain, SLVT share, hold-buffer area, starting utilization and the four-state simulation, with their misses merged into `signoff/pending` |
 | `make b0-count` | the repairs B0 needs, made in a scratch session on A0's routed database and counted |
 | `make pin-order`, `make power-sources` | the neighbours' pin orders in `doc/`, and sign-off's supply feed points, from the layout |
 | `make trial-route` | the trial global and detailed route of the placed design, for macro pin access |
 | `make early` | `signoff run --early` on the placed database |
-| `make picture` | `doc/layout.png` from the placed database |
+| `make picture` | `doc/layout.png` from the final database |
 | `make fourstate` | the four-state simulation of reset in Icarus |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
