@@ -69,3 +69,18 @@ and sign-off runs shared the machine::
     check_floorplan: all passed
     PASS  sdc          23 of 23 items passed, 99 s
     exit 0
+
+A fifth run, in a fresh clone of commit ba300e0 (the reset inputs delayed
+from the ideal clock edge, the ECO stage and the clock-tree hook's new
+steps), ran every step to its end with no error from make in 24 minutes
+of wall time, at lower priority beside a detailed route on twelve threads
+(the exit status itself was not captured)::
+
+    PASS  bench        15 of 15 items passed, 86 s
+    PASS  coverage     3 of 3 items passed, 97 s
+    PASS  mutants      2 of 2 items passed, 410 s
+    FOURSTATE PASS: every control output known after reset for 204 cycles
+    check_flow: all passed
+    check_flow: all passed
+    check_floorplan: all passed
+    PASS  sdc          23 of 23 items passed, 115 s
