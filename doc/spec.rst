@@ -556,7 +556,12 @@ timing matched sign-off's to the picosecond (208.34 ps on
 hold with 10 ps of uncertainty plus the flow's 5 ps margin, in both modes at
 once, then setup. Only the new and resized cells are legalised, every other
 cell stays locked, and only the nets whose pins changed or moved are routed
-again. Sign-off reads the variant's ``6_final`` database and GDS.
+again, into a flow variant of its own.
+
+The stage is not yet in sign-off's path. On the third pass its repairs
+added 391 cells, but its detailed route reported 805,195 violations a third
+of the way through its first pass over the die and was stopped, so sign-off
+reads the base variant's ``6_final`` database and GDS.
 
 Floorplan
 =========

@@ -6,8 +6,8 @@ include = ["signoff/sbd_b0.limits.toml", "signoff/sbd_common.toml", "signoff/sbd
 
 [files]
 synth = "build/flow/results/asap7/sbd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sbd/eco/6_final.odb"
-gds = "build/flow/results/asap7/sbd/eco/6_final.gds"
+odb = "build/flow/results/asap7/sbd/base/6_final.odb"
+gds = "build/flow/results/asap7/sbd/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,5 +22,5 @@ vars = { HOLD_UNCERTAINTY = "10", MAX_DATA_TRANSITION = "100" }
 # The clock tree, the pins and the outline stay as A0 left them, and only
 # sizes and buffers may change in the logic.
 [frozen]
-start = "build/flow/results/asap7/sbd/eco/6_final.odb"
+start = "build/flow/results/asap7/sbd/base/6_final.odb"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]

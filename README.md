@@ -115,8 +115,8 @@ rumur.
 | `make bench`, `make coverage` | the testbench's eleven runs, or their coverage, only |
 | `make model` | both Murphi models with rumur (outside CI, about two minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage, in `build/flow` |
-| `make eco` | the timing and slew ECO on the routed database, on extracted parasitics, into the flow variant `eco` that sign-off reads |
-| `make signoff` | the flow to GDS and the ECO, then `signoff run` on A0 (`signoff/sbd.toml`) and on B0's configuration, B0's count of changes and the own checks (hours) |
+| `make eco` | the timing and slew ECO on the routed database, on extracted parasitics, into the flow variant `eco` (not yet in sign-off's path: its detailed route did not converge, see *What is open*) |
+| `make signoff` | the flow to GDS, then `signoff run` on A0 (`signoff/sbd.toml`) and on B0's configuration, B0's count of changes and the own checks (hours) |
 | `make own-checks` | scan shift through every chain, SLVT share, hold-buffer area, starting utilization and the four-state simulation, with their misses merged into `signoff/pending` |
 | `make b0-count` | the repairs B0 needs, made in a scratch session on A0's routed database and counted |
 | `make pin-order`, `make power-sources` | the neighbours' pin orders in `doc/`, and sign-off's supply feed points, from the layout |
