@@ -103,7 +103,16 @@ dict for {name net} $changed {
 }
 
 # Routing of the changed nets
+# The incremental global route gives every net fresh guides, and the
+# detailed router would then route every net again over its old wires. Only
+# the changed nets keep their guides, so every other net's wires stay as
+# they are.
 global_route -end_incremental
+foreach net [$block getNets] {
+  if {![dict exists $changed [$net getName]]} {
+    $net clearGuides
+  }
+}
 if {[dict size $changed]} {
   set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {

@@ -1,0 +1,15 @@
+name,figure,value
+sbd,bench_unit_cycles,768
+sbd,cell_area_um2,8518.98
+sbd,core_area_um2,31100.5
+sbd,die_area_um2,32306.1
+sbd,excepted_endpoints,16
+sbd,exceptions,6
+sbd,hold_slack_ns,-0.004463
+sbd,max_delays_ns,0.5
+sbd,period_ns,1
+sbd,power_mw,79.5676
+sbd,setup_slack_ns,0.017503
+sbd,synth_cells,50373
+sbd,timed_endpoints,43138
+sbd,wire_length_um,447664
