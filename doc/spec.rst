@@ -399,6 +399,9 @@ timing repair:
    (half the perimeter of their box) is therefore cut in two along its
    longer side, each half behind a buffer at its centre, so all registers
    of the net keep the same number of stages (35 nets on the third pass).
+   The third pass still missed the limit on 50 pins, whose leaf nets are
+   narrow but whose drivers were legalised about 60 um away in a channel
+   between banks.
 #. The ``axi_clk`` tree is small and sits at the west end, so its registers
    are clocked about 300 ps before the mean ``clk`` register at the slow
    corner. Buffers are added at the ``axi_clk`` root until the two means meet
@@ -558,10 +561,12 @@ once, then setup. Only the new and resized cells are legalised, every other
 cell stays locked, and only the nets whose pins changed or moved are routed
 again, into a flow variant of its own.
 
-The stage is not yet in sign-off's path. On the third pass its repairs
-added 391 cells, but its detailed route reported 805,195 violations a third
-of the way through its first pass over the die and was stopped, so sign-off
-reads the base variant's ``6_final`` database and GDS.
+Only the changed nets keep the guides of the incremental global route, so
+that the detailed router leaves every other net's wires alone. On the third
+pass's database the router still reported about 805,000 violations at 30%
+of its first pass, in two runs, and the cause is not found. The stage is
+therefore not yet in sign-off's path, and sign-off reads the base variant's
+``6_final`` database and GDS.
 
 Floorplan
 =========

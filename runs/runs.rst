@@ -29,4 +29,13 @@ own checks on bad inputs     dea1331  placed database   n/a      n/a   n/a      
 restitch, scratch            e99c4a5  clock tree        -12.5    n/a   n/a      n/a      n/a   n/a       *Scan chains stitched again after the tree*
 ``make cts``, ``grt`` (2)    e3d183a  global route      +2.6     0     +5.0     0        n/a   n/a       *First full pass to GDS*
 ``.ci/run``, clean clone     ad437a7  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *CI in a clean clone*
+``make cts`` (3)             149b5f9  clock tree        -14.1    n/a   +2.9     n/a      n/a   n/a       *Third pass to GDS, from the frozen RTL*
+``make grt`` (3)             149b5f9  global route      -24.6    n/a   n/a      0        n/a   n/a       *Third pass to GDS, from the frozen RTL*
+``make route`` (3)           149b5f9  detailed route    n/a      n/a   n/a      0        0     n/a       *Third pass to GDS, from the frozen RTL*
+``.ci/run``, clean clone     ba300e0  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *CI in a clean clone*
+``make eco`` (3)             ba300e0  scratch ECO       +11.9    n/a   -9.5     n/a      n/a   n/a       *Third pass to GDS, from the frozen RTL*
+``signoff run --record``     769ef3c  full sign-off     +17.5    n/a   -4.5     n/a      0     n/a       *Third pass to GDS, from the frozen RTL*
+``signoff`` timing, B0 (3)   769ef3c  sign-off timing   +17.5    n/a   -9.5     n/a      n/a   n/a       *Third pass to GDS, from the frozen RTL*
+``signoff run`` (3, second)  215e1b7  full sign-off     +17.5    n/a   -4.5     n/a      0     n/a       *Third pass to GDS, from the frozen RTL*
+``make b0-count`` (3)        215e1b7  scratch ECO       +11.9    n/a   0.0      n/a      n/a   n/a       *B0's changes counted on A0's first full pass*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -11,44 +11,47 @@ eleven SRAM macros in a 4:1 strip, built for ASAP7 at 1.0 GHz.
 
 ![Routed design, west (AXI, clocks, scan) on the left](doc/layout.png)
 
-The picture is the routed database of the first full pass before filler
-cells, drawn by `make picture`: the eight prediction banks in facing pairs
+The picture is the routed database of the third pass with its filler cells
+left out, drawn by `make picture`: the eight prediction banks in facing pairs
 along the middle, the fragment queue east of them, and the two record
 macros turned and stacked at the east end. The cells are densest at the west
-end (AXI registers, crossings and scan entry) and along the north edge under
-the `mi` and `pred` pins, and the east end beside the record macros is
-nearly empty.
+end (AXI registers, crossings and scan entry) and along the north and south
+bands of the bank row, and the east end beside the record macros is nearly
+empty.
 
 ## Status
 
 The RTL is frozen at commit a639193 (see the specification, section RTL
-freeze). The RTL before it, commit dea1331's, has been taken to GDS once at
-full size (the first full pass, run record *First full pass to GDS*): 63,765
-cells and 11 macros, detailed routing with no violation. Nothing here is
-signed off. No run of `signoff run signoff/sbd.toml` has given SIGNOFF PASS,
-and the full run of both modes on this GDS is not complete. What the
-sign-off groups and the own checks found on it is below and in
-`signoff/pending`.
+freeze). The third pass took it from synthesis to GDS at full size (run
+record *Third pass to GDS, from the frozen RTL*): 59,614 cells and 11
+macros, detailed routing with no violation. A full `signoff run
+signoff/sbd.toml --record` of both modes was made on it at commit 769ef3c,
+and failed eight groups only on pending rows left from the first pass. With
+those rows removed, a second full run at commit 215e1b7 ended SIGNOFF OPEN:
+26 groups pass, its figures equal the record, and hold, clock slew and data
+slew are open, with their figures in `signoff/pending`. Nothing is signed
+off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 | bench run `test=workload` in `make function`, CI in a clean clone of commit ad437a7 |
+| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 | bench run `test=workload`, in the full sign-off run of 215e1b7 |
 | Unit rate, all-4x4 inter stream | at most 768 cycles a unit | 768.0 | bench run `test=review`, same run |
 | Record to first request | within 8 cycles | held by an assertion (at most 8) in every run | every bench run, same run |
 | Bench | every run passes | 11 of 11 | same run |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 (one new survivor since the reset change, listed in `tb/README.rst`) | same run |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `make coverage`, same run |
-| Cell count | about 50,000 | 49,804 at synthesis, 63,765 routed (7,867 hold buffers) | run records *Cell count against SEQ_ENTRIES*, *First full pass to GDS* |
-| Core clock at SS with OCV | 1.0 GHz, 30 ps setup uncertainty | setup met in both modes: +9.6 ps (`func`, SS), +23.7 ps (`shift`, SS) | `signoff run --only timing` on the first pass |
-| Hold | 5 ps (A0), 10 ps (B0) uncertainty | A0 -11.7 ps on 33 endpoints (clk to axi_clk into `s_axi_rdata`); B0 -16.7 ps on 92 at FF | same run, and the B0 configuration on A0's database |
-| Max transition | 100 ps clock, 150 ps (A0) / 100 ps (B0) data | A0: 20 data pins over at SS, worst `rc_mi_data[93]` 208 ps; B0: 228 pins over at SS; clock pins at TT up to 90.2 ps against sign-off's 60 ps on 87 pins | same runs |
-| B0 changes | at most 3% of instances | 195 (175 added, 20 resized), 0.13% of A0's instances | `make b0-count` on the first pass |
-| Static IR drop | 3% per rail | 1.46% (9.2 mV) at 79.5 mW, fed at the 132 M7 points of each rail (estimate: macro views are typical only) | `signoff run --only power,ir` on a copy of the first pass with 24 net names repaired |
-| SLVT share | at most 28% of cells | 2.96% of routed cells | `make check-layout` on the first pass |
-| Hold buffers | under 8% of cell area | 6.49% (7,867 buffers); 2.15% at global route of the second pass | `make check-layout`, run record *Scan chains stitched again after the tree* |
-| Outline | 4:1 strip, 52% start | 359.3 x 89.9 um, 51.98% at the floorplan | `make check-layout` on the first pass |
-| Routing | M1 to M7, no violation | 0 router violations, 0 overflow, M7 top; sign-off routing, DRC and LVS pass | `make route` and `signoff run --only layout` / `--only decks`, first pass |
-| Scan | 12 chains, within 10% | 12 chains of 839 and 840 | `make place`; shift simulation in *What is open* |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 (the four survivors are listed with their reasons in `tb/README.rst`) | same run |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | same run |
+| Cell count | about 50,000 | 50,373 at synthesis, 59,614 routed | same run; `make check-layout` on the third pass |
+| Core clock at SS with OCV | 1.0 GHz, 30 ps setup uncertainty | setup met in both modes, +17.5 ps worst | same run |
+| Hold | 5 ps (A0), 10 ps (B0) uncertainty | A0 -4.5 ps on 25 endpoints (bank 7's SRAM data inputs); B0 -9.5 ps on 91 | same run, and `signoff run signoff/sbd_b0.toml --only timing` on the same database |
+| Max transition | 100 ps clock (60 ps at TT in sign-off), 150 ps (A0) / 100 ps (B0) data | A0: 91 pins over at SS, worst `rc_mi_data[32]` 298 ps; B0: 259 pins over; clock pins at TT up to 118.9 ps on 50 pins | same runs |
+| B0 changes | at most 3% of instances | 94 (93 added, 1 resized), 0.06% of A0's instances, a lower bound: the 151 slew nets are not buffered by the repair | `make b0-count` on the third pass, run record *B0's changes counted on A0's first full pass* |
+| Static IR drop | 3% per rail | 1.46% (9.2 mV), fed at the 132 M7 points of each rail (estimate: macro views are typical only) | full sign-off run of 215e1b7 |
+| Power | from the workload | 79.6 mW | same run |
+| SLVT share | at most 28% of cells | 3.30% of routed cells | `make check-layout` on the third pass |
+| Hold buffers | under 8% of cell area | 2.82% | same |
+| Outline | 4:1 strip, 52% start | 359.3 x 89.9 um, 51.95% at the floorplan | same |
+| Routing | M1 to M7, no violation | 0 router violations, 0 overflow, M7 top; sign-off routing, DRC (65 of 324 windows) and LVS pass | `make route`, full sign-off run of 215e1b7 |
+| Scan | 12 chains, within 10% | 12 chains of 839 and 840, each shifted through in simulation | `make own-checks` on the third pass |
 | Control outputs after reset | never unknown | known from the fourth core edge of reset | `make fourstate` (Icarus), run record *Four-state simulation after reset* |
 
 Figures that rest on the SRAM macros carry a 10% derate on a typical-only
@@ -59,39 +62,26 @@ and sign-off times it whole.
 
 ## What is open
 
-The full `signoff run` of both modes on a GDS has not been completed and
-recorded. On the first full pass the sign-off groups were run one by one
-(`--only timing`, `layout`, `decks`, `logic`, `gatesim`, each with its own
-`--out`). These passed: placement, macros, grid, routing (no router
-violation, no open or short), DRC (65 of the die's 324 windows, markers only
-in rules that stock blocks break too), LVS, corners, the constraint checks
-and the synthesized-netlist gate simulation. What failed is listed with its
-figure in `signoff/pending`:
-
-- The clock-tree hook named the output net of each buffer it adds after the
-  buffer. Sign-off's extraction leaves those 24 nets unannotated, and Yosys,
-  Verilator and Icarus refuse the written netlist, so equivalence, the
-  netlist-against-RTL check, gate simulation of the final netlist, power,
-  IR drop and the scan shift simulation could not run. On a copy with those
-  nets renamed, equivalence, the RTL check and all 22 gate-simulation runs
-  passed, and power (79.5 mW) and IR drop (1.46%) were measured. The hook
-  names the nets `NAME_out` now.
-- On that copy the crossings check found the first stage of each reset
-  synchroniser feeding two flops. The RTL is corrected (commit a639193) and
-  frozen there; the layout has not been rebuilt from it.
-- Hold misses by 11.7 ps on 33 crossing endpoints from `clk` to `axi_clk`
-  (sign-off sees `axi_clk` 42 ps later than `clk` at the registers, where
-  the flow saw 10 ps), 20 output pins exceed the 150 ps data slew (worst
-  `rc_mi_data[93]`, 208 ps), and 87 clock pins exceed sign-off's 60 ps clock
-  slew at the typical corner (up to 90.2 ps). B0's figures add 59 hold
-  endpoints and 208 slew pins.
-- The second pass, with the chains stitched again after the tree, has been
-  taken through global routing only (the tree and global-route steps added
-  2,402 hold buffers in place of 7,633,
-  0 overflow, setup +2.6 ps). Detailed routing of the first pass took three
-  hours on twelve threads.
+- Hold misses by 4.5 ps at FF on 25 endpoints, 23 of them SRAM data inputs
+  of banks 7 and 6. The buffer that hangs bank 7's clock on the register
+  tree is a BUFx4 driving 25 fF, so the macro is clocked 40 ps after its
+  write-data registers at FF instead of 25 ps before.
+- 50 clock pins exceed sign-off's 60 ps clock slew at TT (up to 118.9 ps).
+  The leaf buffers of the writer's beat clock were legalised in a channel
+  between two banks, about 60 um from their registers.
+- 91 data pins exceed 150 ps at SS, all but a few of them `rc_mi` outputs
+  (worst `rc_mi_data[32]`, 298 ps). Their pins lie under the middle of the
+  bank row, about 126 um from the packer's output registers, and no repair
+  of the flow buffers a net that ends on an output port.
+- The ECO stage (`make eco`) repairs slew and hold on extracted parasitics
+  and routes the changed nets again. On this pass both of its runs were
+  stopped when the detailed router reported about 805,000 violations at 30%
+  of its first pass, the second with guides kept on the changed nets only.
+  The cause is not found. Sign-off therefore reads the base variant.
 - The B0 ECO itself is not written. `make b0-count` makes B0's repairs in a
   scratch session on A0's routed database and counts them.
+- Detailed routing took 200 minutes on twelve threads, about nine of them
+  busy, so a pass to GDS takes about four and a half hours.
 - Review finding R5 is only partly closed. With the kit's abstract of the
   256x128 macro the router reaches no pin of a turned record macro, so the
   flow uses a run-time copy of that abstract with M4 cleared for 0.1 um along
