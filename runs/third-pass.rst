@@ -193,3 +193,18 @@ session changes in the database before routing (its input is ``5_route.odb``,
 whose cells added by the tree and the repairs are not yet joined to the
 supply nets, since the flow runs ``global_connect`` only in its final
 report). That has not been checked.
+
+DRC
+---
+
+The sign-off deck ran on 65 of the die's 324 windows and passed (3 of 3
+items). It reported 33,631 markers in 15 rules that stock blocks of the
+kit break too, which it does not judge::
+
+    8402 V4.M5.AUX.2     3311 V5.M6.AUX.2      134 M5.S.5
+    6437 V6.M7.AUX.2     1591 M4.S.5            67 V0.S.1
+    4376 M1.S.2           834 V1.S.4            26 M4.S.3
+    4106 LIG.S.4-5        242 GATE.S.1          12 M4.S.4
+    3895 V2.M3.AUX.2      194 M1.S.6             4 GATE.ACTIVE.S.4
+
+The other 259 windows were not checked. ``--seed`` draws others.
