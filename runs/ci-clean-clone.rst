@@ -84,3 +84,16 @@ of wall time, at lower priority beside a detailed route on twelve threads
     check_flow: all passed
     check_floorplan: all passed
     PASS  sdc          23 of 23 items passed, 115 s
+
+A sixth run, in a fresh clone of commit 5f2925d (the third pass's sign-off
+configuration, records and pending rows), ended with ``rc=0`` in 26 minutes
+beside an ECO experiment on ten threads::
+
+    PASS  bench        15 of 15 items passed, 51 s
+    PASS  coverage     3 of 3 items passed, 58 s
+    PASS  mutants      2 of 2 items passed, 331 s
+    FOURSTATE PASS: every control output known after reset for 204 cycles
+    check_flow: all passed
+    check_floorplan: all passed
+    PASS  sdc          23 of 23 items passed, 127 s
+    rc=0

@@ -188,11 +188,12 @@ run keeps guides on the changed nets only, which cut the router's track
 assignment from 265,168 to 2,582 vertical wires, but it too reported 805,216
 violations at 30% of its first pass, and was stopped. So the fresh guides
 were not the cause. The count is nearly the same in both runs and appears at
-the same point of the pass, which points at something that the ECO's own
-session changes in the database before routing (its input is ``5_route.odb``,
-whose cells added by the tree and the repairs are not yet joined to the
-supply nets, since the flow runs ``global_connect`` only in its final
-report). That has not been checked.
+the same point of the pass. The input, ``5_route.odb``, still has the cells
+added by the tree and the repairs unjoined to the supply nets (the flow runs
+``global_connect`` only in its final report), but a third run with
+``global_connect`` ahead of everything else (a scratch copy of the script)
+reached 805,101 at the same point, so that is not the cause either. The
+cause is not found.
 
 DRC
 ---
