@@ -256,8 +256,13 @@ Architecture changes since the plan
 -----------------------------------
 
 Changes to the plan's architecture made after its review are listed here
-with the case that called for them. They have not had a review by a second
-party.
+with the case that called for them. Both were then read against the
+requirements, the specification and the RTL, case by case (unit boundaries
+with fill and drain in one slot, incomplete region buffers, last beats,
+intra units, full queues, back-pressure and return stalls, a core reset in
+mid-traffic, the queue's one-cycle budget and held retires against the unit
+rate). Nothing was run for that reading. It showed no serious or moderate
+fault and the three minor ones in rows A1-a to A1-c.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +295,41 @@ party.
        side write.
      - every bench run
      - covered
+   * - A1-a
+     - Beat 0 of unit k+1 in slot 0 arrives while the drain reads bank 0.
+       Its main word is queued in column 0 and its side word goes straight
+       to bank 2 at address 192, so the two land in different cycles, but
+       the specification said that both words of a beat are written in the
+       same cycle.
+     - Minor
+     - Text only. The specification (Prediction store, Packing) says that
+       each write lands in order within its bank column, with this case as
+       the example.
+     - every bench run (the RTL is unchanged)
+     - covered
+   * - A1-b
+     - The specification named ``pred_store`` as the source of the banks
+       that the drain reads next cycle. They come from the drain's plan
+       register ``plan_read``, which the writer registers as ``read_now``,
+       and the argument that no write is dropped rests on ``read_now``
+       equalling the read enable ``rd_en`` in every cycle.
+     - Minor
+     - Text only. The specification (Prediction store, Bank schedule) names
+       ``plan_read`` and states that relation.
+     - every bench run (a dropped write shows as a wrong sample)
+     - covered
+   * - A1-c
+     - The retire hold cannot be seen at any port. A queued write of unit u
+       waits only for reads of unit u-2 in its slot, which end at least 768
+       cycles before the drain reads unit u, so a copy of the RTL without
+       the hold passes every bench run, and a mutant that deletes the hold
+       would survive.
+     - Minor
+     - The hold is kept. ``retire_order_check``, bound into ``bank_writer``,
+       fails when a tag retires while a write queued before its last beat
+       is still in a column queue.
+     - ``make retire-check`` (in CI) and run record *Retire hold seen by an
+       internal check*: 11 of 11 runs pass on the RTL, 10 of 11 fail on a
+       copy without the hold
+     - covered by ``make retire-check``; sign-off's bench may not reach
+       inside the design, so its mutant runs do not carry the check

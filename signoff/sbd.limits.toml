@@ -74,3 +74,10 @@ output_ns = [0.0, 1.100]
 [[goal]]
 figure = "bench_unit_cycles"
 max = 768
+
+# Outline at RTL freeze: the frozen netlist with its scan flops and the
+# eleven macros at 52% starting utilization in a 4:1 strip gives a die of
+# 359.3 x 89.9 um (32,306 um2); the bound leaves only snapping to the grid.
+[[goal]]
+figure = "die_area_um2"
+max = 32400
