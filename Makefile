@@ -6,11 +6,12 @@ CONFIG = signoff/sbd.toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all lint bench mutants function early ci clean picture fourstate \
-  coverage scan-shift check-layout pin-order power-sources b0-count signoff signoff-a0 signoff-b0 own-checks
+  coverage retire-check scan-shift check-layout pin-order power-sources b0-count signoff signoff-a0 signoff-b0 own-checks
 
 all: bench
 
 include flow/Makefile.inc
+include flow/handoff.mk
 include models/model.mk
 
 # RTL
@@ -36,7 +37,11 @@ early:
 
 # Continuous integration: function checks, the flow through placement with
 # its checks, and the early sign-off on the placed database
-ci: function fourstate flow-ci early
+ci: function retire-check fourstate flow-ci early
+
+# Bench runs with the bank writer's retire-order check bound in
+retire-check:
+	scripts/retire_check.sh
 
 clean:
 	rm -rf build/flow build/signoff build/model

@@ -2,23 +2,32 @@
 kemnay-sbd integration notes
 ============================
 
-The block (``sbd_top``) is hardened flat as one macro, a 4:1 strip whose core
-is 359.3 by 89.9 um (die). The entropy decoder and MC fetch abut its north edge
-and reconstruction its south edge. Revisions A0 and B0 have the same RTL,
-footprint and pins. B0 is an ECO on the routed A0 database that moves no macro
-or pin, so the notes below hold for both.
+The superblock decomposer (``sbd_top``) is delivered as one flat hard macro,
+a 4:1 strip whose long sides abut the entropy decoder and MC fetch in the
+north and reconstruction in the south. The west short side takes AXI4-Lite,
+the clocks, the resets and scan, and the east side has no signal pins. On
+the third pass (run record *Third pass to GDS, from the frozen RTL*) the die
+is 359.316 by 89.910 um. The core sits 1.35 um inside it on every side and
+is 356.616 by 87.210 um. The outline of a later database is the SIZE of its
+abstract and is also stated at the head of every pin order file. Signals
+inside the block use M1 to M7.
+
+Revisions A0 and B0 have the same RTL, outline, pins and pin order. B0 is an
+ECO on the routed A0 database, so everything below holds for both unless the
+section on revisions says otherwise.
 
 Clocks
 ======
 
 ``clk`` and ``axi_clk`` come from the SoC's clock controller as two ports.
 ``axi_clk`` is ``clk`` divided by two, and its rising edges must be aligned
-with every other rising edge of ``clk``. The block times all paths between
-the two clocks as synchronous, so neither may be gated or switched alone.
+with every other rising edge of ``clk``. The block times every path between
+the two clocks as synchronous, so neither clock may be gated, stretched or
+switched alone.
 
-The two clock ports may differ by at most 10 ps at the block boundary. The
+The two clock ports may arrive at most 10 ps apart at the block boundary. The
 block's constraints add this 10 ps to the setup and hold uncertainty between
-the two clocks in both revisions.
+the two clocks.
 
 ========================= ========== ========== ==========
 Uncertainty               Setup      Hold A0    Hold B0
@@ -27,75 +36,131 @@ Within one clock          30 ps      5 ps       10 ps
 Between the two clocks    40 ps      15 ps      20 ps
 ========================= ========== ========== ==========
 
-The AXI4-Lite ports are timed to ``axi_clk`` as it arrives at the block's
-port, so the AXI master must run on the same divided clock. In scan shift both
-clocks run at 100 MHz.
+The AXI4-Lite ports are timed on ``axi_clk`` as it arrives at the block's
+port, so the AXI master must run on the same divided clock. In scan shift
+both clocks run at 100 MHz with aligned edges.
 
 Resets
 ======
 
 ``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low. Each may be asserted
 asynchronously and released at any time, because the block synchronises each
-to its own clock. The entropy decoder, MC fetch and reconstruction must share
-``rst_n`` with the block. Otherwise a return for a request issued before a
-core reset could arrive after it, and the walker and the entropy decoder would
-disagree on the position in the frame. The first record after a core reset
-must be the first of a frame. The AXI master must share ``axi_rst_n``. What
-each reset alone does at the ports is given in *kemnay-sbd ports and
-registers* (section Resets).
+to its own clock. No port accepts a transfer while the logic behind it is in
+reset.
+
+================ ============ ==================================================
+Reset alone      Clock        Effect
+================ ============ ==================================================
+``rst_n``        ``clk``      Every unit, entry, queue and the walker position
+                              are cleared, and the next record opens a frame.
+                              ``mi_ready`` and ``pred_ready`` are low, and no
+                              ``frag``, ``rc_mi`` or ``rc_px`` transfer is
+                              offered. The AXI registers keep their values and
+                              AXI transactions go on.
+``axi_rst_n``    ``axi_clk``  The AXI registers return to their defaults and a
+                              transaction in flight is dropped without a
+                              response. The core finishes the open frame on its
+                              own copies, and the next frame takes the defaults
+                              (enable 0), so records then wait.
+================ ============ ==================================================
+
+The entropy decoder, MC fetch and reconstruction must share ``rst_n`` with
+the block. Otherwise a return for a request issued before a core reset could
+arrive after it, and the walker and the entropy decoder would disagree on the
+position in the frame. The first record after a core reset must be the first
+of a frame. The AXI master must share ``axi_rst_n``. The cycle-level detail
+is in *kemnay-sbd ports and registers* (section Resets).
 
 Port budgets
 ============
 
 The budgets are the specification's. They apply as input delay to an
 interface's inputs and as output delay to its outputs, counted from the mean
-clock arrival at the block's registers.
+clock arrival at the block's registers. In the hand-off SDC that arrival is
+written as ``-reference_pin`` on the clock pin of the register nearest the
+mean at both corners, so the SoC's constraints can take the same reference.
 
-==================================== ============= =========== ==========
+==================================== ============= =========== ===========
 Interface                            Ports         Clock       Budget
-==================================== ============= =========== ==========
+==================================== ============= =========== ===========
 Mode info in (entropy decoder)       ``mi_*``      ``clk``     400 ps
 Fragment requests out (MC fetch)     ``frag_*``    ``clk``     450 ps
 Sample return in (MC fetch)          ``pred_*``    ``clk``     450 ps
 Reconstruction out                   ``rc_*``      ``clk``     400 ps
 AXI4-Lite                            ``s_axi_*``   ``axi_clk`` 1,100 ps
-==================================== ============= =========== ==========
+Scan in and out, functional mode     ``scan_in``,  ``clk``     500 ps
+                                     ``scan_out``
+Scan ports, shift mode               ``scan_*``    ``clk``     2,000 ps
+==================================== ============= =========== ===========
 
-Each port is registered next to its pin. The ports are timed with a
-``BUFx2_ASAP7_75t_L`` driver on each input and a 5 fF load on each output. A
-neighbour with a weaker driver or a heavier load must absorb the difference
-within its share of the cycle.
+Every input and output is registered at the boundary, and no path runs
+combinationally from an input to an output. ``scan_out`` leaves from the last
+register of its chain, which is also a functional register. ``scan_en`` is
+held at 0 in functional mode and is not timed there. The ports are timed
+with a ``BUFx2_ASAP7_75t_L`` driver on each input and a 5 fF load on each
+output. A neighbour with a weaker driver or a heavier load must absorb the
+difference within its share of the cycle. The resets have no clocked check.
+They get a bound of 500 ps from the pin to the synchronisers, counted from
+the ideal clock edge.
 
-Pin edges
-=========
+Pins
+====
 
-============ ================================================= ======
-Edge         Ports                                             Pins
-============ ================================================= ======
-North        ``mi_*``, east half, over the walker and cutter   130
-North        ``frag_*``, over the fragment queue               66
-North        ``pred_*``, over the middle of the bank row       89
-South        ``rc_*``, under the middle of the bank row        214
-West         ``s_axi_*``, ``clk``, ``axi_clk``, ``rst_n``,     135
-             ``axi_rst_n``, ``scan_en``, ``scan_in``,
-             ``scan_out``
-============ ================================================= ======
+============ ================================================ ======= =====
+Edge         Ports                                            Pins    Layer
+============ ================================================ ======= =====
+North        ``mi_*`` (entropy decoder)                       130     M5
+North        ``frag_*`` (MC fetch)                            66      M5
+North        ``pred_*`` (MC fetch)                            89      M5
+South        ``rc_mi_*`` and ``rc_px_*`` (reconstruction)     214     M5
+West         ``s_axi_*``, ``clk``, ``axi_clk``, ``rst_n``,    135     M4
+             ``axi_rst_n``, ``scan_en``, ``scan_in[11:0]``,
+             ``scan_out[11:0]``
+============ ================================================ ======= =====
 
-The east edge has no signal pins. Signals inside the block use M1 to M7.
+The place of every pin is given in three pin order files, generated from the
+routed database by ``make pin-order``: *sbd_top pin order, north edge*
+(entropy decoder and MC fetch), *sbd_top pin order, south edge*
+(reconstruction) and *sbd_top pin order, west edge* (AXI4-Lite, clocks,
+resets and scan). Each begins with its title, its generator, the neighbour
+it faces and the die size, and then has one line a pin with these columns:
 
-The pin orders are generated from the placed pins by ``make pin-order``
-(``scripts/pin_order.tcl``) into ``doc/pin_order_north.txt`` (entropy decoder
-and MC fetch), ``doc/pin_order_south.txt`` (reconstruction) and
-``doc/pin_order_west.txt`` (AXI4-Lite, clocks, resets and scan). Each lists the
-pins from west to east (south to north on the west edge) with direction,
-layer and position. The committed files come from the routed A0 database.
-B0 moves no pin, so they hold for both revisions.
+=============== ==============================================================
+Column          Content
+=============== ==============================================================
+``edge``        ``north``, ``south`` or ``west``
+``order``       Position in the list, from 1, west to east on the north and
+                south edges and south to north on the west edge
+``pin``         Port name, with the bit in brackets
+``direction``   ``input`` or ``output``, seen from the block
+``layer``       Metal layer of the pin shape
+``position_um`` Pin centre in um from the die's lower left corner, as x on
+                the north and south edges and as y on the west edge
+=============== ==============================================================
+
+For example, the line ``north  1  pred_valid  input  M5  83.676`` of the
+third pass says that the westernmost north pin is ``pred_valid``, an input on
+M5 centred 83.676 um from the die's west edge. B0 moves no pin, so the files
+hold for both revisions.
 
 Power
 =====
 
-The block has one supply pair (``VDD`` and ``VSS``). Its grid is sized with
-all macros active at the specification's power figures.
+The block has one supply pair (``VDD`` and ``VSS``). Its supply pins are its
+vertical M7 straps, 0.544 um wide, a VDD and a VSS strap 0.32 um apart every
+10.8 um across the whole strip, running the full height of the die. The
+abstract obstructs M1 to M7 over the block, so the SoC crosses it on M8 and
+above.
+
+The SoC must carry each rail over the block on horizontal M8 straps at most
+21.6 um apart and drop onto every M7 strap of the same net that each M8 strap
+crosses. Sign-off feeds the block at exactly those crossings, with the VDD
+straps 5.4 um and the VSS straps 16.2 um above the core's lower edge, and then
+every 21.6 um. On the third pass that is 132 feed points a rail, at y =
+6.75, 28.35, 49.95 and 71.55 um for VDD and 17.55, 39.15, 60.75 and 82.35 um
+for VSS. A denser feed can only lower the block's drop.
+
+The grid is sized with every macro active at the specification's power.
 
 ======================== ======= ============ ========
 Macro                    Count   Each         Total
@@ -105,26 +170,103 @@ Macro                    Count   Each         Total
 ``fakeram7_128x64``      1       2 mW         2 mW
 ======================== ======= ============ ========
 
-The block's supply pins are its vertical M7 straps, a VDD and a VSS strap
-every 10.8 um across the whole strip. The SoC is expected to pass over the
-block on M8 with each rail at least every 21.6 um and to drop onto every M7
-strap of the same net that it crosses. Sign-off feeds the block at exactly
-those crossings. The cells' share of the power comes from the activity of the
-sustained workload run. The 3% static drop per rail is the block's share,
-measured from those feed points. The SoC's drop down to M8 adds to it, so the
-SoC grid must be budgeted for its level with that sum in mind. The macros have a typical
-view only, so the block's figures are estimates.
+The cells' share of the power comes from the activity of the sustained
+workload run. The block's share of the static drop is 3% of the supply per
+rail, measured from the feed points. The full sign-off run of the third pass
+(commit 215e1b7) measured 79.6 mW and a drop of 1.46% (9.2 mV). The SoC's
+own drop down to the M8 straps adds to the block's, so the SoC grid must be
+budgeted for the sum. The macros have a typical view only, so the block's
+figures are estimates.
 
 Scan
 ====
 
 The block has full scan in 12 chains, from ``scan_in[11:0]`` to
 ``scan_out[11:0]``, balanced to within 10% in length. ``scan_en`` is 1 for
-shift and must be 0 in functional mode. It also serves as the test enable of
-each clock gate. Both clocks run at 100 MHz during shift, and a chain that
-passes from one clock to the other does so through a lockup latch. The kit's
-scan flop has only an inverting output, so a chain may invert. Scan insertion
-reports each chain's order (``scan_chains.txt`` beside the database), and
-``make scan-shift`` reports each chain's length and polarity for the pattern
-generator. The four reset-synchroniser flops that are set asynchronously are
-not on any chain.
+shift and must be 0 in functional mode. It is also the test enable of every
+clock gate. Both clocks run at 100 MHz during shift. Chain 0 passes from the
+``axi_clk`` registers to the ``clk`` registers through a lockup latch, which
+is open while ``axi_clk`` is low. The kit's scan flop has only an inverting
+output, so a chain with an odd number of flops inverts.
+
+On the third pass the chains hold 10,076 scan flops (``make scan-shift``):
+
+=========== ========== ===========
+Chains      Length     Inverting
+=========== ========== ===========
+0 to 7      840        no
+8 to 11     839        yes
+=========== ========== ===========
+
+Scan insertion lists each chain's order in ``scan_chains.txt`` beside the
+database, and ``make scan-shift`` reports each chain's length and polarity
+for the pattern generator. The four reset-synchroniser flops that are set
+asynchronously by the raw resets are on no chain.
+
+Revisions
+=========
+
+B0 is a script on A0's routed database. The clock tree, the macros, the pins
+and the outline stay exactly as A0 left them, and B0 adds or resizes at most
+3% of A0's instances. The SoC sees the same abstract, pin order and supply
+pins, and must take each revision's own netlist, parasitics, timing models
+and SDC.
+
+========================= ====================== ======================
+Item                      A0                     B0
+========================= ====================== ======================
+Hold uncertainty          5 ps                   10 ps
+Data slew limit           150 ps                 100 ps
+Clock slew limit          100 ps                 100 ps
+Cells                     the flow's result      A0's, with added hold
+                                                 and slew buffers and
+                                                 some cells resized
+Outline, pins, supplies   as listed above        the same as A0
+Clock tree and macros     the flow's result      the same as A0
+========================= ====================== ======================
+
+Hand-off views
+==============
+
+``make handoff`` writes each revision's views from the database that the
+revision is signed off on, into ``build/handoff/a0`` and ``build/handoff/b0``,
+and reads every view back before it succeeds.
+
+======================== =====================================================
+File                     Content
+======================== =====================================================
+``sbd_top.gds``          Layout, the flow's final GDS
+``sbd_top.lef``          Abstract with pins, supply pins and obstructions
+``sbd_top.v``            Netlist of the routed block
+``sbd_top_SS.spef``,     Parasitics extracted as sign-off extracts them. The
+``sbd_top_FF.spef``      kit has one set of extraction rules, so the two files
+                         are the same extraction.
+``sbd_top_func.sdc``,    Constraints of each mode with the revision's figures
+``sbd_top_shift.sdc``    written in, readable without any script or variable
+``sbd_top_SS.lib``,      Timing models of the functional mode at SS and FF
+``sbd_top_FF.lib``
+======================== =====================================================
+
+Times are in ps and loads in fF. Each timing model is written in a session
+with only its own corner loaded, so the FF model carries the fast corner's
+clock-to-output. The models are written without the input driver, so that
+the SoC's own drivers are timed against them, and they carry neither the
+block's clock uncertainty nor its derates, which the SoC's constraints supply.
+The clock-to-output arcs include the block's clock insertion delay, and the
+setup and hold arcs are taken against the clock port.
+
+The SDC's reference register is chosen for both corners at once, while
+sign-off chooses one at each corner, so a port path can differ from
+sign-off's by a fraction of a picosecond. On the third pass the hand-off
+views of A0 give +17.03 ps of setup and +6.50 ps of hold at SS (``make
+handoff-a0``), against +17.50 and +6.20 ps in the full sign-off run of
+commit 215e1b7, and both worst paths start at a port. B0's own database did
+not exist yet, so B0's views were only tried on A0's database, where the
+hold slack at SS falls to +1.50 ps with B0's 10 ps of uncertainty.
+
+In the kit's sequential libraries the clock arc of the clock gate carries a
+condition on its enables, and with it OpenSTA passes no clock through a gate
+whose test enable is held at 1. Shift-mode timing with those libraries
+therefore leaves every gated register unclocked. The hand-off reads run-time
+copies without that condition (the line ``when : "(ENA) + (!ENA * SE)";``),
+and the SoC's timing of shift mode needs the same.

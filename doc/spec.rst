@@ -154,7 +154,13 @@ region 0. Its main word goes to bank 5 (column 2) at address 8, and its
 side bits go to lane 0 of side word (2, 2) in bank 7 at address 194.
 
 Each beat is written as one whole main word and one whole side word, in two
-different banks of its slot in the same cycle. The macros have no write mask,
+different banks of its slot. The two words belong to neighbouring bank
+columns, and each column has its own write queue (see Bank schedule), so they
+can land in different cycles. Within a bank column every write lands in the
+order in which its beats arrived. For example, when beat 0 of unit k+1 in
+slot 0 arrives while the drain reads bank 0, its main word waits in the queue
+of column 0, and its side word goes straight to bank 2 at address 192. The
+macros have no write mask,
 so the other three lanes of the side word come from a region buffer in
 ``pred_write``. There are two region buffers, each holding the 12 side words
 of one (unit, region), replaced least recently used. A new buffer starts
@@ -181,8 +187,17 @@ block into a small buffer, each in a cycle in which the main read uses another
 bank. In steady state unit k fills while unit k-1 drains in the other slot, so
 the two streams meet only at a unit boundary. There the fill of unit k+1
 starts while the drain of unit k-1 is still reading the same slot, and for
-about 6 cycles they use the same banks. The drain has priority
-(``pred_store`` publishes the banks it reads next cycle).
+about 6 cycles they use the same banks. The drain has priority.
+
+The drain's plan register ``plan_read`` holds the banks that the drain reads
+in the next cycle and leaves ``drain`` as ``bank_read_next``. The writer
+registers it as ``read_now`` at the same edge at which ``drain`` loads it into
+its read enable ``rd_en``, and both registers reset to zero, so ``read_now``
+equals ``rd_en`` in every cycle. The writer drives ``wr_en`` of a bank only in
+a cycle in which ``read_now`` is low for that bank. ``pred_store`` drops a
+write that meets a read of the same bank, and this one-cycle relation is what
+keeps every write from being dropped. A copy taken from ``plan_read`` directly,
+or one cycle later than ``rd_en``, would let a write meet a read.
 
 With all-inter content MC fetch returns one beat a cycle with no slack, so a
 write that waits for the drain costs the return stream a cycle, 2 cycles a
@@ -193,6 +208,12 @@ to one address keep their order, and the FIFO head waits only when a column
 queue or the four-deep retire queue is full. A fragment's retire leaves only
 when every older queued write has been written, because the release that
 follows lets the drain read those words.
+
+Note that the hold never changes what the ports show. A write of unit u is
+queued only behind reads of unit u-2 in the same slot, and those end at least
+768 cycles before the drain reaches unit u. We keep the hold so that the store
+does not depend on that margin. The testbench's retire order check watches it
+on the writer's own signals.
 
 Three entries are enough. In 16 cycles the drain reads at most 4 main words
 and 1 side word in a column and the fill brings 8 writes to it, so a column is
@@ -590,21 +611,40 @@ At 6,500 um2 of cells this gives a core of about 343 by 86 um (318 rows of
 0.27 um). The first synthesis sets A, and the core follows from this formula
 with the same 52% and 4:1.
 
-Upright, a record macro (84 um plus 2 um halos) would need a core at least
-88 um high, which takes about 7,300 um2 of cells, and it would wall off M1 to
-M4 at the east end. The two record macros are therefore turned (R90 above
-R270, each 84 by 16.72 um) and stacked at the east end. Their pins face a
-shared channel between them that opens to the west, so the strip's height
-follows from 52% alone. Pin access on the turned macros is shown by a global
-and detailed route of the first floorplan before anything else is built on it.
+The frozen netlist with its scan flops has 7,368 um2 of cells, which gives a
+core of 356.62 by 87.21 um and a die of 359.32 by 89.91 um (32,306 um2, 4.00:1)
+with a 1.35 um margin on every side.
+
+The two record macros stand upright (R0), side by side against the east edge
+of the core. The kit puts every pin of the macro on its west edge on M4, and
+M4 runs east to west, so the router reaches each pin along its own track
+through the kit's own abstract. Turned by 90 degrees, the pins would lie on a
+horizontal edge, where a via from M5 onto a pin overlaps the abstract's M4
+obstruction and the router reaches no pin (DRT-0073). The western macro's pins
+face the walker and packer. The eastern macro's pins face a 10 um channel
+between the two macros, and its nets cross the western macro on M5 and M6,
+above the macro's own M1 to M4. The pair takes 43.4 um of the strip, about
+40 um less than the turned stack that the first floorplan used.
+
+An upright record macro is 84 um high in a core of 87.21 um. Its pins sit on
+M4 tracks only when its origin lies on the 2.16 um grid of the rows and the
+M4 tracks (the banks and the queue use the same grid), and the grid point
+nearest mid-height puts it at y = 2.16 um. That leaves 0.81 um (three rows)
+to the south edge of the core and 2.40 um to the north edge. Both strips are
+narrower than the 2 um row keep-out on the south side and barely wider on the
+north side, so no cells are placed there, and they only carry the M1 and M2
+rails and wires that pass the macro. The core must stay at least 84 um high,
+so the outline rule for the record macros is a core height of 84 um or more,
+which the frozen netlist meets at 52% with 3.2 um to spare.
 
 Placement
 ---------
 
 From west to east the strip holds the AXI registers with the crossings, status
-and reset synchronisers (about 15 um), the bank row (about 170 um), the
-walker, cutter and sequencer (about 40 um), the fragment queue (about 25 um)
-and the record macros (about 90 um).
+and reset synchronisers, the bank row (174 um), the fragment queue, the
+walker, cutter, sequencer and packer, and the record macros (43.4 um). The
+bank row is centred in what the queue and the record macros leave, which is
+about 61 um on each side.
 
 Bank pair j holds banks 2j and 2j+1, the same column of both slots, with j = 0
 in the west. The kit puts all macro pins on the left edge, so each pair is
@@ -616,20 +656,25 @@ and the ``rc`` pins at the middle of the bank row. The fragment queue (21.6 um
 plus halos) does not fit the north band and would cut the return bus there, so
 it stands east of the bank row. All macros have 2 um halos.
 
-The ``mi`` pins are on the north edge over the control column, the ``pred``
-pins over the middle of the bank row and the ``frag`` pins over the queue. The
-``rc`` pins are on the south edge under the middle of the bank row, and the
-AXI, clock, reset and scan pins on the west edge. The pin table is in the
-*kemnay-sbd integration notes*. Signals are routed on M1 to M7.
+The ``mi``, ``frag`` and ``pred`` pins are on the north edge and the ``rc_mi``
+and ``rc_px`` pins on the south edge, each interface over the registers that
+drive or take it. The flow places the cells once without these pins, takes
+the mean x of each interface's port registers, and centres its pins there in
+bit order, ten M5 tracks (0.48 um) apart, pushing neighbouring interfaces
+apart where they would overlap. So ``rc_px`` lies under the drain's output
+register and ``rc_mi`` under the packer's record side, next to the record
+macros. Each port buffer is then moved to its pin, so the long part of any
+port path is a net between two cells, which the flow's repair buffers. The
+AXI, clock, reset and scan pins are on the west edge in a fixed order. The
+pin table is in the *kemnay-sbd integration notes*. Signals are routed on M1
+to M7.
 
 Power grid
 ==========
 
 The grid has M1 and M2 follow-pin rails on each row and M5 and M6 straps over
-the whole core. The upright banks and the queue have horizontal M4 rails,
-which the vertical M5 straps join. The turned record macros have vertical M4
-rails, so the horizontal M6 straps join them, and their pins are reached from
-M5. Vertical M7 straps, 0.544 um wide, a VDD and a VSS strap 0.32 um apart
+the whole core. Every macro stands upright with horizontal M4 rails,
+which the vertical M5 straps join. Vertical M7 straps, 0.544 um wide, a VDD and a VSS strap 0.32 um apart
 every 10.8 um, carry the block's supply pins. Signals also use M7, so the grid stops
 there.
 

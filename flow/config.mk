@@ -26,21 +26,8 @@ export SDC_FILE = $(SBD_FLOW)/constraints/func.sdc
 
 # Macros
 SBD_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_128x64
-SBD_RECORD_LEF = $(WORK_HOME)/abstracts/fakeram_256x128.lef
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(SBD_RECORD_LEF)
+export ADDITIONAL_LEFS = $(foreach m,$(SBD_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(SBD_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
-
-# Turned, the record macro has its pins on a horizontal edge, where M4 may
-# only run east to west, so the router must drop a via from M5 onto each
-# pin. The kit's abstract obstructs all of M4 and starts its supply rails
-# 24 nm from the pins, which leaves no room for that via (DRT-0073). The
-# run-time copy clears M4 for 0.1 um along the pin edge and starts the
-# rails 0.148 um in.
-$(SBD_RECORD_LEF): $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
-	mkdir -p $(dir $@)
-	sed -e '/^  PIN VDD/,/^  END VDD/s/RECT 0\.048 /RECT 0.148 /' \
-	    -e '/^  PIN VSS/,/^  END VSS/s/RECT 0\.048 /RECT 0.148 /' \
-	    -e '/^  OBS/,/^  END/{/LAYER M4/{n;s/RECT 0 0 /RECT 0.100 0 /}}' $< > $@
 
 # Libraries and corners
 # LVT comes first, so flops and clock buffers are LVT. SLVT is allowed where
@@ -89,7 +76,8 @@ export PDN_TCL = $(SBD_FLOW)/scripts/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(SBD_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SBD_FLOW)/scripts/pin_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(SBD_FLOW)/scripts/global_place_post.tcl
 export SCAN_CHAINS = 12
 
 # Clock tree

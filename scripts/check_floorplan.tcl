@@ -116,23 +116,15 @@ lassign [box_um [lindex $banks end]] bx0 by0 bx1 by1
 lassign [box_um [lindex $queues 0]] qx0 qy0 qx1 qy1
 check {$qx0 >= $bx1 && [[lindex $queues 0] getOrient] in {R0 MY}} "queue stands upright east of the bank row"
 
-# Record macros turned, R90 above R270, pins facing a channel open to the west
-lassign $records first second
-lassign [box_um $first] ax0 ay0 ax1 ay1
-lassign [box_um $second] cx0 cy0 cx1 cy1
-if {$ay0 > $cy0} {
-  set upper $first
-  set lower $second
-} else {
-  set upper $second
-  set lower $first
-}
-lassign [box_um $upper] ux0 uy0 ux1 uy1
-lassign [box_um $lower] lx0 ly0 lx1 ly1
-check {[$upper getOrient] eq "R90" && [$lower getOrient] eq "R270"} \
-  "record macros are turned R90 above R270 ([$upper getOrient] above [$lower getOrient])"
-check {$uy0 - $ly1 >= 6.0} [format "record pin channel is %.1f um high" [expr {$uy0 - $ly1}]]
-check {$ux1 >= $core_x1 - 1.0 && $lx1 >= $core_x1 - 1.0 && $ux0 > $qx1} "record macros stand at the east end"
+# Record macros upright side by side at the east end, pins to the west,
+# with a pin channel between them for the eastern one
+lassign $records west east
+lassign [box_um $west] wx0 wy0 wx1 wy1
+lassign [box_um $east] ex0 ey0 ex1 ey1
+check {[$west getOrient] eq "R0" && [$east getOrient] eq "R0"} \
+  "record macros stand upright, R0 ([$west getOrient], [$east getOrient])"
+check {$ex0 - $wx1 >= 6.0} [format "eastern record macro's pin channel is %.1f um wide" [expr {$ex0 - $wx1}]]
+check {$ex1 >= $core_x1 - 1.0 && $wx0 > $qx1 && $wy0 >= $core_y0 && $wy1 <= $core_y1} "record macros stand inside the core at the east end"
 
 # Keep-outs: no cell within the 2 um halo of a macro, and soft blockages
 # over the five pin channels
@@ -159,9 +151,43 @@ foreach blockage [$block getBlockages] {
 }
 check {$channels >= 5} "soft blockages cover the five pin channels ($channels)"
 
-# Pins by interface and edge
+# Registers behind a port: flops and macros reached through up to eight
+# levels of buffers and logic, forwards from an input and backwards from an
+# output
+proc port_registers {bterm} {
+  set found {}
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return {} }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set nets [list $net]
+  set seen [dict create [$net getName] 1]
+  for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {$input != [$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$input != [$other isOutputSignal] || $other_net eq "NULL"} continue
+          if {[$other_net getSigType] in {POWER GROUND CLOCK}} continue
+          if {[dict exists $seen [$other_net getName]]} continue
+          dict set seen [$other_net getName] 1
+          lappend next $other_net
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $found]
+}
+
 set sides_ok 1
-set spans_ok 1
+set groups {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
@@ -184,21 +210,54 @@ foreach bterm [$block getBTerms] {
     set side east
   }
   switch -glob $name {
-    mi_* { set want north; set from 0.5; set to 1.0 }
-    frag_* - pred_* { set want north; set from 0.15; set to 0.85 }
-    rc_* { set want south; set from 0.15; set to 0.85 }
-    default { set want west; set from 0.0; set to 1.0 }
+    mi_* { set want north; set group mi }
+    frag_* { set want north; set group frag }
+    pred_* { set want north; set group pred }
+    rc_mi_* { set want south; set group rc_mi }
+    rc_px_* { set want south; set group rc_px }
+    default { set want west; set group "" }
   }
   if {$side ne $want} {
     puts "      $name is on the $side edge, not $want"
     set sides_ok 0
-  } elseif {$want ne "west" && ($x < $from * $die_width || $x > $to * $die_width)} {
-    puts [format "      %s at x %.1f um is outside its span" $name $x]
-    set spans_ok 0
+  }
+  if {$group ne ""} {
+    dict lappend groups $group [list $x [port_registers $bterm]]
   }
 }
 check {$sides_ok} "every port is on its interface's edge"
-check {$spans_ok} "mi in the east half, frag, pred and rc in the middle of their edges"
+
+# Each north and south interface over its port registers
+set over_ok 1
+dict for {group entries} $groups {
+  # Each port counts once, with the mean x of its own registers
+  set pin_total 0.0
+  set register_total 0.0
+  set ports 0
+  foreach entry $entries {
+    lassign $entry x registers
+    if {![llength $registers]} continue
+    set sum 0.0
+    foreach inst $registers {
+      lassign [box_um $inst] x0 y0 x1 y1
+      set sum [expr {$sum + ($x0 + $x1) / 2.0}]
+    }
+    set pin_total [expr {$pin_total + $x}]
+    set register_total [expr {$register_total + $sum / [llength $registers]}]
+    incr ports
+  }
+  if {$ports < [llength $entries]} {
+    puts "      $group: [expr {[llength $entries] - $ports}] ports with no register found"
+    set over_ok 0
+    continue
+  }
+  set pin_x [expr {$pin_total / $ports}]
+  set register_x [expr {$register_total / $ports}]
+  puts [format "      %-6s pins at mean x %6.1f um, port registers at mean x %6.1f um" \
+    $group $pin_x $register_x]
+  if {abs($pin_x - $register_x) > 30.0} { set over_ok 0 }
+}
+check {$over_ok} "each north and south interface lies within 30 um of its port registers"
 
 # Routing layers of pins and wires
 set layer_ok 1

@@ -53,13 +53,9 @@ output_ns = [0.0, 1.100]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
-# The layout is made with a run-time copy of the record macro's abstract
-# whose M4 is cleared along the pin edge (see the flow configuration), so
-# sign-off reads that copy.
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
-lef = "build/flow/abstracts/fakeram_256x128.lef"
 
 [[macro]]
 name = "fakeram7_128x64"

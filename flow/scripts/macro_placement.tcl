@@ -20,7 +20,7 @@ proc sbd_macros {block master_name} {
   return [lsort -dictionary $names]
 }
 
-# place_macro checks the core with the unturned outline, so odb places them
+# Placed through odb, on the plan's grid and orientation
 proc sbd_place {block name place} {
   lassign $place x y orientation
   set dbu [$block getDbUnitsPerMicron]
@@ -45,7 +45,7 @@ foreach name $banks place [dict get $plan banks] {
 # Fragment queue
 sbd_place $block [lindex $queues 0] [dict get $plan queue]
 
-# Record macros, slot 0 on top
+# Record macros, slot 0 to the west
 foreach name $records place [dict get $plan records] {
   sbd_place $block $name $place
 }
@@ -59,9 +59,8 @@ foreach box [dict get $plan bank_channels] {
 }
 create_blockage -region [dict get $plan record_channel] -soft
 
-# The stage runs rtl_macro_placer after this script, which checks the record
-# macro's unturned 84 um outline against the core height and stops with
-# MPL-0006 although every macro is fixed. Its call is made a no-op here.
+# The stage runs rtl_macro_placer after this script. Every macro is already
+# fixed on the plan's grid, so its call is made a no-op here.
 rename ::rtl_macro_placer ::sbd_rtl_macro_placer
 proc ::rtl_macro_placer {args} {
   utl::info FLW 921 "All macros are placed by the floorplan script."

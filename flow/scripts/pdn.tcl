@@ -22,16 +22,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # spread to a 78 nm pitch.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Upright macros
-# The banks and the queue have their M4 rails east to west, under the core's
-# M5 straps.
-define_pdn_grid -name macro_upright -voltage_domains CORE -macro \
+# Macros
+# Every macro stands upright, with its M4 rails east to west under the
+# core's M5 straps.
+define_pdn_grid -name macro -voltage_domains CORE -macro \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_connect -grid macro_upright -layers {M4 M5}
-
-# Turned macros
-# The record macros' M4 rails run north to south, parallel to M5, so they
-# are joined from the core's M6 straps.
-define_pdn_grid -name macro_turned -voltage_domains CORE -macro \
-  -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_connect -grid macro_turned -layers {M4 M6}
+add_pdn_connect -grid macro -layers {M4 M5}
