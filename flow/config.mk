@@ -73,7 +73,16 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(SBD_FLOW)/scripts/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The first router pass of the third pass left 22,161 violations, 58% of
+# them on M2, and their count per 10 um window followed the window's cell
+# density (38 a window below 40%, 325 at 50 to 60%, 789 at 71%), while the
+# east end stood empty. One site of padding on each side of every cell
+# leaves M1 and M2 room for pin access between neighbours, and the lower
+# density spreads the control column into the space that the upright
+# record macros left.
+export PLACE_DENSITY = 0.58
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SBD_FLOW)/scripts/pin_placement.tcl
@@ -100,6 +109,9 @@ export SBD_OUTPUT_TRANSITION = 60
 export SETUP_SLACK_MARGIN = 10
 
 # Routing
+# The global-route hook reports the worst clock-pin slew at TT and SS and
+# the worst slew of every port group at SS, on global-route parasitics.
+export POST_GLOBAL_ROUTE_TCL = $(SBD_FLOW)/scripts/grt_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

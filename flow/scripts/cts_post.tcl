@@ -1,36 +1,82 @@
-# Clock tree follow-up: axi_clk built up to clk, SRAM clocks hung on the
-# register tree, port budgets from the built tree, then timing repair
+# Clock tree follow-up: leaf drivers beside their registers, axi_clk built
+# up to clk, SRAM clocks hung on the register tree, port budgets from the
+# built tree, then timing repair
 
 source /opt/signoff/sdc.tcl
 orfs_write_db $::env(RESULTS_DIR)/4_0_cts_tree.odb
 set ::sbd_block [ord::get_db_block]
-set ::sbd_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Slow-corner clock arrival at a pin, midway between early and late, in ps;
-# empty where the clock does not reach
-proc sbd_arrival {name clock} {
+# Clock arrival at a pin at each corner, midway between early and late, in
+# ps; empty where the clock does not reach
+proc sbd_arrivals {name clock} {
   sta::worst_slack_cmd max
   set pin [sta::find_pin $name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times $clock slow]} { return "" }
-  return [sta::time_sta_ui [dict get $times $clock slow]]
+  if {![dict exists $times $clock]} { return {} }
+  set found {}
+  dict for {corner time} [dict get $times $clock] {
+    dict set found $corner [sta::time_sta_ui $time]
+  }
+  return $found
 }
 
 proc sbd_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc sbd_add_buffer {name input x y} {
-  set inst [odb::dbInst_create $::sbd_block $::sbd_buffer $name]
+proc sbd_distance {x1 y1 x2 y2} {
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / 1000.0}]
+}
+
+proc sbd_place_centre {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc sbd_add_buffer {name input x y {master BUFx4_ASAP7_75t_L}} {
+  set inst [odb::dbInst_create $::sbd_block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $::sbd_block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  sbd_place_centre $inst $x $y
   return $inst
+}
+
+# A point inside a macro or within 3 um of one goes to the nearest spot 3 um
+# outside it, clear of the halo, the core edge and the other macros.
+proc sbd_outside_macros {x y} {
+  set clearance 3000
+  set boxes {}
+  foreach inst [$::sbd_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+  }
+  set core [$::sbd_block getCoreArea]
+  set candidates [list [list $x $y]]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set candidates [list [list $left $y] [list $right $y] [list $x $bottom] [list $x $top]]
+      break
+    }
+  }
+  set ranked {}
+  foreach point $candidates {
+    lassign $point px py
+    set clear [expr {$px >= [$core xMin] && $px <= [$core xMax] && $py >= [$core yMin] && $py <= [$core yMax]}]
+    foreach box $boxes {
+      lassign $box left bottom right top
+      if {$px > $left && $px < $right && $py > $bottom && $py < $top} { set clear 0 }
+    }
+    lappend ranked [list [expr {!$clear}] [sbd_distance $x $y $px $py] $px $py]
+  }
+  return [lrange [lindex [lsort -integer -index 0 [lsort -real -index 1 $ranked]] 0] 2 3]
 }
 
 # Wide leaves
@@ -90,6 +136,79 @@ proc sbd_split_wide_leaves {span} {
 puts "wide leaves: [sbd_split_wide_leaves $::env(SBD_LEAF_SPAN)] nets cut in two"
 estimate_parasitics -placement
 
+# Leaf drivers
+# A leaf driver is a tree buffer whose loads are all clock pins of
+# registers, clock gates or macros. Each comes with the centre of its sinks
+# and its distance from it in um.
+proc sbd_leaf_drivers {} {
+  set found {}
+  foreach net [$::sbd_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![[[$iterm getInst] getMaster] isBlock]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$leaf || ![llength $xs]} continue
+    set cx [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set cy [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    lassign [sbd_centre [$inst getBBox]] x y
+    lappend found [list $inst $cx $cy [sbd_distance $x $y $cx $cy]]
+  }
+  return $found
+}
+
+proc sbd_worst_leaf {leaves} {
+  set worst [list "" 0.0]
+  foreach leaf $leaves {
+    if {[lindex $leaf 3] > [lindex $worst 1]} {
+      set worst [list [[lindex $leaf 0] getName] [lindex $leaf 3]]
+    }
+  }
+  return $worst
+}
+
+# A leaf buffer can end up far from its registers. On the third pass the
+# writer's beat clock was driven from 60 um away and missed the clock slew
+# limit at TT. So every leaf driver goes to the centre of its sinks, is
+# legalised there and is then held in place for the legalisation runs that
+# follow.
+set leaves [sbd_leaf_drivers]
+set leaf_before [sbd_worst_leaf $leaves]
+set moved {}
+foreach leaf $leaves {
+  lassign $leaf inst x y distance
+  if {$distance <= 2.0} continue
+  lassign [sbd_outside_macros $x $y] x y
+  sbd_place_centre $inst $x $y
+  lappend moved [list $inst $x $y]
+}
+detailed_placement
+set shift 0.0
+foreach entry $moved {
+  lassign $entry inst x y
+  set shift [expr {max($shift, [sbd_distance $x $y {*}[sbd_centre [$inst getBBox]]])}]
+}
+set leaves [sbd_leaf_drivers]
+foreach leaf $leaves {
+  [lindex $leaf 0] setPlacementStatus FIRM
+}
+puts [format "leaf drivers: %d of %d moved, worst %.1f um from its sinks' centre before (%s), %.1f after; legalisation shifted them up to %.1f um" \
+  [llength $moved] [llength $leaves] [lindex $leaf_before 1] [lindex $leaf_before 0] [lindex [sbd_worst_leaf $leaves] 1] $shift]
+estimate_parasitics -placement
+
 # axi_clk built up to clk
 # The AXI registers sit at the west end, so their tree is far shorter than
 # the core tree. Buffers go in at the root until the two mean arrivals at
@@ -128,9 +247,10 @@ for {set round 0} {$round < 6 && $gap >= 12} {incr round} {
 }
 
 # Ungated clk tree
-# Nets reached from the clk port through buffers alone, with the arrival at
-# the buffer that drives each
-proc sbd_tree_nets {port} {
+# Nets reached from the clk port through tree buffers alone, with the
+# arrival at the buffer that drives each at one corner and the places of
+# its pins other than SRAM drivers
+proc sbd_tree_nets {port corner} {
   set found {}
   set queue [list [[$::sbd_block findBTerm $port] getNet]]
   while {[llength $queue]} {
@@ -139,12 +259,17 @@ proc sbd_tree_nets {port} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[string match sbd_sram_clock_* [$inst getName]]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} continue
-      lassign [sbd_centre [$inst getBBox]] x y
-      set arrival [sbd_arrival [[$inst findITerm Y] getName] clk]
-      if {$arrival ne ""} {
-        lappend found [list $output $arrival $x $y]
+      set times [sbd_arrivals [[$inst findITerm Y] getName] clk]
+      if {[dict exists $times $corner]} {
+        set points {}
+        foreach pin [$output getITerms] {
+          if {[string match sbd_sram_clock_* [[$pin getInst] getName]]} continue
+          lappend points [lrange [$pin getAvgXY] 1 2]
+        }
+        lappend found [list $output [dict get $times $corner] $points]
       }
       lappend queue $output
     }
@@ -152,96 +277,192 @@ proc sbd_tree_nets {port} {
   return $found
 }
 
-# Registers that drive a macro's inputs, and their mean clock arrival
-proc sbd_input_arrival {inst} {
+# Registers that drive a macro's inputs (write) or take its outputs (read),
+# by their clock pins
+proc sbd_macro_registers {inst side} {
   set pins {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
-    if {[$iterm getNet] eq "NULL"} continue
-    lappend pins [sta::find_pin [$iterm getName]]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} continue
+    if {$side eq "write" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+      lappend pins [sta::find_pin [$iterm getName]]
+    }
   }
-  set total 0.0
-  set count 0
-  foreach start [get_fanin -to $pins -startpoints_only -flat] {
-    set iterm [sta::sta_to_db_pin $start]
+  if {$side eq "write"} {
+    set found [get_fanin -to $pins -startpoints_only -flat]
+  } else {
+    set found [get_fanout -from $pins -endpoints_only -flat]
+  }
+  set clock_pins {}
+  foreach pin $found {
+    set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} continue
     set clock_pin [[$iterm getInst] findITerm CLK]
     if {$clock_pin eq "NULL"} continue
-    set arrival [sbd_arrival [$clock_pin getName] clk]
-    if {$arrival eq ""} continue
-    set total [expr {$total + $arrival}]
+    lappend clock_pins [$clock_pin getName]
+  }
+  return [lsort -unique $clock_pins]
+}
+
+# Mean clock arrival over clock pins at each corner
+proc sbd_mean_arrivals {clock_pins clock} {
+  set sums {}
+  set count 0
+  foreach name $clock_pins {
+    set times [sbd_arrivals $name $clock]
+    if {![dict size $times]} continue
+    dict for {corner time} $times {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
     incr count
   }
-  if {!$count} { error "no register drives [$inst getName]" }
-  return [expr {$total / $count}]
+  if {!$count} { return {} }
+  return [dict map {corner total} $sums { expr {$total / $count} }]
 }
 
-# A buffer beside the pin, just outside the macro and its halo
-proc sbd_pin_site {inst} {
-  lassign [sbd_centre [[$inst findITerm clk] getBBox]] x y
-  set box [$inst getBBox]
-  set gaps [list \
-    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 3000}] $y] \
-    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 3000}] $y] \
-    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 3000}]] \
-    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 3000}]]]
-  return [lrange [lindex [lsort -integer -index 0 $gaps] 0] 1 2]
+proc sbd_slow_slew {name} {
+  sta::find_delays
+  set scene [sta::find_scene slow]
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  set worst 0.0
+  foreach edge {rise fall} {
+    set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $scene] max 0 2])}]
+  }
+  return $worst
 }
 
-# Tree net whose arrival plus one buffer best meets the target, with a
-# small penalty for distance
-proc sbd_choose_net {tree target x y} {
+# Tree net whose arrival plus the driver's delay best meets the target, with
+# the pin of it nearest to the site and that distance. A long input wire
+# costs 0.2 ps a um, because the placement estimate of its delay is the
+# least reliable part of the path and it loads the tree net.
+proc sbd_choose_net {tree target delay x y} {
   set best ""
   foreach entry $tree {
-    lassign $entry net arrival net_x net_y
-    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
-    set cost [expr {abs($arrival + $::sbd_buffer_delay - $target) + 0.1 * $distance}]
+    lassign $entry net arrival points
+    set nearest ""
+    foreach point $points {
+      set reach [sbd_distance $x $y {*}$point]
+      if {$nearest eq "" || $reach < [lindex $nearest 2]} {
+        set nearest [list {*}$point $reach]
+      }
+    }
+    set cost [expr {abs($arrival + $delay - $target) + 0.2 * [lindex $nearest 2]}]
     if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net]
+      set best [list $cost $net {*}$nearest]
     }
   }
-  return [lindex $best 1]
+  return [lrange $best 1 end]
+}
+
+# Repeater halfway between the site and the tree net's nearest pin
+proc sbd_place_repeater {repeater site x y} {
+  lassign $site site_x site_y
+  sbd_place_centre $repeater {*}[sbd_outside_macros [expr {($site_x + $x) / 2}] [expr {($site_y + $y) / 2}]]
 }
 
 # SRAM clock pins on the register tree
-# Each macro is clocked about 25 ps ahead of the registers that drive it,
-# which covers most of its 50 ps hold time and costs writes little.
+# Each macro is clocked about 25 ps ahead of the registers that drive it at
+# the fast corner, where its 50 ps hold time is judged. That covers most of
+# the hold time and leaves the write side far more slack than it needs at
+# the slow corner. Each driver sits at its pin, and where the nearest tree
+# net is more than 40 um away a BUFx12 repeater halves the wire, because a
+# wire of that length misses the clock slew limit at TT. Every driver
+# starts as a BUFx4 with a guess of 10 ps for its delay at the fast corner,
+# and 10 ps more behind a repeater.
 set sram_lead 25.0
-set ::sbd_buffer_delay 15.0
-set tree [sbd_tree_nets clk]
+set sram_reach 40.0
+set tree [sbd_tree_nets clk fast]
 puts "clk tree: [llength $tree] ungated buffered nets"
 set macros {}
 foreach inst [$::sbd_block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   if {[[$inst findITerm clk] getNet] ne "NULL"} continue
-  set target [expr {[sbd_input_arrival $inst] - $sram_lead}]
-  lassign [sbd_pin_site $inst] x y
-  set net [sbd_choose_net $tree $target $x $y]
+  set writers [sbd_macro_registers $inst write]
+  if {![llength $writers]} {
+    utl::error FLW 950 "No register drives [$inst getName]."
+  }
+  set target [expr {[dict get [sbd_mean_arrivals $writers clk] fast] - $sram_lead}]
+  set site [sbd_outside_macros {*}[sbd_centre [[$inst findITerm clk] getBBox]]]
   set name sbd_sram_clock_[llength $macros]
-  set buffer [sbd_add_buffer $name $net $x $y]
+  lassign [sbd_choose_net $tree $target 10.0 {*}$site] net x y distance
+  set repeater ""
+  if {$distance > $sram_reach} {
+    lassign [sbd_choose_net $tree $target 20.0 {*}$site] net x y
+    set repeater [sbd_add_buffer ${name}_repeater $net {*}$site BUFx12_ASAP7_75t_L]
+    sbd_place_repeater $repeater $site $x $y
+    set net [[$repeater findITerm Y] getNet]
+  }
+  set buffer [sbd_add_buffer $name $net {*}$site]
   [$inst findITerm clk] connect [[$buffer findITerm Y] getNet]
-  lappend macros [list $inst $buffer $target]
+  lappend macros [list $inst $buffer $writers $site $repeater]
 }
-estimate_parasitics -placement
 
-# One correction pass with each buffer's own measured delay
+# Driver size
+# Each driver is the smallest buffer whose edge at the macro pin is 30 ps or
+# faster at the slow corner, with its own wire and the pin load. A BUFx4 on
+# the 25 fF pin gave 65 ps on the third pass, and its delay then moved with
+# every change of parasitics.
+set sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+for {set round 0} {$round < [llength $sizes]} {incr round} {
+  estimate_parasitics -placement
+  set grown 0
+  foreach entry $macros {
+    lassign $entry inst buffer
+    set size [lsearch $sizes [string map {_ASAP7_75t_L ""} [[$buffer getMaster] getName]]]
+    if {[sbd_slow_slew [[$inst findITerm clk] getName]] <= 30.0 || $size == [llength $sizes] - 1} continue
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $size+1]_ASAP7_75t_L]
+    incr grown
+  }
+  if {!$grown} break
+}
+
+# Arrival
+# The delay of each chain, from the tree net to the macro pin, is measured,
+# and the chain moves to the tree net that best meets its target with that
+# delay. The delay changes with the input wire, so this is repeated until
+# every macro lands within 5 ps or keeps its net.
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set tree [sbd_tree_nets clk fast]
+  set changed 0
+  foreach entry $macros {
+    lassign $entry inst buffer writers site repeater
+    set head [expr {$repeater ne "" ? $repeater : $buffer}]
+    set target [expr {[dict get [sbd_mean_arrivals $writers clk] fast] - $sram_lead}]
+    set reached [dict get [sbd_arrivals [[$inst findITerm clk] getName] clk] fast]
+    if {abs($reached - $target) <= 5.0} continue
+    set input [[$head findITerm A] getNet]
+    set source [dict get [sbd_arrivals [[$input getFirstOutput] getName] clk] fast]
+    lassign [sbd_choose_net $tree $target [expr {$reached - $source}] {*}$site] net x y
+    if {$net eq $input} continue
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $net
+    if {$repeater ne ""} {
+      sbd_place_repeater $repeater $site $x $y
+    }
+    incr changed
+  }
+  if {!$changed} break
+}
+
+# Drivers legalised, checked at their pins and held there
+detailed_placement
 foreach entry $macros {
-  lassign $entry inst buffer target
-  set reached [sbd_arrival [[$inst findITerm clk] getName] clk]
-  if {abs($reached - $target) <= 8.0} continue
-  set input [[$buffer findITerm A] getNet]
-  set delay [expr {$reached - [sbd_arrival [[$buffer findITerm A] getName] clk]}]
-  set ::sbd_buffer_delay $delay
-  lassign [sbd_centre [$buffer getBBox]] x y
-  set net [sbd_choose_net $tree $target $x $y]
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
+  lassign $entry inst buffer writers site repeater
+  set distance [sbd_distance {*}$site {*}[sbd_centre [$buffer getBBox]]]
+  if {$distance > 5.0} {
+    utl::error FLW 953 "Legalisation moved [$buffer getName] [format %.1f $distance] um from the clock pin of [$inst getName]."
+  }
+  foreach cell [list $buffer {*}$repeater] {
+    $cell setPlacementStatus FIRM
+  }
 }
 estimate_parasitics -placement
 foreach entry $macros {
-  lassign $entry inst buffer target
-  set reached [sbd_arrival [[$inst findITerm clk] getName] clk]
-  puts [format "SRAM clock %-44s target %6.1f ps reached %6.1f ps" [$inst getName] $target $reached]
+  lassign $entry inst buffer writers site repeater
+  set target [expr {[dict get [sbd_mean_arrivals $writers clk] fast] - $sram_lead}]
+  set reached [dict get [sbd_arrivals [[$inst findITerm clk] getName] clk] fast]
+  puts [format "SRAM clock %-44s %-19s %-8s target %6.1f ps reached %6.1f ps (fast)" [$inst getName] \
+    [[$buffer getMaster] getName] [expr {$repeater ne "" ? "repeater" : ""}] $target $reached]
 }
 
 # Scan chains by clock leaf
@@ -274,3 +495,56 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
+
+# Leaf drivers after repair
+# Hold buffers are legalised around the held drivers, so none should have
+# moved. A driver farther than 15 um from its sinks' centre stops the stage.
+set leaf_after [sbd_worst_leaf [sbd_leaf_drivers]]
+puts [format "leaf drivers after repair: worst %.1f um from its sinks' centre (%s)" [lindex $leaf_after 1] [lindex $leaf_after 0]]
+if {[lindex $leaf_after 1] > 15.0} {
+  utl::error FLW 952 "Leaf driver [lindex $leaf_after 0] is [lindex $leaf_after 1] um from its sinks."
+}
+
+# SRAM clock arrival against the registers that write and read each macro
+# The table is in ps at both corners, lead being the write mean less the
+# macro's own arrival. A macro clocked after its write registers stops the
+# stage.
+set rows {}
+set late {}
+foreach entry $macros {
+  lassign $entry inst buffer writers site repeater
+  set driver [string map {_ASAP7_75t_L ""} [[$buffer getMaster] getName]]
+  if {$repeater ne ""} {
+    append driver ", repeater"
+  }
+  set clock [sbd_arrivals [[$inst findITerm clk] getName] clk]
+  set write [sbd_mean_arrivals $writers clk]
+  set read [sbd_mean_arrivals [sbd_macro_registers $inst read] clk]
+  foreach corner {slow fast} {
+    foreach times [list $clock $write $read] {
+      if {![dict exists $times $corner]} {
+        utl::error FLW 954 "No clock arrival at [$inst getName] or its registers at the $corner corner."
+      }
+    }
+    set lead [expr {[dict get $write $corner] - [dict get $clock $corner]}]
+    lappend rows [format "%-44s %-6s %-18s %7.1f %7.1f %7.1f %7.1f" [string map {\\ ""} [$inst getName]] $corner \
+      $driver [dict get $clock $corner] [dict get $write $corner] [dict get $read $corner] $lead]
+    if {$lead < 0} {
+      lappend late [format "%s by %.1f ps (%s)" [$inst getName] [expr {-$lead}] $corner]
+    }
+  }
+}
+set rule [format "%-44s %-6s %-18s %7s %7s %7s %7s" [string repeat = 44] ====== [string repeat = 18] ======= ======= ======= =======]
+puts $rule
+puts [format "%-44s %-6s %-18s %7s %7s %7s %7s" Macro Corner Driver Clock Write Read Lead]
+puts $rule
+puts [join $rows \n]
+puts $rule
+if {[llength $late]} {
+  utl::error FLW 951 "Macros clocked after their write registers: [join $late {, }]."
+}
+
+# Slew report
+set ::sbd_slew_report 4_slew
+set ::sbd_slew_parasitics placement
+source $::env(SBD_FLOW)/scripts/report_slew.tcl
