@@ -410,7 +410,7 @@ stay in the ``clk`` domain, because a one-cycle core event can fall between two
 ``clk`` enters at the west edge. The tree builder makes one tree for the
 clock gates and the free registers, and a tree behind each of the 143 gates
 that remain after synthesis, from LVT ``BUFx12`` buffers with the clock wires
-estimated on M5. Four steps then follow in the flow's own hook, before any
+estimated on M5. These steps then follow in the flow's own hook, before any
 timing repair:
 
 #. A gate whose few registers are spread along the strip gets leaf nets of
@@ -419,24 +419,41 @@ timing repair:
    sign-off's 60 ps. Every leaf net whose registers span more than 45 um
    (half the perimeter of their box) is therefore cut in two along its
    longer side, each half behind a buffer at its centre, so all registers
-   of the net keep the same number of stages (35 nets on the third pass).
-   The third pass still missed the limit on 50 pins, whose leaf nets are
-   narrow but whose drivers were legalised about 60 um away in a channel
-   between banks.
+   of the net keep the same number of stages.
+#. Every leaf driver moves to the centre of its sinks and is legalised and
+   fixed there. On the third pass the beat clock's leaf drivers had been
+   legalised about 60 um from their registers, in a channel between banks,
+   and 50 clock pins missed the 60 ps at TT.
+#. Every tree buffer above the leaves then moves to the centre of the pins
+   that it drives, level by level, except the root buffers on the clock
+   ports. Without this step a level-4 buffer stood 80 um from the leaf
+   drivers that it fed, and their inputs reached 129 ps at SS.
 #. The ``axi_clk`` tree is small and sits at the west end, so its registers
    are clocked about 300 ps before the mean ``clk`` register at the slow
    corner. Buffers are added at the ``axi_clk`` root until the two means meet
-   (14 buffers on the third pass), because registers of the two clocks
-   exchange data at the crossings.
+   (13 or 14 buffers), because registers of the two clocks exchange data at
+   the crossings.
 #. The SRAM clock pins are taken off the tree before it is built, because the
    tree builder would give the macros a tree of their own and clock them well
-   before their registers. Each is then hung, through one buffer beside the
-   pin, on the free ``clk`` tree net that lands it about 25 ps ahead of the
-   mean clock of the registers that drive its inputs. This removes most hold
-   buffers from the SRAM inputs (50 ps hold in the macro view). It costs the
-   write side 25 ps of setup and gives the read side 25 ps.
+   before their registers. Each is then driven by a buffer 3 um outside its
+   clock pin, the smallest whose edge at the pin is 30 ps or faster at SS
+   (``BUFx12`` for every macro), with a repeater halfway where the nearest
+   tree net is more than 40 um away. The buffer hangs on the free ``clk``
+   tree net that lands the macro about 25 ps ahead of the mean clock of the
+   registers that write it at the fast corner, where its 50 ps hold is
+   judged. Each macro's own driver delay is then measured and the choice
+   corrected, up to four times. On the third pass a single ``BUFx4``
+   driving 25 fF clocked bank 7 40 ps after its write registers at FF, and
+   hold failed there by 4.5 ps.
 #. The constraints are read again with the tree built, so that every port
    budget counts from the registers' real mean clock arrival.
+
+After repair the hook prints, for every macro at both corners, its clock
+arrival against the mean arrival at the registers that write it and that
+read it, and stops the stage when a macro is clocked after its write
+registers. It also reports the worst clock-pin slew at TT and SS and the
+worst slew of every port group at SS (``4_slew.rpt``), and the global-route
+stage does the same on its parasitics (``5_1_slew.rpt``).
 
 The flow's own copy of the constraints then gets two margins for the gap
 between its parasitics and sign-off's, which the sign-off constraints do not

@@ -207,6 +207,114 @@ foreach leaf $leaves {
 }
 puts [format "leaf drivers: %d of %d moved, worst %.1f um from its sinks' centre before (%s), %.1f after; legalisation shifted them up to %.1f um" \
   [llength $moved] [llength $leaves] [lindex $leaf_before 1] [lindex $leaf_before 0] [lindex [sbd_worst_leaf $leaves] 1] $shift]
+
+# Tree buffers above the leaves
+# Moving the leaf drivers lengthens the nets that feed them. On the first
+# run with this hook a level-4 buffer stood 80 um from the leaf drivers
+# that it fed, which reached 129 ps at SS at their inputs. So every tree
+# buffer above the leaves goes to the centre of the pins that it drives,
+# level by level from the leaves up, except the root buffers on the clock
+# ports. A buffer with a single load is a repeater or a delay stage and
+# keeps its place, because moving it onto its load collapses the chain into
+# one long hop (on the first try, 147 um and 141 ps at SS on the clk root).
+proc sbd_tree_parents {} {
+  set found {}
+  foreach net [$::sbd_block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    set cx [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set cy [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    lassign [sbd_centre [$inst getBBox]] x y
+    lappend found [list $inst $cx $cy [sbd_distance $x $y $cx $cy]]
+  }
+  return $found
+}
+
+set parent_before [sbd_worst_leaf [sbd_tree_parents]]
+set parents_moved 0
+for {set round 0} {$round < 8} {incr round} {
+  set count 0
+  foreach parent [sbd_tree_parents] {
+    lassign $parent inst x y distance
+    if {$distance <= 2.0} continue
+    lassign [sbd_outside_macros $x $y] x y
+    sbd_place_centre $inst $x $y
+    incr count
+  }
+  incr parents_moved $count
+  if {!$count} break
+}
+detailed_placement
+set parents [sbd_tree_parents]
+foreach parent $parents {
+  [lindex $parent 0] setPlacementStatus FIRM
+}
+puts [format "tree buffers above the leaves: %d moves in %d rounds, worst %.1f um from its loads' centre before (%s), %.1f after" \
+  $parents_moved $round [lindex $parent_before 1] [lindex $parent_before 0] [lindex [sbd_worst_leaf $parents] 1]]
+
+# Dummy loads and far loads
+# The tree builder's dummy loads only add capacitance, but legalisation
+# left one 87 um from its driver, at 72 ps at TT. Each goes beside its
+# driver. A buffer at its loads' centre can still be 100 um from one
+# outlying tree buffer (a leaf driver clustered with far siblings, 66 ps
+# at TT), so a buffer more than 80 um away on a net of four or more loads
+# gets a repeater halfway. Registers are left to the leaf nets' own split.
+set dummies 0
+foreach inst [$::sbd_block getInsts] {
+  if {![string match clkload* [$inst getName]]} continue
+  set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set net [$input getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  lassign [[$net getFirstOutput] getAvgXY] ok x y
+  lassign [sbd_outside_macros $x $y] x y
+  sbd_place_centre $inst $x $y
+  incr dummies
+}
+set far {}
+foreach net [$::sbd_block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] < 4} continue
+  lassign [$driver getAvgXY] ok dx dy
+  foreach iterm $loads {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {[sbd_distance $dx $dy $x $y] > 80.0} {
+      lappend far [list $net $iterm [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]]
+    }
+  }
+}
+set far_repeaters {}
+foreach entry $far {
+  lassign $entry net iterm x y
+  lassign [sbd_outside_macros $x $y] x y
+  set repeater [sbd_add_buffer sbd_far_load_[llength $far_repeaters] $net $x $y BUFx12_ASAP7_75t_L]
+  $iterm disconnect
+  $iterm connect [[$repeater findITerm Y] getNet]
+  lappend far_repeaters $repeater
+}
+detailed_placement
+foreach repeater $far_repeaters {
+  $repeater setPlacementStatus FIRM
+}
+puts [format "clock loads: %d dummy loads beside their drivers, %d repeaters on loads more than 80 um away" \
+  $dummies [llength $far_repeaters]]
 estimate_parasitics -placement
 
 # axi_clk built up to clk
