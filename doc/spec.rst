@@ -427,7 +427,13 @@ timing repair:
 #. Every tree buffer above the leaves then moves to the centre of the pins
    that it drives, level by level, except the root buffers on the clock
    ports. Without this step a level-4 buffer stood 80 um from the leaf
-   drivers that it fed, and their inputs reached 129 ps at SS.
+   drivers that it fed, and their inputs reached 129 ps at SS. A buffer
+   with a single load is a repeater and keeps its place.
+#. The tree builder's dummy loads (``clkload*``) go beside their drivers,
+   and a tree buffer more than 80 um from its driver, on a net of four or
+   more loads, gets a repeater halfway. Before this step a dummy load stood
+   87 um from its driver and a leaf driver 103 um from its parent, at 72 and
+   66 ps at TT.
 #. The ``axi_clk`` tree is small and sits at the west end, so its registers
    are clocked about 300 ps before the mean ``clk`` register at the slow
    corner. Buffers are added at the ``axi_clk`` root until the two means meet

@@ -8,7 +8,9 @@
 # where they are. The input is the routed and filled database (the kit has
 # no metal fill, so it equals the base variant's 6_1_fill.odb), and the
 # result is a new flow variant's 6_1_fill.odb, which the flow's own final
-# report and GDS steps take from there.
+# report and GDS steps take from there. With ECO_NULL=1 the repairs are
+# left out, so the round must give back the input's routing with no
+# violation.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -17,16 +19,48 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set null_round [env_var_equals ECO_NULL 1]
+set start_time [clock seconds]
+
+proc wire_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set data {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+      lappend data [$wire getOpcode $i] [$wire getData $i]
+    }
+    dict set signatures [$net getName] [join $data ,]
+  }
+  return $signatures
+}
+set wires_before [wire_signatures $block]
 
 # Extraction
-set via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-dict for {layer ohms} $via_ohms {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The extractor rewrites every net's wire in the database it reads: the
+# router's patches are dropped and the router then reads some segments on
+# the wrong layer (shorts to the M2 rails). It therefore runs in a session
+# of its own, and this one keeps the wires as the router left them.
 set spef $::env(OBJECTS_DIR)/eco_before.spef
-write_spef $spef
+set extract_script $::env(OBJECTS_DIR)/eco_extract.tcl
+set channel [open $extract_script w]
+puts $channel [string map [list @INPUT@ $::env(ECO_INPUT) @SPEF@ $spef] {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db @INPUT@
+  set via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+  dict for {layer ohms} $via_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef @SPEF@
+}]
+close $channel
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  $extract_script >@ stdout 2>@ stderr
 
 # The flow's constraints, with the tree built
 set ::clock_tree_built 1
@@ -51,9 +85,11 @@ foreach inst [$block getInsts] {
 # Repairs
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -verbose
+if {!$null_round} {
+  repair_design -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -setup -setup_margin 0 -verbose
+}
 
 # Only new and resized cells are legalised
 set locked {}
@@ -93,6 +129,26 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
+# A null round changes nothing, and the detailed router stops without a
+# single guide (DRT-0626). The signal nets of ten cells spread over the
+# core are routed again instead, so that the router still checks every
+# region of the database.
+if {$null_round} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && ![$inst isPhysicalOnly]} {
+      lappend cells $inst
+    }
+  }
+  set step [expr {[llength $cells] / 10}]
+  for {set i 0} {$i < 10} {incr i} {
+    foreach iterm [[lindex $cells [expr {$i * $step}]] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict set changed [$net getName] $net
+    }
+  }
+}
 puts [format "ECO: %d cells added, %d resized, %d nets to route again" \
   $added $resized [dict size $changed]]
 dict for {name net} $changed {
@@ -113,12 +169,22 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
-if {[dict size $changed]} {
-  set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$drt_args
+set violations [drt::detailed_route_num_drvs]
+set rerouted 0
+dict for {name signature} [wire_signatures $block] {
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature} {
+    incr rerouted
   }
-  detailed_route {*}$drt_args
+}
+puts [format "ECO: %d routing violations, %d nets rerouted, %d minutes since the start" \
+  $violations $rerouted [expr {([clock seconds] - $start_time) / 60}]]
+if {$violations > 0} {
+  error "ECO: the detailed route left $violations violations"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
@@ -129,8 +195,17 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Timing after the ECO, extracted again
+# The database is already written, so the extractor's rewrite of the wires
+# and the via resistances go no further than this session.
+set via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+dict for {layer ohms} $via_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/eco_after.spef
 foreach corner {slow fast} {
@@ -141,6 +216,3 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

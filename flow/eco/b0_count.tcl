@@ -32,9 +32,12 @@ report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -violators -format end
 
-# Starting netlist
+# Starting netlist, fill excluded
+# Fill cells are most of the database's instances, and counting them would
+# understate B0's share about two and a half times.
 set masters {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set total [dict size $masters]
@@ -88,7 +91,7 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $::env(REPORTS_DIR)/b0_count.rpt w]
-puts $report [format "instances in A0: %d" $total]
+puts $report [format "instances in A0, fill excluded: %d" $total]
 puts $report [format "added: %d  resized: %d  together %.2f%% of A0's instances (limit 3%%)" \
   $added $resized [expr {100.0 * ($added + $resized) / $total}]]
 foreach key [lsort [dict keys $units]] {
