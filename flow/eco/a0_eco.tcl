@@ -22,6 +22,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set null_round [env_var_equals ECO_NULL 1]
 set start_time [clock seconds]
 
+# Wire shapes by net
+# Rule opcodes (3) and the default-width flag (0x40) on points (4 to 6) are
+# left out, because the router rewrites them on the clock roots without
+# moving a shape.
 proc wire_signatures {block} {
   set signatures {}
   foreach net [$block getNets] {
@@ -29,13 +33,34 @@ proc wire_signatures {block} {
     if {$wire eq "NULL"} continue
     set data {}
     for {set i 0} {$i < [$wire length]} {incr i} {
-      lappend data [$wire getOpcode $i] [$wire getData $i]
+      set opcode [$wire getOpcode $i]
+      set kind [expr {$opcode & 0x1f}]
+      if {$kind == 3} continue
+      if {$kind in {4 5 6}} {
+        set opcode [expr {$opcode & ~0x40}]
+      }
+      lappend data $opcode [$wire getData $i]
     }
     dict set signatures [$net getName] [join $data ,]
   }
   return $signatures
 }
 set wires_before [wire_signatures $block]
+
+# Guides by net
+proc guide_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    set data {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend data [list [[$guide getLayer] getName] [$box ll] [$box ur]]
+    }
+    dict set signatures [$net getName] [lsort $data]
+  }
+  return $signatures
+}
+set guides_before [guide_signatures $block]
 
 # Extraction
 # The extractor rewrites every net's wire in the database it reads: the
@@ -82,9 +107,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repairs
+# Global route as in the base flow
+# The database keeps the layer range and adjustments as well, but they are
+# set again from the flow's variables. The flow's pin_access step is left
+# out. Run in this session, it made the detailed router route the clock
+# root and its unchanged neighbours again, and the router finds its own
+# pin access in any case.
 remove_fillers
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_global_routing_layer_adjustment \
+    $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 global_route -start_incremental
+
+# Repairs
 if {!$null_round} {
   repair_design -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -129,10 +168,9 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-# A null round changes nothing, and the detailed router stops without a
-# single guide (DRT-0626). The signal nets of ten cells spread over the
-# core are routed again instead, so that the router still checks every
-# region of the database.
+# A null round changes nothing, so the signal nets of ten cells spread
+# over the core are routed again instead, and the router still works in
+# every region of the database.
 if {$null_round} {
   set cells {}
   foreach inst [$block getInsts] {
@@ -159,30 +197,66 @@ dict for {name net} $changed {
 }
 
 # Routing of the changed nets
-# The incremental global route gives every net fresh guides, and the
-# detailed router would then route every net again over its old wires. Only
-# the changed nets keep their guides, so every other net's wires stay as
-# they are.
+# Every net keeps its guides. The incremental global route gives unchanged
+# nets the guides that they were routed with, and a net without guides
+# that the router rips up (a clock root beside a new wire, for example) is
+# routed anywhere and never converges.
 global_route -end_incremental
+set guides_now [guide_signatures $block]
+set new_guides 0
+dict for {name signature} $guides_now {
+  if {[dict exists $changed $name]} continue
+  if {![dict exists $guides_before $name] || [dict get $guides_before $name] ne $signature} {
+    incr new_guides
+  }
+}
+puts [format "ECO: %d unchanged nets have new guides" $new_guides]
+
+# The router reads the default-width stubs at the pins of a clock root as
+# non-default and reports spacing violations at them, then routes the root
+# again. The rules only double the spacing, so they come off the unchanged
+# nets for the detailed route and go back on afterwards.
+set ruled {}
 foreach net [$block getNets] {
-  if {![dict exists $changed [$net getName]]} {
-    $net clearGuides
-  }
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [dict exists $changed [$net getName]]} continue
+  lappend ruled $net $rule
+  $net setNonDefaultRule NULL
 }
-set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+
+# Same arguments as the flow's detailed route
+set drt_args {}
+append_env_var drt_args dbProcessNode -db_process_node 1
+append_env_var drt_args OR_SEED -or_seed 1
+append_env_var drt_args OR_K -or_k 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend drt_args -verbose 1
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set drt_args $::env(DETAILED_ROUTE_ARGS)
+} else {
+  lappend drt_args -drc_report_iter_step 5
 }
-detailed_route {*}$drt_args
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$drt_args
 set violations [drt::detailed_route_num_drvs]
+foreach {net rule} $ruled {
+  $net setNonDefaultRule $rule
+}
+
 set rerouted 0
+set others 0
 dict for {name signature} [wire_signatures $block] {
-  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature} {
-    incr rerouted
+  if {[dict exists $wires_before $name] && [dict get $wires_before $name] eq $signature} continue
+  incr rerouted
+  if {![dict exists $changed $name]} {
+    incr others
   }
 }
-puts [format "ECO: %d routing violations, %d nets rerouted, %d minutes since the start" \
-  $violations $rerouted [expr {([clock seconds] - $start_time) / 60}]]
+puts [format "ECO: %d routing violations, %d nets rerouted, %d of them unchanged, %d minutes since the start" \
+  $violations $rerouted $others [expr {([clock seconds] - $start_time) / 60}]]
 if {$violations > 0} {
   error "ECO: the detailed route left $violations violations"
 }
