@@ -6,7 +6,7 @@ CONFIG = signoff/sbd.toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all lint bench mutants function early ci clean picture fourstate \
-  coverage retire-check scan-shift check-layout pin-order power-sources b0-count signoff signoff-a0 signoff-b0 own-checks
+  coverage retire-check scan-shift check-layout pin-order power-sources signoff signoff-a0 signoff-b0 own-checks
 
 all: bench
 
@@ -101,22 +101,20 @@ power-sources:
 	POWER_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_TOML=signoff/sbd_power.toml \
 	openroad -no_splash -exit scripts/power_sources.tcl
 
-# Sign-off of A0, B0's count on A0's database, and the own checks. Every
-# part runs, and the target fails at the end if any failed.
+# Sign-off of A0, the B0 ECO on A0's database and parasitics, sign-off of
+# B0, and the own checks. Every part runs, and the target fails at the end
+# if any failed. B0's start is passed to its configuration, so that it is
+# the database that make b0 started from.
 signoff-a0:
 	$(SIGNOFF) run signoff/sbd.toml -j $(SIGNOFF_THREADS) --out build/signoff/sbd
 
 signoff-b0:
-	$(SIGNOFF) run signoff/sbd_b0.toml -j $(SIGNOFF_THREADS) --out build/signoff/sbd_b0
-
-b0-count:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/b0_count.tcl RUN_LOG_NAME_STEM=b0_count \
-	  B0_SPEF_DIR=$(CURDIR)/build/signoff/sbd_b0/parasitics
+	$(SIGNOFF) run signoff/sbd_b0.toml -j $(SIGNOFF_THREADS) -D a0=$(A0_RESULTS) --out build/signoff/sbd_b0
 
 signoff: final
 	status=0; \
 	$(MAKE) signoff-a0 || status=1; \
+	$(MAKE) b0 || status=1; \
 	$(MAKE) signoff-b0 || status=1; \
-	$(MAKE) b0-count || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -1,13 +1,17 @@
-# kemnay-sbd, revision B0
+# kemnay-sbd, revision B0: the ECO of make b0 on A0's signed-off database.
 # The SDCs take B0's hold uncertainty and data slew through their mode
-# variables. Until the B0 ECO database exists, the files are A0's routed
-# database, so that a run shows what B0 must still change.
+# variables. B0 has A0's RTL, so it is compared with A0's synthesis.
 include = ["signoff/sbd_b0.limits.toml", "signoff/sbd_common.toml", "signoff/sbd_power.toml"]
+
+# A0's results, the folder of the database that signoff/sbd.toml reads.
+# make signoff-b0 sets it from there.
+[vars]
+a0 = "build/flow/results/asap7/sbd/base"
 
 [files]
 synth = "build/flow/results/asap7/sbd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sbd/base/6_final.odb"
-gds = "build/flow/results/asap7/sbd/base/6_final.gds"
+odb = "build/flow/results/asap7/sbd/b0/6_final.odb"
+gds = "build/flow/results/asap7/sbd/b0/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,8 +23,18 @@ name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 vars = { HOLD_UNCERTAINTY = "10", MAX_DATA_TRANSITION = "100" }
 
-# The clock tree, the pins and the outline stay as A0 left them, and only
-# sizes and buffers may change in the logic.
+# The clock tree, the pins and the outline stay as A0 left them, and the
+# logic changes only by sizes and buffers. placement is not kept, because
+# the legaliser moves resized cells. The ECO stage fails by itself when a
+# macro or a clock cell moves.
 [frozen]
-start = "build/flow/results/asap7/sbd/base/6_final.odb"
+start = "$a0/6_final.odb"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
+
+# At most 3% of A0's instances added or resized. Removed cells count too,
+# as in the ECO stage's own count. A0's cells are B0's placed cells less
+# those added plus those removed, with fill, taps and macros left out.
+[[goal]]
+figure = "b0_changed_pct"
+value = "100 * (cells_added + cells_resized + cells_removed) / (placed_cells - cells_added + cells_removed)"
+max = 3.0
