@@ -49,7 +49,7 @@ clean:
 # Layout picture of the final routed design, filler cells left out
 # (doc/layout.png)
 picture:
-	echo 'read_db $(FLOW_RESULTS)/6_final.odb; remove_fillers; write_def build/route.def' > build/picture.tcl
+	echo 'read_db $(A0_RESULTS)/6_final.odb; remove_fillers; write_def build/route.def' > build/picture.tcl
 	openroad -no_splash -exit build/picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/route.def doc/layout.png
 
@@ -68,14 +68,14 @@ OWN_KEYS = scan_shift|fourstate|slvt_share|hold_buffer_area|floorplan_utilizatio
 scan-shift:
 	mkdir -p $(OWN)
 	echo "scan_shift  the scan shift simulation stopped before its verdict" > $(OWN)/scan_shift.txt
-	scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.txt > $(OWN)/scan_shift.log 2>&1; \
+	scripts/scan_shift.sh $(A0_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.txt > $(OWN)/scan_shift.log 2>&1; \
 	  status=$$?; tail -15 $(OWN)/scan_shift.log; \
 	  if [ $$status -eq 0 ]; then : > $(OWN)/scan_shift.txt; \
 	  else echo "scan_shift  $$(grep 'scan_shift:' $(OWN)/scan_shift.log | tail -1)" > $(OWN)/scan_shift.txt; fi; \
 	  exit $$status
 
 check-layout:
-	CHECK_FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
+	CHECK_FINAL_ODB=$(A0_RESULTS)/6_final.odb \
 	CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
 	CHECK_MISSES=$(OWN)/layout.txt \
 	openroad -no_splash -exit scripts/check_layout.tcl
@@ -95,23 +95,23 @@ own-checks:
 
 # Neighbour pin orders and sign-off feed points, from the layout
 pin-order:
-	PIN_ORDER_ODB=$(FLOW_RESULTS)/6_final.odb openroad -no_splash -exit scripts/pin_order.tcl
+	PIN_ORDER_ODB=$(A0_RESULTS)/6_final.odb openroad -no_splash -exit scripts/pin_order.tcl
 
 power-sources:
 	POWER_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_TOML=signoff/sbd_power.toml \
 	openroad -no_splash -exit scripts/power_sources.tcl
 
-# Sign-off of A0, the B0 ECO on A0's database and parasitics, sign-off of
-# B0, and the own checks. Every part runs, and the target fails at the end
-# if any failed. B0's start is passed to its configuration, so that it is
-# the database that make b0 started from.
+# Sign-off of A0 on its ECO database, the B0 ECO on that database and its
+# parasitics, sign-off of B0, and the own checks. Every part runs, and the
+# target fails at the end if any failed. B0's start is passed to its
+# configuration, so that it is the database that make b0 started from.
 signoff-a0:
 	$(SIGNOFF) run signoff/sbd.toml -j $(SIGNOFF_THREADS) --out build/signoff/sbd
 
 signoff-b0:
 	$(SIGNOFF) run signoff/sbd_b0.toml -j $(SIGNOFF_THREADS) -D a0=$(A0_RESULTS) --out build/signoff/sbd_b0
 
-signoff: final
+signoff: eco
 	status=0; \
 	$(MAKE) signoff-a0 || status=1; \
 	$(MAKE) b0 || status=1; \

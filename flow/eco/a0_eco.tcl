@@ -123,6 +123,152 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 global_route -start_incremental
 
+# Late clock branches
+# Sign-off holds every port register within 50 ps of their mean clock
+# arrival. The tree builder pads some branches with single-load delay
+# buffers, and the tree hook adds repeaters on far loads, so a whole branch
+# can end up late (on the closing pass the drain's 904 registers, about
+# 95 ps after the mean at SS). Single-load buffers above a branch whose
+# port registers average more than 40 ps after the mean of all port
+# registers are taken out, top first, while the branch stays more than
+# 25 ps late. Port registers are those that a data port reaches or is
+# reached from, through logic. Their loads move
+# to the buffer's input net, and the buffers are deleted once the global
+# route is done.
+proc sbd_clock_arrival {name} {
+  set pin [sta::find_pin $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk] || ![dict exists [dict get $times clk] slow]} { return "" }
+  return [sta::time_sta_ui [dict get [dict get $times clk] slow]]
+}
+
+proc sbd_is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc sbd_single_load {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![sbd_is_buffer [[lindex $loads 0] getInst]]} { return "" }
+  return [[lindex $loads 0] getInst]
+}
+
+# Clock pins of registers and macros below a tree buffer, through buffers,
+# inverters and clock gates
+proc sbd_sinks_below {inst} {
+  set sinks {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue node]
+    foreach output [$node getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match BUF* $master] || [string match *INV* $master] || [string match ICG* $master]} {
+          lappend queue $load
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$load getMaster] isBlock]} {
+          lappend sinks [$iterm getName]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set bypassed {}
+if {!$null_round} {
+  source /opt/signoff/sdc.tcl
+  sta::worst_slack_cmd max
+
+  # Port registers, with their clk arrival at SS
+  set data_ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in {clk axi_clk rst_n axi_rst_n test_mode} || [string match scan_* $name]} continue
+    lappend data_ports $port
+  }
+  set found [concat \
+    [get_fanout -from $data_ports -endpoints_only -flat] \
+    [get_fanin -to $data_ports -startpoints_only -flat]]
+  set arrivals {}
+  foreach pin $found {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set clock_pin [[$iterm getInst] findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set time [sbd_clock_arrival [$clock_pin getName]]
+    if {$time ne ""} {
+      dict set arrivals [$clock_pin getName] $time
+    }
+  }
+  set port_mean [expr {[tcl::mathop::+ 0.0 {*}[dict values $arrivals]] / max(1, [dict size $arrivals])}]
+  puts [format "ECO: %d port registers on clk, mean arrival %.1f ps at SS" [dict size $arrivals] $port_mean]
+  proc sbd_lateness {inst} {
+    upvar 1 arrivals arrivals port_mean port_mean
+    set times {}
+    foreach name [sbd_sinks_below $inst] {
+      if {[dict exists $arrivals $name]} {
+        lappend times [dict get $arrivals $name]
+      }
+    }
+    if {![llength $times]} { return 0.0 }
+    return [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times] - $port_mean}]
+  }
+
+  # Chains of single-load buffers whose driver is not one
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![sbd_is_buffer $inst] || [sbd_single_load $inst] eq ""} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+    set driver [$input getFirstOutput]
+    if {$driver ne "NULL" && [sbd_is_buffer [$driver getInst]] && [sbd_single_load [$driver getInst]] ne ""} continue
+    set chain [list $inst]
+    while {[set next [sbd_single_load [lindex $chain end]]] ne "" && [sbd_single_load $next] ne ""} {
+      lappend chain $next
+    }
+    lappend chains [list [llength [sbd_sinks_below $inst]] $chain]
+  }
+
+  # Smallest branches first, and the arrivals below a branch are brought
+  # forward by what was taken out, so that a chain higher up is judged on
+  # what is left
+  foreach entry [lsort -integer -index 0 $chains] {
+    set chain [lindex $entry 1]
+    set late [sbd_lateness [lindex $chain 0]]
+    if {$late <= 40.0} continue
+    set bottom [sbd_single_load [lindex $chain end]]
+    set start $late
+    set taken {}
+    foreach buffer $chain {
+      if {$late <= 25.0} break
+      set delay [expr {[sbd_clock_arrival [[$buffer findITerm Y] getName]] - [sbd_clock_arrival [[$buffer findITerm A] getName]]}]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      lappend bypassed [list $buffer $output $input]
+      lappend taken [$buffer getName]
+      set late [expr {$late - $delay}]
+    }
+    foreach name [sbd_sinks_below $bottom] {
+      if {[dict exists $arrivals $name]} {
+        dict set arrivals $name [expr {[dict get $arrivals $name] - ($start - $late)}]
+      }
+    }
+    puts [format "ECO: port registers below %s %.1f ps after their mean, about %.1f after taking out %s" \
+      [[lindex $chain 0] getName] $start $late $taken]
+  }
+}
+
 # Repairs
 if {!$null_round} {
   repair_design -verbose
@@ -168,6 +314,10 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
+foreach entry $bypassed {
+  set net [lindex $entry 2]
+  dict set changed [$net getName] $net
+}
 # A null round changes nothing, so the signal nets of ten cells spread
 # over the core are routed again instead, and the router still works in
 # every region of the database.
@@ -202,6 +352,11 @@ dict for {name net} $changed {
 # that the router rips up (a clock root beside a new wire, for example) is
 # routed anywhere and never converges.
 global_route -end_incremental
+foreach entry $bypassed {
+  lassign $entry buffer output input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
 set guides_now [guide_signatures $block]
 set new_guides 0
 dict for {name signature} $guides_now {
