@@ -126,15 +126,19 @@ global_route -start_incremental
 # Late clock branches
 # Sign-off holds every port register within 50 ps of their mean clock
 # arrival. The tree builder pads some branches with single-load delay
-# buffers, and the tree hook adds repeaters on far loads, so a whole branch
-# can end up late (on the closing pass the drain's 904 registers, about
-# 95 ps after the mean at SS). Single-load buffers above a branch whose
-# port registers average more than 40 ps after the mean of all port
-# registers are taken out, top first, while the branch stays more than
-# 25 ps late. Port registers are those that a data port reaches or is
-# reached from, through logic. Their loads move
-# to the buffer's input net, and the buffers are deleted once the global
-# route is done.
+# buffers, and the tree hook adds repeaters on far loads and moves tree
+# buffers to their loads, so a whole branch can end up late (on the closing
+# pass the drain's 904 registers, 95 ps after the mean at SS). Taking the
+# single-load buffers out gained only 28 ps of the 58 estimated, because
+# the branch then hung on a 63 um wire. So a branch whose port registers
+# average more than 40 ps after the mean of all port registers is hung, at
+# the buffer below its single-load chain, on the ungated tree net that
+# brings it to 20 ps after the mean. The wire to the net is taken at
+# 0.4 ps a um, and 0.1 ps a um more is counted against it. The 20 ps keep
+# the setup paths into the branch from losing more than the port-skew limit
+# asks. The chain's buffers are deleted once the global route is done. Port
+# registers are those that a data port reaches or is reached from, through
+# logic.
 proc sbd_clock_arrival {name} {
   set pin [sta::find_pin $name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -179,6 +183,7 @@ proc sbd_sinks_below {inst} {
 }
 
 set bypassed {}
+set rehung {}
 if {!$null_round} {
   source /opt/signoff/sdc.tcl
   sta::worst_slack_cmd max
@@ -233,39 +238,98 @@ if {!$null_round} {
     lappend chains [list [llength [sbd_sinks_below $inst]] $chain]
   }
 
-  # Smallest branches first, and the arrivals below a branch are brought
-  # forward by what was taken out, so that a chain higher up is judged on
-  # what is left
+  # Ungated clk tree nets outside the chains that drive only buffers, with
+  # the arrival at their drivers and the places of their pins. A leaf net
+  # would take the branch's wire onto its registers' clock pins.
+  set chain_buffers {}
+  foreach entry $chains {
+    foreach buffer [lindex $entry 1] {
+      dict set chain_buffers [$buffer getName] 1
+    }
+  }
+  set tree {}
+  set queue [list [[$block findBTerm clk] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![sbd_is_buffer $inst] || [string match sbd_sram_clock_* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lappend queue $output
+      if {[dict exists $chain_buffers [$inst getName]]} continue
+      set loads [lmap pin [$output getITerms] {expr {[$pin isInputSignal] ? [$pin getInst] : [continue]}}]
+      if {[llength [lmap load $loads {expr {[sbd_is_buffer $load] ? [continue] : $load}}]]} continue
+      set arrival [sbd_clock_arrival [[$inst findITerm Y] getName]]
+      if {$arrival eq ""} continue
+      lappend tree [list $output $arrival [lmap pin [$output getITerms] {lrange [$pin getAvgXY] 1 2}]]
+    }
+  }
+
+  # Smallest branches first, and the arrivals below a moved branch are
+  # brought forward, so that a chain higher up is judged on what is left
   foreach entry [lsort -integer -index 0 $chains] {
     set chain [lindex $entry 1]
     set late [sbd_lateness [lindex $chain 0]]
     if {$late <= 40.0} continue
-    set bottom [sbd_single_load [lindex $chain end]]
-    set start $late
-    set taken {}
-    foreach buffer $chain {
-      if {$late <= 25.0} break
-      set delay [expr {[sbd_clock_arrival [[$buffer findITerm Y] getName]] - [sbd_clock_arrival [[$buffer findITerm A] getName]]}]
-      set input [[$buffer findITerm A] getNet]
-      set output [[$buffer findITerm Y] getNet]
+    set root [sbd_single_load [lindex $chain end]]
+    set below {}
+    foreach name [sbd_sinks_below $root] {
+      dict set below $name 1
+    }
+    set inside [list [$root getName] 1]
+    set queue [list $root]
+    while {[llength $queue]} {
+      set queue [lassign $queue node]
+      set output [[$node findITerm Y] getNet]
+      if {$output eq "NULL"} continue
       foreach iterm [$output getITerms] {
-        if {![$iterm isInputSignal]} continue
-        $iterm disconnect
-        $iterm connect $input
+        if {[$iterm isInputSignal] && [sbd_is_buffer [$iterm getInst]]} {
+          dict set inside [[$iterm getInst] getName] 1
+          lappend queue [$iterm getInst]
+        }
       }
+    }
+
+    # Tree net for the branch root
+    set now [sbd_clock_arrival [[$root findITerm A] getName]]
+    set target [expr {$now - ($late - 20.0)}]
+    lassign [$root getLocation] x y
+    set best ""
+    foreach candidate $tree {
+      lassign $candidate net arrival points
+      if {[dict exists $inside [[[$net getFirstOutput] getInst] getName]]} continue
+      set reach ""
+      foreach point $points {
+        set distance [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / 1000.0}]
+        if {$reach eq "" || $distance < $reach} { set reach $distance }
+      }
+      set estimate [expr {$arrival + 0.4 * $reach}]
+      set cost [expr {abs($estimate - $target) + 0.1 * $reach}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $estimate $reach]
+      }
+    }
+    lassign $best cost net arrival reach
+    set top_input [[[lindex $chain 0] findITerm A] getNet]
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $net
+    foreach buffer $chain {
+      lappend bypassed [list $buffer [[$buffer findITerm Y] getNet]]
       [$buffer findITerm A] disconnect
       [$buffer findITerm Y] disconnect
-      lappend bypassed [list $buffer $output $input]
-      lappend taken [$buffer getName]
-      set late [expr {$late - $delay}]
     }
-    foreach name [sbd_sinks_below $bottom] {
+    dict set rehung [$net getName] $net
+    dict set rehung [$top_input getName] $top_input
+    set gain [expr {$now - $arrival}]
+    foreach name [dict keys $below] {
       if {[dict exists $arrivals $name]} {
-        dict set arrivals $name [expr {[dict get $arrivals $name] - ($start - $late)}]
+        dict set arrivals $name [expr {[dict get $arrivals $name] - $gain}]
       }
     }
-    puts [format "ECO: port registers below %s %.1f ps after their mean, about %.1f after taking out %s" \
-      [[lindex $chain 0] getName] $start $late $taken]
+    puts [format "ECO: port registers below %s %.1f ps after their mean; %s moved to %s (about %.1f ps with the wire, target %.1f, %.1f um away) and %s taken out" \
+      [[lindex $chain 0] getName] $late [$root getName] [$net getName] $arrival $target $reach [lmap buffer $chain {$buffer getName}]]
   }
 }
 
@@ -314,9 +378,8 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-foreach entry $bypassed {
-  set net [lindex $entry 2]
-  dict set changed [$net getName] $net
+dict for {name net} $rehung {
+  dict set changed $name $net
 }
 # A null round changes nothing, so the signal nets of ten cells spread
 # over the core are routed again instead, and the router still works in
@@ -353,7 +416,7 @@ dict for {name net} $changed {
 # routed anywhere and never converges.
 global_route -end_incremental
 foreach entry $bypassed {
-  lassign $entry buffer output input
+  lassign $entry buffer output
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
 }
