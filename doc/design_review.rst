@@ -64,15 +64,16 @@ Findings
      - An upright 84 um record macro needs 88 um with halos, more than the
        86 um core at 52% and 4:1, and it walls off M1 to M4.
      - Serious
-     - The record macros are turned (R90 above R270) and stacked at the east
-       end, with their pins facing a shared channel open to the west. With
-       the kit's abstract the router reaches no pin of a turned macro
-       (DRT-0073), because the abstract obstructs all of M4 up to the pin
-       edge. The flow uses a run-time copy that clears M4 for 0.1 um along
-       that edge, which assumes the macro's own M4 stops there.
-     - Trial route of the first floorplan (run record *Trial route of the
-       first floorplan*): every pin reached with the trimmed abstract
-     - partial: the trimmed abstract is an assumption to be confirmed
+     - The record macros stand upright (R0) side by side against the east
+       edge, pins to the west, with a 10 um pin channel for the eastern one,
+       whose nets cross the western macro on M5 and M6. The core is 87.2 um
+       high, so the macros stand 0.81 um above the south edge and 2.40 um
+       below the north edge on the rows' grid. The flow and sign-off read
+       the kit's abstract unchanged.
+     - Trial route of the record macros' nets (run record *Record macros
+       upright on the kit's abstract*): 266 of 266 signal pins reached on
+       each, no violation; then the closing run to GDS
+     - covered
    * - R6
      - The 941 SRAM input pins (50 ps hold) would need 450 to 950 hold
        buffers in B0, up to 1.9% of instances against its 3% limit.

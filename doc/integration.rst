@@ -5,9 +5,9 @@ kemnay-sbd integration notes
 The superblock decomposer (``sbd_top``) is delivered as one flat hard macro,
 a 4:1 strip whose long sides abut the entropy decoder and MC fetch in the
 north and reconstruction in the south. The west short side takes AXI4-Lite,
-the clocks, the resets and scan, and the east side has no signal pins. On
-the third pass (run record *Third pass to GDS, from the frozen RTL*) the die
-is 359.316 by 89.910 um. The core sits 1.35 um inside it on every side and
+the clocks, the resets and scan, and the east side has no signal pins. The
+die is 359.316 by 89.910 um (the outline is fixed by the floorplan and was
+the same on every pass). The core sits 1.35 um inside it on every side and
 is 356.616 by 87.210 um. The outline of a later database is the SIZE of its
 abstract and is also stated at the head of every pin order file. Signals
 inside the block use M1 to M7.
@@ -138,9 +138,13 @@ Column          Content
                 the north and south edges and as y on the west edge
 =============== ==============================================================
 
-For example, the line ``north  1  pred_valid  input  M5  83.676`` of the
-third pass says that the westernmost north pin is ``pred_valid``, an input on
-M5 centred 83.676 um from the die's west edge. B0 moves no pin, so the files
+For example, the line ``north  1  pred_valid  input  M5  14.748`` says
+that the westernmost north pin is ``pred_valid``, an input on M5 centred
+14.748 um from the die's west edge. Each interface's pins sit over the
+registers that drive or take them (``pred`` at x = 14.7 to 57.0 um, ``frag``
+at 249.7 to 280.9 um and ``mi`` at 285.4 to 347.3 um on the north edge,
+``rc_px`` at 88.5 to 127.9 um and ``rc_mi`` at 263.4 to 325.8 um on the
+south edge), so the neighbours' pins must be ordered and placed to match. B0 moves no pin, so the files
 hold for both revisions.
 
 Power

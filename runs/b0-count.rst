@@ -69,3 +69,7 @@ port, and the flow's repairs do not buffer such a net (run record *Third
 pass to GDS, from the frozen RTL*). With two repeaters on each of the 151
 nets, which is a guess and not a run, B0 would change about 400 instances,
 0.27% of A0's.
+
+``make b0-count`` and its script are gone. The B0 ECO (``make b0``) now
+makes these repairs on A0's signed-off database and writes the same count
+itself (run record *B0 ECO on A0's routed database*).

@@ -97,3 +97,15 @@ beside an ECO experiment on ten threads::
     check_floorplan: all passed
     PASS  sdc          23 of 23 items passed, 127 s
     rc=0
+
+A seventh run, in a fresh clone of commit ce35ef2 (with the retire-order
+check in ``make ci``) and an empty ``HOME``, ended with ``rc=0`` in 25
+minutes while the closing pass's sign-off and ECO null round ran beside it::
+
+    PASS  bench        15 of 15 items passed, 46 s
+    PASS  coverage     3 of 3 items passed, 52 s
+    PASS  mutants      2 of 2 items passed, 281 s
+    pass  workload: retire order: 199 retires checked, 1 of them behind queued writes
+    PASS  sdc          23 of 23 items passed, 90 s
+    real	25m11.046s
+    rc=0

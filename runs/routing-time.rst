@@ -47,3 +47,41 @@ Two changes to placement, both aimed at the local density:
   leave M1 and M2 room for their pins.
 - ``PLACE_DENSITY`` from 0.62 to 0.58, so the control column spreads into
   the 40 um that the upright record macros left at the east end.
+
+Result
+------
+
+With the padding and the lower target, a placement of this floorplan
+(``make place`` at commit f5eb63e's tree) measured a worst window density of
+0.52 (0.50 at the 90th percentile) against 0.61 before. The closing run
+(``make route`` at commit 33a386f, twelve threads) routed the design in 93
+minutes with no violation. The first iteration left 18,634
+violations, 11,683 of them on M2, so pin access on M2 is still the main
+work, but each iteration is quicker and the tail is shorter::
+
+    [INFO DRT-0199]   Number of violations = 18634.
+    [INFO DRT-0267] cpu time = 03:50:01, elapsed time = 00:21:53, memory = 19876.06 (MB), peak = 22155.84 (MB)
+    [INFO DRT-0199]   Number of violations = 2282.
+    [INFO DRT-0199]   Number of violations = 1398.
+    [INFO DRT-0199]   Number of violations = 27.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    Elapsed time: 1:34:48[h:]min:sec. CPU time: user 54547.75 sys 997.98 (976%). Peak memory: 25146664KB.
+
+=============================== ================= =================
+Figure                          Third pass        Closing run
+=============================== ================= =================
+Worst window cell density       0.61              0.52 (f5eb63e)
+Global route usage, M2          35.0%             40.7%
+Violations after iteration 0    22,161            18,634
+Iterations 0, 1, 2 (minutes)    34, 50, 42        22, 29, 22
+Iterations to zero              7                 7
+Detailed route, total           200 min           93 min
+Pass to GDS, synthesis to final about 270 min     about 150 min
+=============================== ================= =================
+
+The two runs differ in more than the placement: the closing run also has
+the upright record macros, the pins over their registers and the new clock
+tree, so the gain is not the padding's alone. We did not run the closing
+floorplan without padding to separate the causes.

@@ -38,4 +38,16 @@ restitch, scratch            e99c4a5  clock tree        -12.5    n/a   n/a      
 ``signoff`` timing, B0 (3)   769ef3c  sign-off timing   +17.5    n/a   -9.5     n/a      n/a   n/a       *Third pass to GDS, from the frozen RTL*
 ``signoff run`` (3, second)  215e1b7  full sign-off     +17.5    n/a   -4.5     n/a      0     n/a       *Third pass to GDS, from the frozen RTL*
 ``make b0-count`` (3)        215e1b7  scratch ECO       +11.9    n/a   0.0      n/a      n/a   n/a       *B0's changes counted on A0's first full pass*
+``make place`` (4)           f5eb63e  detailed place    0.0      0     -18.2    n/a      n/a   16,738    *Pins over their registers*
+``make cts`` (4)             33a386f  clock tree        +16.4    0     +4.9     n/a      n/a   n/a       *Clock-pin slew at TT*
+``make grt`` (4)             33a386f  global route      -2.8     n/a   +5.0     0        n/a   n/a       *Clock-pin slew at TT*
+``make route`` (4)           33a386f  detailed route    n/a      n/a   n/a      0        0     17,369    *Detailed routing time*
+``signoff run`` (4, base)    ce35ef2  full sign-off     +27.3    n/a   -1.6     n/a      0     n/a       *Closing run of A0*
+``.ci/run``, clean clone     ce35ef2  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *CI in a clean clone*
+``make eco`` null (4)        ce35ef2  null ECO          +30.2    n/a   -6.6     n/a      0     n/a       *ECO on the routed database*
+``make eco`` (4, first)      0dc1cc7  ECO               +24.9    n/a   +1.4     n/a      0     n/a       *Closing run of A0*
+``signoff run`` (4, eco 1)   0dc1cc7  full sign-off     +20.9    n/a   +6.4     n/a      0     n/a       *Closing run of A0*
+``make b0`` (first)          0dc1cc7  B0 ECO (stopped)  n/a      n/a   n/a      n/a      0     n/a       *B0 ECO on A0's routed database*
+``make eco`` (4, second)     ef71d85  ECO               +21.7    0     +1.3     n/a      0     n/a       *Closing run of A0*
+``signoff run`` (4, closing) ef71d85  full sign-off     +23.0    n/a   +6.2     n/a      0     n/a       *Closing run of A0*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -1,15 +1,15 @@
 name,figure,value
 sbd,bench_unit_cycles,768
-sbd,cell_area_um2,8518.98
+sbd,cell_area_um2,8479.86
 sbd,core_area_um2,31100.5
 sbd,die_area_um2,32306.1
 sbd,excepted_endpoints,16
 sbd,exceptions,6
-sbd,hold_slack_ns,-0.004463
+sbd,hold_slack_ns,0.006248
 sbd,max_delays_ns,0.5
 sbd,period_ns,1
-sbd,power_mw,79.5676
-sbd,setup_slack_ns,0.017503
+sbd,power_mw,79.6075
+sbd,setup_slack_ns,0.023009
 sbd,synth_cells,50373
 sbd,timed_endpoints,43138
-sbd,wire_length_um,447664
+sbd,wire_length_um,425106
