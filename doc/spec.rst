@@ -595,22 +595,33 @@ ECO on the routed database
 The flow repairs on estimated and then global-route parasitics, which on the
 first full pass put long port nets and the paths between the two trees well
 off sign-off's figures. The routed database therefore gets one ECO round
-(``make eco``, a flow variant of its own) before sign-off. It extracts the
-layout as sign-off does, with the kit's extraction rules and the via
-resistances that the technology LEF leaves out, and on the first pass its
-timing matched sign-off's to the picosecond (208.34 ps on
-``rc_mi_data[93]``). On those parasitics it repairs data slew to 100 ps and
-hold with 10 ps of uncertainty plus the flow's 5 ps margin, in both modes at
-once, then setup. Only the new and resized cells are legalised, every other
-cell stays locked, and only the nets whose pins changed or moved are routed
-again, into a flow variant of its own.
+(``make eco``, a flow variant of its own), and sign-off reads its result.
+The round extracts the layout with the kit's extraction rules and the via
+resistances that the technology LEF leaves out, in an openroad session of
+its own, because the extractor rewrites the wires of the database that it
+reads. On those parasitics it first moves late clock branches, then repairs
+data slew, hold with the flow's margins (both modes at once) and setup.
+Only the new and resized cells are legalised, every other cell stays
+locked, and only the nets whose pins changed or moved are routed again.
 
-Only the changed nets keep the guides of the incremental global route, so
-that the detailed router leaves every other net's wires alone. On the third
-pass's database the router still reported about 805,000 violations at 30%
-of its first pass, in two runs, and the cause is not found. The stage is
-therefore not yet in sign-off's path, and sign-off reads the base variant's
-``6_final`` database and GDS.
+A branch of the ``clk`` tree is late when the port registers below it
+average more than 40 ps after the mean of all port registers at SS, against
+sign-off's 50 ps port-skew limit. Port registers are those that a data port
+reaches or is reached from. The buffer below the branch's chain of
+single-load buffers is hung on the ungated tree net, driving only buffers,
+that brings the branch to 20 ps after the mean, with the wire to that net
+taken at 0.4 ps a um, and the chain is deleted. The 20 ps keep the setup
+paths into the branch from losing more than the limit asks. Branches whose
+late registers do not sit below a single-load chain are not seen by this
+rule.
+
+Every net keeps its guides, and the non-default rules come off the
+unchanged nets for the detailed route and go back on after it. Without
+this the router read the plain-width stubs at a clock root's pins as
+spacing violations, ripped the root up and could not route it again, which
+ended the third pass's rounds at about 805,000 violations. The router still
+visits the whole die in its first two iterations, so a round costs two
+whole-die passes (16 minutes on twelve threads) however small it is.
 
 Floorplan
 =========

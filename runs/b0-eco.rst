@@ -40,3 +40,46 @@ places and their sinks, which is also what sign-off compares, so the check
 now lists such nets and leaves them to the timing after the round. That
 database was then replaced by A0's second ECO round, so B0 was made again
 from it (below).
+
+Round on the closing database
+-----------------------------
+
+``make b0`` at commit 9244033 (eight threads) on A0's ECO database of
+commit ef71d85, with the parasitics of A0's closing sign-off run::
+
+    before B0
+    worst slack max 8.09
+    worst slack min 1.25
+    B0: 1685 clock nets, 12571 frozen cells, 636 pins
+    [INFO RSZ-0046] Found 56 endpoints with hold violations.
+    [INFO RSZ-0098] No setup violations found
+    standard cells in A0 (fill and taps excluded): 59282
+    added: 56  resized: 0  removed: 0  together 0.09% of A0's cells (limit 3%)
+    B0: 112 nets to route again
+    B0: 1 unchanged nets have new guides
+    [INFO DRT-0199]   Number of violations = 38.
+    [INFO DRT-0199]   Number of violations = 21.
+    [INFO DRT-0199]   Number of violations = 17.
+    [INFO DRT-0199]   Number of violations = 0.
+    B0: 0 routing violations, 122 nets rerouted, 0 of them clock nets, 22 minutes since the start
+    after B0
+    worst slack max 7.91
+    worst slack min 4.29
+
+The slacks are the flow's, against B0's figures and the flow's margins.
+The added cells are hold buffers, 39 of them in the prediction writer's
+buffers and walker and 11 in the AXI registers, and no data net needed a
+slew repair. The route took 19 of the 22 minutes, in the two whole-die
+passes of the router.
+
+================================ ================= ==================
+Figure                           A0 (ECO database) B0
+================================ ================= ==================
+Cells added, resized, removed    n/a               56, 0, 0 (0.09%)
+Flow setup at SS, B0's figures   +8.1 ps           +7.9 ps
+Flow hold, B0's figures          +1.3 ps           +4.3 ps
+Router violations                0                 0
+Nets rerouted                    n/a               122, no clock net
+================================ ================= ==================
+
+Sign-off of B0 on this database is in the closing run's record.

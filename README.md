@@ -11,83 +11,98 @@ eleven SRAM macros in a 4:1 strip, built for ASAP7 at 1.0 GHz.
 
 ![Routed design, west (AXI, clocks, scan) on the left](doc/layout.png)
 
-The picture is the routed database of the third pass with its filler cells
-left out, drawn by `make picture`: the eight prediction banks in facing pairs
-along the middle, the fragment queue east of them, and the two record
-macros turned and stacked at the east end. The cells are densest at the west
-end (AXI registers, crossings and scan entry) and along the north and south
-bands of the bank row, and the east end beside the record macros is nearly
-empty.
+The picture is A0's routed database after its ECO stage, with the filler
+cells left out, drawn by `make picture` at commit 9244033: the eight
+prediction banks in facing pairs along the middle, the fragment queue east
+of them, and the two record macros upright side by side at the east edge.
+The yellow bars on the north and south edges are the pin groups, each over
+the registers that drive or take it.
 
 ## Status
 
 The RTL is frozen at commit a639193 (see the specification, section RTL
-freeze). The third pass took it from synthesis to GDS at full size (run
-record *Third pass to GDS, from the frozen RTL*): 59,614 cells and 11
-macros, detailed routing with no violation. A full `signoff run
-signoff/sbd.toml --record` of both modes was made on it at commit 769ef3c,
-and failed eight groups only on pending rows left from the first pass. With
-those rows removed, a second full run at commit 215e1b7 ended SIGNOFF OPEN:
-26 groups pass, its figures equal the record, and hold, clock slew and data
-slew are open, with their figures in `signoff/pending`. Nothing is signed
-off.
+freeze). The closing pass took it from an empty build folder to GDS, ran
+the ECO stage on the routed database and ran the full sign-off of A0 on the
+result at commit ef71d85 (run record *Closing run of A0*). It ended
+**SIGNOFF OPEN**: 27 groups pass, and port skew at SS and TT is open (66.1 ps
+against 50 ps on 10 of 1,871 port registers). A0 is therefore not signed
+off. Setup, hold, data slew and clock-pin slew, which failed on the third
+pass, pass now. B0 is described below its targets.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | A0, closing run (ef71d85) | Run |
 |---|---|---|---|
-| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 | bench run `test=workload`, in the full sign-off run of 215e1b7 |
+| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 | bench run `test=workload` in the closing sign-off run |
 | Unit rate, all-4x4 inter stream | at most 768 cycles a unit | 768.0 | bench run `test=review`, same run |
 | Record to first request | within 8 cycles | held by an assertion (at most 8) in every run | every bench run, same run |
 | Bench | every run passes | 11 of 11 | same run |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 (the four survivors are listed with their reasons in `tb/README.rst`) | same run |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | same run |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | same run |
-| Cell count | about 50,000 | 50,373 at synthesis, 59,614 routed | same run; `make check-layout` on the third pass |
-| Core clock at SS with OCV | 1.0 GHz, 30 ps setup uncertainty | setup met in both modes, +17.5 ps worst | same run |
-| Hold | 5 ps (A0), 10 ps (B0) uncertainty | A0 -4.5 ps on 25 endpoints (bank 7's SRAM data inputs); B0 -9.5 ps on 91 | same run, and `signoff run signoff/sbd_b0.toml --only timing` on the same database |
-| Max transition | 100 ps clock (60 ps at TT in sign-off), 150 ps (A0) / 100 ps (B0) data | A0: 91 pins over at SS, worst `rc_mi_data[32]` 298 ps; B0: 259 pins over; clock pins at TT up to 118.9 ps on 50 pins | same runs |
-| B0 changes | at most 3% of instances | 94 (93 added, 1 resized), 0.06% of A0's instances, a lower bound: the 151 slew nets are not buffered by the repair | `make b0-count` on the third pass, run record *B0's changes counted on A0's first full pass* |
-| Static IR drop | 3% per rail | 1.46% (9.2 mV), fed at the 132 M7 points of each rail (estimate: macro views are typical only) | full sign-off run of 215e1b7 |
+| Cell count | about 50,000 | 50,373 at synthesis, 59,282 placed | same run |
+| Core clock at SS with OCV | 1.0 GHz, 30 ps setup uncertainty | met in both modes, +23.0 ps worst | same run |
+| Hold | 5 ps (A0), 10 ps (B0) uncertainty | A0 met, +6.2 ps worst (FF) | same run |
+| Max transition | 100 ps clock (60 ps at TT in sign-off), 150 ps (A0) / 100 ps (B0) data | met; clock pins 53.3 ps at TT; every port group under 54 ps at SS in the flow's report | same run, and `5_1_slew.rpt` of `make grt` |
+| Clock and port skew | sign-off's limits | register skew passes (135 ps); port skew 66.1 ps at SS against 50 on 10 registers (**open**) | same run |
+| B0 changes | at most 3% of instances | see B0 below | `make b0` |
+| Static IR drop | 3% per rail | 1.37% (8.6 mV), fed at the 132 M7 points of each rail (estimate: macro views are typical only) | same run |
 | Power | from the workload | 79.6 mW | same run |
-| SLVT share | at most 28% of cells | 3.30% of routed cells | `make check-layout` on the third pass |
-| Hold buffers | under 8% of cell area | 2.82% | same |
-| Outline | 4:1 strip, 52% start | 359.3 x 89.9 um, 51.95% at the floorplan | same |
-| Routing | M1 to M7, no violation | 0 router violations, 0 overflow, M7 top; sign-off routing, DRC (65 of 324 windows) and LVS pass | `make route`, full sign-off run of 215e1b7 |
-| Scan | 12 chains, within 10% | 12 chains of 839 and 840, each shifted through in simulation | `make own-checks` on the third pass |
-| Control outputs after reset | never unknown | known from the fourth core edge of reset | `make fourstate` (Icarus), run record *Four-state simulation after reset* |
+| SLVT share | at most 28% of cells | 3.24% (1,921 of 59,282) | `make own-checks` on the ECO database |
+| Hold buffers | under 8% of cell area | 2.29% (2,660 buffers) | same |
+| Outline | 4:1 strip, 52% start, die at most 32,400 um2 | 359.3 x 89.9 um (32,306 um2), 51.95% at the floorplan | same, and the closing sign-off run |
+| Routing | M1 to M7, no violation | 0 router violations, 0 overflow; sign-off routing, DRC (65 of 324 windows) and LVS pass | `make route`, `make eco`, the closing sign-off run |
+| Scan | 12 chains, within 10% | 12 chains of 839 and 840, each shifted through in simulation | `make own-checks` on the ECO database |
+| Control outputs after reset | never unknown | known from the fourth core edge of reset | `make fourstate` (Icarus), same |
+| Pass to GDS | fits well inside a session | 150 minutes to GDS, detailed route 93 minutes (200 on the third pass) | run record *Detailed routing time* |
 
 Figures that rest on the SRAM macros carry a 10% derate on a typical-only
-view, so they are estimates.
+view, so they are estimates. Flat timing across a hierarchy does not
+apply: the block is one flat level, and sign-off times it whole.
 
-Flat timing across a hierarchy does not apply: the block is one flat level,
-and sign-off times it whole.
+### B0
+
+B0 is A0's ECO database with `make b0` run on it (run record *B0 ECO on
+A0's routed database*): 56 hold buffers added, nothing resized or removed,
+0.09% of A0's 59,282 cells against 3%, no data net needing a slew repair,
+and 0 router violations with no clock net redrawn. Its sign-off run at
+commit 9244033 passed setup at SS (+23.3 ps), hold at FF with 10 ps
+(+4.3 ps), data slew at 100 ps, the frozen checks (logic, clock tree, pins,
+pin order and outline as A0 left them), equivalence and the comparison with
+the RTL, and the 3% goal (`b0_changed_pct` = 0.094). It failed on the two
+pending rows of the third pass that nothing fails under any more (removed)
+and on the missing B0 row of `runs/signoff.csv`, and has A0's open port
+skew on the same clock tree. B0 is therefore not signed off either.
+
+| Target | B0 specification | B0 (9244033) |
+|---|---|---|
+| Hold | 10 ps uncertainty, FF | met, +4.3 ps |
+| Setup | SS with OCV | met, +23.3 ps |
+| Data slew | 100 ps | met |
+| Changes | at most 3% of A0's instances | 56 added, 0 resized (0.09%) |
+| Frozen | clock tree, macros, pins, outline | sign-off's frozen check passes (5 of 5) |
+| Port skew | 50 ps | 66.1 ps at SS on 10 registers (**open**, as A0) |
 
 ## What is open
 
-- Hold misses by 4.5 ps at FF on 25 endpoints, 23 of them SRAM data inputs
-  of banks 7 and 6. The buffer that hangs bank 7's clock on the register
-  tree is a BUFx4 driving 25 fF, so the macro is clocked 40 ps after its
-  write-data registers at FF instead of 25 ps before.
-- 50 clock pins exceed sign-off's 60 ps clock slew at TT (up to 118.9 ps).
-  The leaf buffers of the writer's beat clock were legalised in a channel
-  between two banks, about 60 um from their registers.
-- 91 data pins exceed 150 ps at SS, all but a few of them `rc_mi` outputs
-  (worst `rc_mi_data[32]`, 298 ps). Their pins lie under the middle of the
-  bank row, about 126 um from the packer's output registers, and no repair
-  of the flow buffers a net that ends on an output port.
-- The ECO stage (`make eco`) repairs slew and hold on extracted parasitics
-  and routes the changed nets again. On this pass both of its runs were
-  stopped when the detailed router reported about 805,000 violations at 30%
-  of its first pass, the second with guides kept on the changed nets only.
-  The cause is not found. Sign-off therefore reads the base variant.
-- The B0 ECO itself is not written. `make b0-count` makes B0's repairs in a
-  scratch session on A0's routed database and counts them.
-- Detailed routing took 200 minutes on twelve threads, about nine of them
-  busy, so a pass to GDS takes about four and a half hours.
-- Review finding R5 is only partly closed. With the kit's abstract of the
-  256x128 macro the router reaches no pin of a turned record macro, so the
-  flow uses a run-time copy of that abstract with M4 cleared for 0.1 um along
-  the pin edge, and sign-off reads that copy. That assumes the macro's own
-  M4 stops there, which must be confirmed (run record *Trial route of the
-  first floorplan*).
+- **Port skew of A0** (`sbd:clocks`): 66.1 ps at SS and 54.5 ps at TT
+  against 50 ps on 10 drain registers on split leaves of the free-register
+  tree. The tree hook's moves left the drain's branch 95 ps late, and two
+  attempts in the ECO stage brought it to this figure (run record *Closing
+  run of A0*). A third, measuring and correcting port-register arrivals in
+  the tree hook itself, is not made yet.
+- **Port skew of B0** (`sbd_b0:clocks`): the same 10 registers, since B0
+  keeps A0's tree.
+- The ECO stage needs two whole-die passes of the detailed router (about
+  16 minutes on twelve threads) however small the change, because the
+  router has no option that limits it to the changed nets (run record *ECO
+  on the routed database*).
+- The closing pass was made stage by stage in one build folder, not by a
+  single `make signoff` from a clean checkout; the commits of each stage are
+  in its record.
+- The hand-off views were made from the closing databases (`make handoff`,
+  both revisions) and read back: abstract 359.316 x 89.91 um with 634
+  signal pins, both Liberty models with every port, SPEF with each mode's
+  SDC at SS (A0 setup +23.5 ps against sign-off's +23.0), and the GDS. The
+  readback's own timing is at SS only, so the FF view was not compared with
+  sign-off's hold figure.
 - The four flops of the reset synchronisers that are set asynchronously are
   not scanned, because the kit has no scan flop with an asynchronous set.
 
@@ -95,29 +110,31 @@ and sign-off times it whole.
 
 The project needs the `signoff` command of the machine (its checks are the
 project's sign-off), OpenROAD-flow-scripts with the asap7 platform in
-`$FLOW_HOME`, Yosys with `read_slang`, Verilator and, for the models only,
-rumur.
+`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and, for
+the models only, rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: `make function`, `make fourstate`, then the flow through placement with its checks (`flow-ci`), then `make early` |
+| `make ci` | the test command of CI: `make function`, the retire-order check, `make fourstate`, then the flow through placement with its checks (`flow-ci`), then `make early` |
 | `make function` | `signoff run signoff/sbd.toml --only lock,design,bench,mutants,coverage` |
 | `make bench`, `make coverage` | the testbench's eleven runs, or their coverage, only |
+| `make retire-check` | the bench runs with the bank writer's retire-order assertion bound in (Verilator) |
 | `make model` | both Murphi models with rumur (outside CI, about two minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage, in `build/flow` |
-| `make eco` | the timing and slew ECO on the routed database, on extracted parasitics, into the flow variant `eco` (not yet in sign-off's path: its detailed route did not converge, see *What is open*) |
-| `make signoff` | the flow to GDS, then `signoff run` on A0 (`signoff/sbd.toml`) and on B0's configuration, B0's count of changes and the own checks (hours) |
+| `make eco` | A0's ECO stage on the routed database (late clock branch, slew, hold and setup), into the flow variant `eco`, which A0's sign-off reads; `ECO_NULL=1` makes the null round |
+| `make b0` | the B0 ECO on A0's signed-off database and A0's sign-off parasitics, into the flow variant `b0` |
+| `make signoff` | A0's flow and ECO to GDS, `signoff run` on A0, the B0 ECO, `signoff run` on B0 and the own checks (hours) |
 | `make own-checks` | scan shift through every chain, SLVT share, hold-buffer area, starting utilization and the four-state simulation, with their misses merged into `signoff/pending` |
-| `make b0-count` | the repairs B0 needs, made in a scratch session on A0's routed database and counted |
+| `make handoff` | the hand-off views of both revisions in `build/handoff/{a0,b0}`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF at each corner and each mode's SDC with the revision's figures |
 | `make pin-order`, `make power-sources` | the neighbours' pin orders in `doc/`, and sign-off's supply feed points, from the layout |
 | `make trial-route` | the trial global and detailed route of the placed design, for macro pin access |
 | `make early` | `signoff run --early` on the placed database |
-| `make picture` | `doc/layout.png` from the final database |
+| `make picture` | `doc/layout.png` from A0's final database |
 | `make fourstate` | the four-state simulation of reset in Icarus |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
-uses and runs `make ci`, which took 21 minutes in a clean clone of ad437a7 (run record *CI in a
-clean clone*).
+uses and runs `make ci`, which took 25 minutes in a clean clone of ce35ef2
+(run record *CI in a clean clone*).
 
 ## Where things are
 
