@@ -78,10 +78,13 @@ Findings
      - The 941 SRAM input pins (50 ps hold) would need 450 to 950 hold
        buffers in B0, up to 1.9% of instances against its 3% limit.
      - Serious
-     - A0 repairs hold to B0's 10 ps plus the flow's gap and data slew to
-       100 ps, and the SRAM clock pins are hung about 25 ps early.
-     - B0 timing of the A0 database at the first full pass
-     - planned
+     - Each SRAM clock pin is driven by a buffer at the pin and lands 20 to
+       32 ps ahead of its write registers at FF, and the flow repairs hold
+       with margin to sign-off.
+     - B0 ECO on the closing A0 database (run record *B0 ECO on A0's routed
+       database*): 56 hold buffers in all, 0.09% of A0's cells, and B0's
+       sign-off passes hold at FF with 10 ps
+     - covered
    * - R7
      - After a core reset in mid-traffic, a tracking entry behind a closed
        clock gate never sees the synchronous reset and stays valid.

@@ -82,4 +82,29 @@ Router violations                0                 0
 Nets rerouted                    n/a               122, no clock net
 ================================ ================= ==================
 
-Sign-off of B0 on this database is in the closing run's record.
+Sign-off
+--------
+
+``make signoff-b0`` at commit 9244033 (twelve threads, 14 minutes), with
+A0's ECO database as the frozen start::
+
+    FAIL  electrical   13 of 14 items passed, 186 s
+            fail pending/*: nothing fails under the pending row sbd_b0:electrical: remove the row
+    FAIL  slack        42 of 43 items passed, 201 s
+            fail pending/*: nothing fails under the pending row sbd_b0:slack: remove the row
+    PASS  frozen       5 of 5 items passed, 298 s
+    PASS  equiv        6 of 6 items passed, 301 s
+    OPEN  clocks       14 of 16 items passed, 533 s
+            fail port_skew/func/SS/clk: 0.066144 ns (at most 0.05), u_drain.pop_delayed$_SDFF_PP0_/CLK at 0.5107, mean 0.4445; 10 of 1871 port registers over
+    PASS  goals        3 of 3 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for sbd_b0: run once with --record, and commit it
+    figures: ... setup_slack_ns=0.023267 hold_slack_ns=0.004285 ... b0_changed_pct=0.094464
+
+Setup at SS, hold at FF with 10 ps, data slew at 100 ps, the frozen tree,
+pins, pin order, outline and logic, equivalence and the 3% goal all pass.
+The two slack and electrical failures are the third pass's pending rows,
+under which nothing fails any more, and they are removed. The record
+failure is the missing B0 row of ``runs/signoff.csv``, which a run with
+``--record`` writes. Port skew is A0's, on the same tree, and stays in
+``signoff/pending`` as ``sbd_b0:clocks``.
