@@ -108,3 +108,8 @@ under which nothing fails any more, and they are removed. The record
 failure is the missing B0 row of ``runs/signoff.csv``, which a run with
 ``--record`` writes. Port skew is A0's, on the same tree, and stays in
 ``signoff/pending`` as ``sbd_b0:clocks``.
+
+A second run with ``--record`` at the same commit wrote B0's figures to
+``runs/signoff.csv`` and ended::
+
+    SIGNOFF OPEN sbd_b0 (not signed off): 28 passed; open: clocks; not applicable: antenna, rebuilt, levels, faults, record

@@ -66,10 +66,12 @@ and 0 router violations with no clock net redrawn. Its sign-off run at
 commit 9244033 passed setup at SS (+23.3 ps), hold at FF with 10 ps
 (+4.3 ps), data slew at 100 ps, the frozen checks (logic, clock tree, pins,
 pin order and outline as A0 left them), equivalence and the comparison with
-the RTL, and the 3% goal (`b0_changed_pct` = 0.094). It failed on the two
-pending rows of the third pass that nothing fails under any more (removed)
-and on the missing B0 row of `runs/signoff.csv`, and has A0's open port
-skew on the same clock tree. B0 is therefore not signed off either.
+the RTL, and the 3% goal (`b0_changed_pct` = 0.094). It failed only on the
+two third-pass pending rows that nothing fails under any more (removed) and
+on the missing B0 row of `runs/signoff.csv`. A second run with `--record`
+at the same commit ended **SIGNOFF OPEN**: 28 groups pass, and A0's port
+skew, on the same clock tree, is open. B0 is therefore not signed off
+either.
 
 | Target | B0 specification | B0 (9244033) |
 |---|---|---|
