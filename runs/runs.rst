@@ -52,4 +52,5 @@ restitch, scratch            e99c4a5  clock tree        -12.5    n/a   n/a      
 ``signoff run`` (4, closing) ef71d85  full sign-off     +23.0    n/a   +6.2     n/a      0     n/a       *Closing run of A0*
 ``make b0`` (closing)        9244033  B0 ECO            +7.9     0     +4.3     n/a      0     n/a       *B0 ECO on A0's routed database*
 ``signoff run`` B0           9244033  full sign-off     +23.3    n/a   +4.3     n/a      0     n/a       *B0 ECO on A0's routed database*
+``signoff run`` B0 --record  96a5f75  full sign-off     +23.3    n/a   +4.3     n/a      0     n/a       *B0 ECO on A0's routed database*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================
