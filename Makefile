@@ -94,8 +94,16 @@ own-checks:
 	exit $$status
 
 # Neighbour pin orders and sign-off feed points, from the layout
+# B0's pin orders are written apart and must equal A0's
 pin-order:
 	PIN_ORDER_ODB=$(A0_RESULTS)/6_final.odb openroad -no_splash -exit scripts/pin_order.tcl
+	mkdir -p build/pin-order-b0
+	PIN_ORDER_ODB=$(FLOW_WORK)/results/asap7/sbd/b0/6_final.odb PIN_ORDER_DIR=build/pin-order-b0 \
+	  openroad -no_splash -exit scripts/pin_order.tcl
+	for edge in north south west; do \
+	  diff -I '^# Generated' doc/pin_order_$$edge.txt build/pin-order-b0/pin_order_$$edge.txt || exit 1; \
+	done
+	@echo "pin orders: B0 equals A0 on the north, south and west edges"
 
 power-sources:
 	POWER_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_TOML=signoff/sbd_power.toml \

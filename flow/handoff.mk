@@ -80,23 +80,25 @@ $(HANDOFF)/$(1)/sbd_top_%.lib: $(HANDOFF)/$(1)/sbd_top_func.sdc $(HANDOFF)/$(1)/
 	  HANDOFF_ODB=$(2)/6_final.odb HANDOFF_LIB=$$@ $(HANDOFF_OPENROAD) flow/handoff/timing_model.tcl $$(handoff_log)
 
 # Every view read back: the abstract and both models against the routed
-# block, the netlist with its parasitics and each mode's SDC at SS, and the
-# GDS against the abstract
-$(HANDOFF)/$(1)/logs/readback.log: $$(HANDOFF_$(1)_VIEWS) $(2)/6_final.odb $(HANDOFF_SEQ_LIBS) flow/handoff/read_views.tcl flow/handoff/read_timing.tcl flow/handoff/read_gds.py
+# block, the netlist with its parasitics and each mode's SDC at both corners, the
+# GDS against the abstract, and the FF model's clock-to-output against the
+# SS model's
+$(HANDOFF)/$(1)/logs/readback.log: $$(HANDOFF_$(1)_VIEWS) $(2)/6_final.odb $(HANDOFF_SEQ_LIBS) flow/handoff/read_views.tcl flow/handoff/read_timing.tcl flow/handoff/read_gds.py flow/handoff/compare_models.py
 	( HANDOFF_ODB=$(2)/6_final.odb HANDOFF_LEF=$(HANDOFF)/$(1)/sbd_top.lef \
 	    HANDOFF_MODELS='$(HANDOFF)/$(1)/sbd_top_SS.lib $(HANDOFF)/$(1)/sbd_top_FF.lib' \
 	    $(HANDOFF_OPENROAD) flow/handoff/read_views.tcl && \
-	  for mode in func shift; do \
-	    echo "mode $$$$mode"; \
-	    HANDOFF_CORNER=SS HANDOFF_VERILOG=$(HANDOFF)/$(1)/sbd_top.v \
-	      HANDOFF_SPEF=$(HANDOFF)/$(1)/sbd_top_SS.spef HANDOFF_SDC=$(HANDOFF)/$(1)/sbd_top_$$$$mode.sdc \
+	  for corner in SS FF; do for mode in func shift; do \
+	    echo "mode $$$$mode at $$$$corner"; \
+	    HANDOFF_CORNER=$$$$corner HANDOFF_VERILOG=$(HANDOFF)/$(1)/sbd_top.v \
+	      HANDOFF_SPEF=$(HANDOFF)/$(1)/sbd_top_$$$$corner.spef HANDOFF_SDC=$(HANDOFF)/$(1)/sbd_top_$$$$mode.sdc \
 	      HANDOFF_LOG=$(HANDOFF)/$(1)/logs/read_sdc_$$$$mode.log \
 	      $(HANDOFF_STA) flow/handoff/read_timing.tcl || exit 1; \
-	  done && \
-	  $(PYTHON_EXE) flow/handoff/read_gds.py $(HANDOFF)/$(1)/sbd_top.gds $(HANDOFF)/$(1)/sbd_top.lef \
+	  done; done && \
+	  $(PYTHON_EXE) flow/handoff/read_gds.py $(HANDOFF)/$(1)/sbd_top.gds $(HANDOFF)/$(1)/sbd_top.lef && \
+	  $(PYTHON_EXE) flow/handoff/compare_models.py $(HANDOFF)/$(1)/sbd_top_SS.lib $(HANDOFF)/$(1)/sbd_top_FF.lib \
 	) > $$@.partial 2>&1 || { grep -v 1212 $$@.partial | tail -20; exit 1; }
 	mv $$@.partial $$@
-	grep -E '^(routed block|abstract|model|parasitics|mode|worst|tns|gds)' $$@
+	grep -E '^(routed block|abstract|models?|parasitics|mode|worst|tns|gds)' $$@
 
 handoff-$(1): $(HANDOFF)/$(1)/logs/readback.log
 endef

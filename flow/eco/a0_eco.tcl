@@ -8,9 +8,10 @@
 # where they are. The input is the routed and filled database (the kit has
 # no metal fill, so it equals the base variant's 6_1_fill.odb), and the
 # result is a new flow variant's 6_1_fill.odb, which the flow's own final
-# report and GDS steps take from there. With ECO_NULL=1 the repairs are
-# left out, so the round must give back the input's routing with no
-# violation.
+# report and GDS steps take from there. Late clock branches are moved
+# first and routed and extracted on their own, so that the repairs see the
+# moved clock. With ECO_NULL=1 the moves and repairs are left out, so the
+# round must give back the input's routing with no violation.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -67,25 +68,28 @@ set guides_before [guide_signatures $block]
 # router's patches are dropped and the router then reads some segments on
 # the wrong layer (shorts to the M2 rails). It therefore runs in a session
 # of its own, and this one keeps the wires as the router left them.
+proc sbd_extract {input spef} {
+  set script $::env(OBJECTS_DIR)/eco_extract.tcl
+  set channel [open $script w]
+  puts $channel [string map [list @INPUT@ $input @SPEF@ $spef] {
+    source $::env(SCRIPTS_DIR)/util.tcl
+    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db @INPUT@
+    set via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+    dict for {layer ohms} $via_ohms {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef @SPEF@
+  }]
+  close $channel
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $script >@ stdout 2>@ stderr
+}
 set spef $::env(OBJECTS_DIR)/eco_before.spef
-set extract_script $::env(OBJECTS_DIR)/eco_extract.tcl
-set channel [open $extract_script w]
-puts $channel [string map [list @INPUT@ $::env(ECO_INPUT) @SPEF@ $spef] {
-  source $::env(SCRIPTS_DIR)/util.tcl
-  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db @INPUT@
-  set via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-  dict for {layer ohms} $via_ohms {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef @SPEF@
-}]
-close $channel
-exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-  $extract_script >@ stdout 2>@ stderr
+sbd_extract $::env(ECO_INPUT) $spef
 
 # The flow's constraints, with the tree built
 set ::clock_tree_built 1
@@ -131,14 +135,14 @@ global_route -start_incremental
 # pass the drain's 904 registers, 95 ps after the mean at SS). Taking the
 # single-load buffers out gained only 28 ps of the 58 estimated, because
 # the branch then hung on a 63 um wire. So a branch whose port registers
-# average more than 40 ps after the mean of all port registers is hung, at
-# the buffer below its single-load chain, on the ungated tree net that
-# brings it to 20 ps after the mean. The wire to the net is taken at
-# 0.4 ps a um, and 0.1 ps a um more is counted against it. The 20 ps keep
-# the setup paths into the branch from losing more than the port-skew limit
-# asks. The chain's buffers are deleted once the global route is done. Port
-# registers are those that a data port reaches or is reached from, through
-# logic.
+# average more than 40 ps after the mean is hung, at the buffer below its
+# single-load chain, on the ungated tree net that brings it to 20 ps after
+# the mean. The wire to the net is taken at 0.4 ps a um, and 0.1 ps a um
+# more is counted against it. The 20 ps keep the setup paths into the
+# branch from losing more than the port-skew limit asks. The chain's
+# buffers are deleted once the global route is done. Port registers are
+# registers that a data port reaches or is reached from, through logic,
+# and the mean is taken over every register on clk, as sign-off takes it.
 proc sbd_clock_arrival {name} {
   set pin [sta::find_pin $name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -189,10 +193,12 @@ if {!$null_round} {
   sta::worst_slack_cmd max
 
   # Port registers, with their clk arrival at SS
+  # The scan enable is left out, since it reaches every register in the
+  # flow's constraints. Scan data ports count, as they do in sign-off.
   set data_ports {}
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    if {$name in {clk axi_clk rst_n axi_rst_n test_mode} || [string match scan_* $name]} continue
+    if {$name in {clk axi_clk rst_n axi_rst_n test_mode scan_en}} continue
     lappend data_ports $port
   }
   set found [concat \
@@ -209,8 +215,25 @@ if {!$null_round} {
       dict set arrivals [$clock_pin getName] $time
     }
   }
-  set port_mean [expr {[tcl::mathop::+ 0.0 {*}[dict values $arrivals]] / max(1, [dict size $arrivals])}]
-  puts [format "ECO: %d port registers on clk, mean arrival %.1f ps at SS" [dict size $arrivals] $port_mean]
+
+  # Mean over every register on clk
+  set registers {}
+  set total 0.0
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set total [expr {$total + [sta::time_sta_ui [dict get $corners slow]]}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      dict set registers [$iterm getName] 1
+    }
+  }
+  set port_mean [expr {$total / max(1, [dict size $registers])}]
+  dict for {name time} $arrivals {
+    if {![dict exists $registers $name]} {
+      dict unset arrivals $name
+    }
+  }
+  puts [format "ECO: %d port registers of %d registers on clk, mean arrival %.1f ps at SS" \
+    [dict size $arrivals] [dict size $registers] $port_mean]
   proc sbd_lateness {inst} {
     upvar 1 arrivals arrivals port_mean port_mean
     set times {}
@@ -235,18 +258,21 @@ if {!$null_round} {
     while {[set next [sbd_single_load [lindex $chain end]]] ne "" && [sbd_single_load $next] ne ""} {
       lappend chain $next
     }
-    lappend chains [list [llength [sbd_sinks_below $inst]] $chain]
+    lappend chains [list [llength [sbd_sinks_below $inst]] $chain [sbd_single_load [lindex $chain end]]]
   }
 
   # Ungated clk tree nets outside the chains that drive only buffers, with
   # the arrival at their drivers and the places of their pins. A leaf net
   # would take the branch's wire onto its registers' clock pins.
   set chain_buffers {}
+  set chain_roots {}
   foreach entry $chains {
     foreach buffer [lindex $entry 1] {
       dict set chain_buffers [$buffer getName] 1
     }
+    dict set chain_roots [[lindex $entry 2] getName] 1
   }
+  set stages {}
   set tree {}
   set queue [list [[$block findBTerm clk] getNet]]
   while {[llength $queue]} {
@@ -261,6 +287,10 @@ if {!$null_round} {
       if {[dict exists $chain_buffers [$inst getName]]} continue
       set loads [lmap pin [$output getITerms] {expr {[$pin isInputSignal] ? [$pin getInst] : [continue]}}]
       if {[llength [lmap load $loads {expr {[sbd_is_buffer $load] ? [continue] : $load}}]]} continue
+      if {![dict exists $chain_roots [$inst getName]] && [[$inst findITerm A] getNet] ne "NULL" &&
+          [[[$inst findITerm A] getNet] getFirstOutput] ne "NULL"} {
+        lappend stages [list [llength [sbd_sinks_below $inst]] $inst]
+      }
       set arrival [sbd_clock_arrival [[$inst findITerm Y] getName]]
       if {$arrival eq ""} continue
       lappend tree [list $output $arrival [lmap pin [$output getITerms] {lrange [$pin getAvgXY] 1 2}]]
@@ -273,7 +303,7 @@ if {!$null_round} {
     set chain [lindex $entry 1]
     set late [sbd_lateness [lindex $chain 0]]
     if {$late <= 40.0} continue
-    set root [sbd_single_load [lindex $chain end]]
+    set root [lindex $entry 2]
     set below {}
     foreach name [sbd_sinks_below $root] {
       dict set below $name 1
@@ -328,9 +358,221 @@ if {!$null_round} {
         dict set arrivals $name [expr {[dict get $arrivals $name] - $gain}]
       }
     }
-    puts [format "ECO: port registers below %s %.1f ps after their mean; %s moved to %s (about %.1f ps with the wire, target %.1f, %.1f um away) and %s taken out" \
+    puts [format "ECO: port registers below %s %.1f ps after the mean; %s moved to %s (about %.1f ps with the wire, target %.1f, %.1f um away) and %s taken out" \
       [[lindex $chain 0] getName] $late [$root getName] [$net getName] $arrival $target $reach [lmap buffer $chain {$buffer getName}]]
   }
+
+  # Late stages
+  # A tree buffer whose loads are all tree buffers, and whose port
+  # registers are still more than 40 ps late on average, is taken out, and
+  # its loads go onto its input net. This takes back the stage that the
+  # wide-leaf split adds under a leaf driver, which left the registers of
+  # such leaves up to 66 ps after the mean on the closing pass. Re-hanging
+  # those splits on other tree nets was tried first and made other leaves
+  # of the loaded nets later still. The loads are estimated at the input
+  # net's driver plus 0.4 ps a um to that net's nearest pin.
+  foreach entry [lsort -integer -index 0 $stages] {
+    set stage [lindex $entry 1]
+    set late [sbd_lateness $stage]
+    if {$late <= 40.0} continue
+    set input [[$stage findITerm A] getNet]
+    set output [[$stage findITerm Y] getNet]
+    set start [sbd_clock_arrival [[$input getFirstOutput] getName]]
+    set points {}
+    foreach iterm [$input getITerms] {
+      if {[$iterm getInst] ne $stage} {
+        lappend points [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    set gains {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set now [sbd_clock_arrival [$iterm getName]]
+      lassign [$load getLocation] x y
+      set reach ""
+      foreach point $points {
+        set distance [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / 1000.0}]
+        if {$reach eq "" || $distance < $reach} { set reach $distance }
+      }
+      set gain [expr {$now - ($start + 0.4 * $reach)}]
+      lappend gains [format %.1f $gain]
+      foreach name [sbd_sinks_below $load] {
+        if {[dict exists $arrivals $name]} {
+          dict set arrivals $name [expr {[dict get $arrivals $name] - $gain}]
+        }
+      }
+      $iterm disconnect
+      $iterm connect $input
+    }
+    lappend bypassed [list $stage $output]
+    [$stage findITerm A] disconnect
+    [$stage findITerm Y] disconnect
+    dict set rehung [$input getName] $input
+    puts [format "ECO: port registers below %s %.1f ps after the mean; it is taken out and its loads go onto %s (about %s ps earlier)" \
+      [$stage getName] $late [$input getName] [join $gains ", "]]
+  }
+}
+
+# Routing of every net whose pins changed or moved
+proc sbd_route_changes {} {
+  global block before rehung null_round bypassed guides_before wires_before start_time
+
+  # Nets whose pins changed or moved lose their wires
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set changed [$net getName] $net
+    }
+  }
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  dict for {name net} $rehung {
+    dict set changed $name $net
+  }
+  # A null round changes nothing, so the signal nets of ten cells spread
+  # over the core are routed again instead, and the router still works in
+  # every region of the database.
+  if {$null_round} {
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE" && ![$inst isPhysicalOnly]} {
+        lappend cells $inst
+      }
+    }
+    set step [expr {[llength $cells] / 10}]
+    for {set i 0} {$i < 10} {incr i} {
+      foreach iterm [[lindex $cells [expr {$i * $step}]] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  puts [format "ECO: %d cells added, %d resized, %d nets to route again" \
+    $added $resized [dict size $changed]]
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  # Routing of the changed nets
+  # Every net keeps its guides. The incremental global route gives unchanged
+  # nets the guides that they were routed with, and a net without guides
+  # that the router rips up (a clock root beside a new wire, for example) is
+  # routed anywhere and never converges.
+  global_route -end_incremental
+  foreach entry $bypassed {
+    lassign $entry buffer output
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  set guides_now [guide_signatures $block]
+  set new_guides 0
+  dict for {name signature} $guides_now {
+    if {[dict exists $changed $name]} continue
+    if {![dict exists $guides_before $name] || [dict get $guides_before $name] ne $signature} {
+      incr new_guides
+    }
+  }
+  puts [format "ECO: %d unchanged nets have new guides" $new_guides]
+
+  # The router reads the default-width stubs at the pins of a clock root as
+  # non-default and reports spacing violations at them, then routes the root
+  # again. The rules only double the spacing, so they come off the unchanged
+  # nets for the detailed route and go back on afterwards.
+  set ruled {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [dict exists $changed [$net getName]]} continue
+    lappend ruled $net $rule
+    $net setNonDefaultRule NULL
+  }
+
+  # Same arguments as the flow's detailed route
+  set drt_args {}
+  append_env_var drt_args dbProcessNode -db_process_node 1
+  append_env_var drt_args OR_SEED -or_seed 1
+  append_env_var drt_args OR_K -or_k 1
+  append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend drt_args -verbose 1
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    set drt_args $::env(DETAILED_ROUTE_ARGS)
+  } else {
+    lappend drt_args -drc_report_iter_step 5
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$drt_args
+  set violations [drt::detailed_route_num_drvs]
+  foreach {net rule} $ruled {
+    $net setNonDefaultRule $rule
+  }
+
+  set rerouted 0
+  set others 0
+  dict for {name signature} [wire_signatures $block] {
+    if {[dict exists $wires_before $name] && [dict get $wires_before $name] eq $signature} continue
+    incr rerouted
+    if {![dict exists $changed $name]} {
+      incr others
+    }
+  }
+  puts [format "ECO: %d routing violations, %d nets rerouted, %d of them unchanged, %d minutes since the start" \
+    $violations $rerouted $others [expr {([clock seconds] - $start_time) / 60}]]
+  if {$violations > 0} {
+    error "ECO: the detailed route left $violations violations"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+  }
+}
+
+# Clock moves before the repairs
+# The repairs would time a moved clock net without parasitics, so that a
+# register below it looks earlier than it is, and hold into it was
+# repaired 15 to 20 ps short when both ran on the same parasitics. The
+# moved clock nets are therefore routed alone first, and the result is
+# extracted again before the repairs.
+if {[dict size $rehung]} {
+  sbd_route_changes
+  write_db $::env(OBJECTS_DIR)/eco_clock.odb
+  sbd_extract $::env(OBJECTS_DIR)/eco_clock.odb $::env(OBJECTS_DIR)/eco_clock.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_clock.spef
+  }
+  puts "after the clock moves"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_parasitic_annotation
+
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set bypassed {}
+  set rehung {}
+  set wires_before [wire_signatures $block]
+  set guides_before [guide_signatures $block]
+  global_route -start_incremental
 }
 
 # Repairs
@@ -356,132 +598,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
-      [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set changed [$net getName] $net
-  }
-}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-dict for {name net} $rehung {
-  dict set changed $name $net
-}
-# A null round changes nothing, so the signal nets of ten cells spread
-# over the core are routed again instead, and the router still works in
-# every region of the database.
-if {$null_round} {
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE" && ![$inst isPhysicalOnly]} {
-      lappend cells $inst
-    }
-  }
-  set step [expr {[llength $cells] / 10}]
-  for {set i 0} {$i < 10} {incr i} {
-    foreach iterm [[lindex $cells [expr {$i * $step}]] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      dict set changed [$net getName] $net
-    }
-  }
-}
-puts [format "ECO: %d cells added, %d resized, %d nets to route again" \
-  $added $resized [dict size $changed]]
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-# Routing of the changed nets
-# Every net keeps its guides. The incremental global route gives unchanged
-# nets the guides that they were routed with, and a net without guides
-# that the router rips up (a clock root beside a new wire, for example) is
-# routed anywhere and never converges.
-global_route -end_incremental
-foreach entry $bypassed {
-  lassign $entry buffer output
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
-set guides_now [guide_signatures $block]
-set new_guides 0
-dict for {name signature} $guides_now {
-  if {[dict exists $changed $name]} continue
-  if {![dict exists $guides_before $name] || [dict get $guides_before $name] ne $signature} {
-    incr new_guides
-  }
-}
-puts [format "ECO: %d unchanged nets have new guides" $new_guides]
-
-# The router reads the default-width stubs at the pins of a clock root as
-# non-default and reports spacing violations at them, then routes the root
-# again. The rules only double the spacing, so they come off the unchanged
-# nets for the detailed route and go back on afterwards.
-set ruled {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [dict exists $changed [$net getName]]} continue
-  lappend ruled $net $rule
-  $net setNonDefaultRule NULL
-}
-
-# Same arguments as the flow's detailed route
-set drt_args {}
-append_env_var drt_args dbProcessNode -db_process_node 1
-append_env_var drt_args OR_SEED -or_seed 1
-append_env_var drt_args OR_K -or_k 1
-append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend drt_args -verbose 1
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  set drt_args $::env(DETAILED_ROUTE_ARGS)
-} else {
-  lappend drt_args -drc_report_iter_step 5
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$drt_args
-set violations [drt::detailed_route_num_drvs]
-foreach {net rule} $ruled {
-  $net setNonDefaultRule $rule
-}
-
-set rerouted 0
-set others 0
-dict for {name signature} [wire_signatures $block] {
-  if {[dict exists $wires_before $name] && [dict get $wires_before $name] eq $signature} continue
-  incr rerouted
-  if {![dict exists $changed $name]} {
-    incr others
-  }
-}
-puts [format "ECO: %d routing violations, %d nets rerouted, %d of them unchanged, %d minutes since the start" \
-  $violations $rerouted $others [expr {([clock seconds] - $start_time) / 60}]]
-if {$violations > 0} {
-  error "ECO: the detailed route left $violations violations"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
-}
+sbd_route_changes
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
