@@ -419,7 +419,9 @@ timing repair:
    sign-off's 60 ps. Every leaf net whose registers span more than 45 um
    (half the perimeter of their box) is therefore cut in two along its
    longer side, each half behind a buffer at its centre, so all registers
-   of the net keep the same number of stages.
+   of the net keep the same number of stages. The cut adds one stage
+   against the net's neighbours, which the ECO stage takes back where it
+   leaves port registers late (section ECO on the routed database).
 #. Every leaf driver moves to the centre of its sinks and is legalised and
    fixed there. On the third pass the beat clock's leaf drivers had been
    legalised about 60 um from their registers, in a channel between banks,
@@ -605,15 +607,25 @@ Only the new and resized cells are legalised, every other cell stays
 locked, and only the nets whose pins changed or moved are routed again.
 
 A branch of the ``clk`` tree is late when the port registers below it
-average more than 40 ps after the mean of all port registers at SS, against
-sign-off's 50 ps port-skew limit. Port registers are those that a data port
-reaches or is reached from. The buffer below the branch's chain of
-single-load buffers is hung on the ungated tree net, driving only buffers,
-that brings the branch to 20 ps after the mean, with the wire to that net
-taken at 0.4 ps a um, and the chain is deleted. The 20 ps keep the setup
-paths into the branch from losing more than the limit asks. Branches whose
-late registers do not sit below a single-load chain are not seen by this
-rule.
+average more than 40 ps after the mean arrival of every register on ``clk``
+at SS, which is the mean that sign-off's 50 ps port-skew limit is taken
+from. Port registers are those that a data or scan data port reaches or is
+reached from. The round makes two kinds of move, and both are estimated
+with the wire to the new driver net taken at 0.4 ps a um.
+
+* The buffer below a chain of single-load buffers is hung on the ungated
+  tree net, driving only buffers, that brings its branch to 20 ps after the
+  mean, and the chain is deleted. The 20 ps keep the setup paths into the
+  branch from losing more than the limit asks.
+* A tree buffer whose loads are all tree buffers, and whose port registers
+  are still late, is deleted and its loads go onto its input net. This
+  takes back the stage that a wide-leaf split adds (section Clocking),
+  which on its own left the registers of such leaves up to 66 ps late.
+
+Moved clock nets are routed and extracted again before any repair, because
+the repairs would otherwise time them without parasitics and see the
+registers below them too early. Hold into those registers was repaired
+15 ps short when both ran on the first extraction.
 
 Every net keeps its guides, and the non-default rules come off the
 unchanged nets for the detailed route and go back on after it. Without
