@@ -186,15 +186,13 @@ proc sbd_sinks_below {inst} {
   return $sinks
 }
 
-set bypassed {}
-set rehung {}
-if {!$null_round} {
-  source /opt/signoff/sdc.tcl
+# Port registers and their clk arrival at SS, and the mean over every
+# register on clk. The scan enable is left out, since it reaches every
+# register in the flow's constraints. Scan data ports count, as they do in
+# sign-off.
+proc sbd_port_arrivals {} {
+  global arrivals registers port_mean
   sta::worst_slack_cmd max
-
-  # Port registers, with their clk arrival at SS
-  # The scan enable is left out, since it reaches every register in the
-  # flow's constraints. Scan data ports count, as they do in sign-off.
   set data_ports {}
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
@@ -216,7 +214,6 @@ if {!$null_round} {
     }
   }
 
-  # Mean over every register on clk
   set registers {}
   set total 0.0
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
@@ -232,8 +229,19 @@ if {!$null_round} {
       dict unset arrivals $name
     }
   }
-  puts [format "ECO: %d port registers of %d registers on clk, mean arrival %.1f ps at SS" \
-    [dict size $arrivals] [dict size $registers] $port_mean]
+  set times [dict values $arrivals]
+  puts [format "ECO: %d port registers of %d registers on clk, mean arrival %.1f ps at SS, port registers %.1f to %.1f ps off it" \
+    [dict size $arrivals] [dict size $registers] $port_mean \
+    [expr {[tcl::mathfunc::min {*}$times] - $port_mean}] [expr {[tcl::mathfunc::max {*}$times] - $port_mean}]]
+}
+
+set bypassed {}
+set rehung {}
+if {!$null_round} {
+  source /opt/signoff/sdc.tcl
+  sta::worst_slack_cmd max
+
+  sbd_port_arrivals
   proc sbd_lateness {inst} {
     upvar 1 arrivals arrivals port_mean port_mean
     set times {}
@@ -476,7 +484,11 @@ proc sbd_route_changes {} {
   # nets the guides that they were routed with, and a net without guides
   # that the router rips up (a clock root beside a new wire, for example) is
   # routed anywhere and never converges.
-  global_route -end_incremental
+  # A few global cells left over capacity are the detailed router's to
+  # settle, and it must end with no violation. B0's 48 buffers on A0's
+  # database left some (GRT-0116) and stopped the round.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   foreach entry $bypassed {
     lassign $entry buffer output
     odb::dbInst_destroy $buffer
@@ -549,17 +561,37 @@ proc sbd_route_changes {} {
 # Clock moves before the repairs
 # The repairs would time a moved clock net without parasitics, so that a
 # register below it looks earlier than it is, and hold into it was
-# repaired 15 to 20 ps short when both ran on the same parasitics. The
-# moved clock nets are therefore routed alone first, and the result is
-# extracted again before the repairs.
-if {[dict size $rehung]} {
-  sbd_route_changes
-  write_db $::env(OBJECTS_DIR)/eco_clock.odb
-  sbd_extract $::env(OBJECTS_DIR)/eco_clock.odb $::env(OBJECTS_DIR)/eco_clock.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_clock.spef
+# repaired 15 to 20 ps short when both ran on the same parasitics. Moved
+# clock nets are therefore routed alone, and the result is extracted again
+# before anything else is judged on it.
+proc sbd_legalise {} {
+  global block before
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  puts "after the clock moves"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc sbd_settle_clock {step} {
+  global block before bypassed rehung wires_before guides_before
+  sbd_legalise
+  sbd_route_changes
+  write_db $::env(OBJECTS_DIR)/eco_$step.odb
+  sbd_extract $::env(OBJECTS_DIR)/eco_$step.odb $::env(OBJECTS_DIR)/eco_$step.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$step.spef
+  }
+  puts "after the $step moves"
   report_worst_slack -max
   report_worst_slack -min
   report_parasitic_annotation
@@ -575,6 +607,133 @@ if {[dict size $rehung]} {
   global_route -start_incremental
 }
 
+if {[dict size $rehung]} {
+  sbd_settle_clock branch
+}
+
+# Single port registers
+# The branch moves are estimates, and the registers that they leave more
+# than 45 ps off the mean are few (one early and three late in the first
+# full run with them, the others within 44 ps). Measured on the extracted result,
+# a late or early register on a leaf of the free-register tree moves to
+# the nearest such leaf that brings it within 30 ps of the mean, taken at
+# the arrival of that leaf's nearest register plus 0.4 ps a um. A clock
+# gate whose port registers average more than 40 ps early gets buffers in
+# front of its clock pin, at the gate, until they are within 30 ps; the
+# buffers are timed without wire.
+if {!$null_round} {
+  sbd_port_arrivals
+
+  # Leaf nets of the free-register tree and their registers' arrivals
+  set leaves {}
+  set queue [list [[$block findBTerm clk] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[sbd_is_buffer $inst]} {
+        if {[string match sbd_sram_clock_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+        set time [sbd_clock_arrival [$iterm getName]]
+        if {$time ne ""} {
+          lappend sinks [list [lrange [$iterm getAvgXY] 1 2] $time]
+        }
+      }
+    }
+    if {[llength $sinks] && [$net getFirstOutput] ne "NULL"} {
+      dict set leaves [$net getName] [list $net $sinks]
+    }
+  }
+
+  set moved 0
+  dict for {name time} $arrivals {
+    set off [expr {$time - $port_mean}]
+    if {abs($off) <= 45.0} continue
+    set iterm [$block findITerm $name]
+    set current [$iterm getNet]
+    if {![dict exists $leaves [$current getName]]} continue
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    dict for {leaf entry} $leaves {
+      if {$leaf eq [$current getName]} continue
+      lassign $entry net sinks
+      foreach sink $sinks {
+        lassign $sink point arrival
+        set distance [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / 1000.0}]
+        if {$distance > 25.0} continue
+        set estimate [expr {$arrival + 0.4 * $distance - $port_mean}]
+        if {abs($estimate) > 30.0} continue
+        set cost [expr {abs($estimate) + 0.2 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $net $estimate $distance]
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts [format "ECO: %s is %.1f ps off the mean, and no leaf within 25 um brings it within 30 ps" $name $off]
+      continue
+    }
+    lassign $best cost net estimate distance
+    $iterm disconnect
+    $iterm connect $net
+    dict set rehung [$current getName] $current
+    dict set rehung [$net getName] $net
+    incr moved
+    puts [format "ECO: %s is %.1f ps off the mean; moved from %s to %s (about %.1f ps off, %.1f um away)" \
+      $name $off [$current getName] [$net getName] $estimate $distance]
+  }
+
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set times {}
+    foreach name [sbd_sinks_below $gate] {
+      if {[dict exists $arrivals $name]} {
+        lappend times [dict get $arrivals $name]
+      }
+    }
+    if {![llength $times]} continue
+    set early [expr {$port_mean - [tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
+    if {$early <= 40.0} continue
+    set added 0.0
+    set count 0
+    while {$early - $added > 30.0 && $count < 4} {
+      set name sbd_gate_delay_[incr moved]
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_clk]
+      $output setSigType CLOCK
+      set driver_net [$clock_pin getNet]
+      $clock_pin disconnect
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm Y] connect $output
+      $clock_pin connect $output
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      sta::worst_slack_cmd max
+      set added [expr {$added + [sbd_clock_arrival $name/Y] - [sbd_clock_arrival $name/A]}]
+      incr count
+    }
+    dict set rehung [$net getName] $net
+    puts [format "ECO: port registers below %s %.1f ps before the mean; %d buffers at its clock pin add %.1f ps" \
+      [$gate getName] $early $count $added]
+  }
+
+  if {$moved} {
+    sbd_settle_clock register
+    sbd_port_arrivals
+  }
+}
+
 # Repairs
 if {!$null_round} {
   repair_design -verbose
@@ -583,21 +742,7 @@ if {!$null_round} {
 }
 
 # Only new and resized cells are legalised
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
+sbd_legalise
 sbd_route_changes
 
 # Fill and supplies

@@ -316,7 +316,11 @@ dict for {name net} $changed {
 # nets the guides that they were routed with, and a net without guides
 # that the router rips up (a clock root beside a new wire, for example) is
 # routed anywhere and never converges.
-global_route -end_incremental
+# A few global cells left over capacity are the detailed router's to
+# settle, and it must end with no violation. B0's 48 buffers on A0's
+# database left some (GRT-0116) and stopped the round.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/b0_congestion.rpt
 set guides_now [guide_signatures $block]
 set new_guides 0
 dict for {name signature} $guides_now {
