@@ -149,8 +149,9 @@ Findings
        band, and there it would cut the return bus.
      - Minor
      - The queue stands east of the bank row with the ``frag`` pins above it.
-     - Floorplan
-     - planned
+     - Floorplan check in ``make ci`` (queue upright east of the bank row,
+       ``frag`` pins on the north edge)
+     - covered
    * - R15
      - When unit 1 has no inter blocks it is released right after unit 0, and
        unit 3 takes slot 1 while unit 0 still drains, so four units are live,
@@ -198,8 +199,9 @@ Further cases
      - Moderate
      - A maximum port-to-port skew of 10 ps in the integration notes, added to
        the uncertainty between the two clocks in both revisions' constraints.
-     - Sign-off timing runs
-     - planned
+     - Sign-off timing of both revisions in the release run (setup and hold
+       between the two clocks pass with the 10 ps in the uncertainty)
+     - covered
    * - F4
      - An entry lives from allocation through the queue, the 90-cycle round
        trip, the beats, the return pipeline and retire (104 cycles), so

@@ -614,13 +614,15 @@ if {[dict size $rehung]} {
 # Single port registers
 # The branch moves are estimates, and the registers that they leave more
 # than 45 ps off the mean are few (one early and three late in the first
-# full run with them, the others within 44 ps). Measured on the extracted result,
-# a late or early register on a leaf of the free-register tree moves to
-# the nearest such leaf that brings it within 30 ps of the mean, taken at
-# the arrival of that leaf's nearest register plus 0.4 ps a um. A clock
-# gate whose port registers average more than 40 ps early gets buffers in
-# front of its clock pin, at the gate, until they are within 30 ps; the
-# buffers are timed without wire.
+# full run with them, the others within 47 ps). Measured on the extracted
+# result, such a register on a leaf of the free-register tree moves to the
+# leaf within 25 um that brings it closest to the mean, at least 5 ps
+# closer and within 42 ps, taken at the arrival of that leaf's nearest
+# register plus 0.4 ps a um. The free-register leaves around the three late
+# drain registers are all 40 to 47 ps late, so 42 ps is what they allow.
+# A clock gate whose port registers average more than 40 ps early gets
+# buffers in front of its clock pin, at the gate, until they are within
+# 30 ps; the buffers are timed without wire.
 if {!$null_round} {
   sbd_port_arrivals
 
@@ -669,7 +671,7 @@ if {!$null_round} {
         set distance [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / 1000.0}]
         if {$distance > 25.0} continue
         set estimate [expr {$arrival + 0.4 * $distance - $port_mean}]
-        if {abs($estimate) > 30.0} continue
+        if {abs($estimate) > 42.0 || abs($estimate) > abs($off) - 5.0} continue
         set cost [expr {abs($estimate) + 0.2 * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
           set best [list $cost $net $estimate $distance]
@@ -677,7 +679,7 @@ if {!$null_round} {
       }
     }
     if {$best eq ""} {
-      puts [format "ECO: %s is %.1f ps off the mean, and no leaf within 25 um brings it within 30 ps" $name $off]
+      puts [format "ECO: %s is %.1f ps off the mean, and no leaf within 25 um brings it within 42 ps" $name $off]
       continue
     }
     lassign $best cost net estimate distance
@@ -738,7 +740,10 @@ if {!$null_round} {
 if {!$null_round} {
   repair_design -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  repair_timing -setup -setup_margin 0 -verbose
+  # B0 is built on this database, and its hold buffers cost setup, so A0
+  # keeps 10 ps. With none, B0's round on a database signed off at +6.4 ps
+  # ended 1.6 ps short.
+  repair_timing -setup -setup_margin 10 -verbose
 }
 
 # Only new and resized cells are legalised
