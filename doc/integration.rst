@@ -29,6 +29,22 @@ The two clock ports may arrive at most 10 ps apart at the block boundary. The
 block's constraints add this 10 ps to the setup and hold uncertainty between
 the two clocks.
 
+Inside the block each clock has its own tree. The mean insertion delay of
+the registers, from the port to the register's clock pin, was in A0's
+release run:
+
+=========== ========= ========= =========
+Clock       SS        TT        FF
+=========== ========= ========= =========
+``clk``     444 ps    329 ps    264 ps
+``axi_clk`` 525 ps    388 ps    306 ps
+=========== ========= ========= =========
+
+Every register that a port reaches or is reached from is clocked within
+50 ps of its clock's mean (from 39.8 ps before to 48.2 ps after it at SS
+on ``clk``), so the SoC can budget the ports against one latency per clock.
+The timing models carry these delays in their arcs. B0 keeps A0's trees.
+
 ========================= ========== ========== ==========
 Uncertainty               Setup      Hold A0    Hold B0
 ========================= ========== ========== ==========
@@ -160,9 +176,9 @@ The SoC must carry each rail over the block on horizontal M8 straps at most
 21.6 um apart and drop onto every M7 strap of the same net that each M8 strap
 crosses. Sign-off feeds the block at exactly those crossings, with the VDD
 straps 5.4 um and the VSS straps 16.2 um above the core's lower edge, and then
-every 21.6 um. On the third pass that is 132 feed points a rail, at y =
-6.75, 28.35, 49.95 and 71.55 um for VDD and 17.55, 39.15, 60.75 and 82.35 um
-for VSS. A denser feed can only lower the block's drop.
+every 21.6 um. That is 132 feed points a rail, at y = 6.75, 28.35, 49.95 and
+71.55 um for VDD and 17.55, 39.15, 60.75 and 82.35 um for VSS (die
+coordinates). A denser feed can only lower the block's drop.
 
 The grid is sized with every macro active at the specification's power.
 
@@ -176,8 +192,8 @@ Macro                    Count   Each         Total
 
 The cells' share of the power comes from the activity of the sustained
 workload run. The block's share of the static drop is 3% of the supply per
-rail, measured from the feed points. The full sign-off run of the third pass
-(commit 215e1b7) measured 79.6 mW and a drop of 1.46% (9.2 mV). The SoC's
+rail, measured from the feed points. A0's sign-off in the release run
+measured 79.6 mW and a static drop of 1.37% (8.6 mV). The SoC's
 own drop down to the M8 straps adds to the block's, so the SoC grid must be
 budgeted for the sum. The macros have a typical view only, so the block's
 figures are estimates.
@@ -193,7 +209,8 @@ clock gate. Both clocks run at 100 MHz during shift. Chain 0 passes from the
 is open while ``axi_clk`` is low. The kit's scan flop has only an inverting
 output, so a chain with an odd number of flops inverts.
 
-On the third pass the chains hold 10,076 scan flops (``make scan-shift``):
+The chains hold 10,076 scan flops (``make scan-shift`` on A0's release
+database):
 
 =========== ========== ===========
 Chains      Length     Inverting
@@ -261,12 +278,21 @@ setup and hold arcs are taken against the clock port.
 
 The SDC's reference register is chosen for both corners at once, while
 sign-off chooses one at each corner, so a port path can differ from
-sign-off's by a fraction of a picosecond. On the third pass the hand-off
-views of A0 give +17.03 ps of setup and +6.50 ps of hold at SS (``make
-handoff-a0``), against +17.50 and +6.20 ps in the full sign-off run of
-commit 215e1b7, and both worst paths start at a port. B0's own database did
-not exist yet, so B0's views were only tried on A0's database, where the
-hold slack at SS falls to +1.50 ps with B0's 10 ps of uncertainty.
+sign-off's by a fraction of a picosecond. In the release run ``make
+handoff`` read the views back as follows, against the sign-off runs of the
+same databases:
+
+=============================== =========== =========== =========== ===========
+Figure                          A0 views    A0 sign-off B0 views    B0 sign-off
+=============================== =========== =========== =========== ===========
+Setup, func at SS               +12.76 ps   +12.6 ps    +11.57 ps   +11.4 ps
+Hold, func at FF                +5.70 ps    +5.7 ps     +5.01 ps    +5.0 ps
+FF clock-to-output against SS   at most 61% n/a         at most 61% n/a
+=============================== =========== =========== =========== ===========
+
+The readback times the netlist with its parasitics and each mode's SDC at
+both corners, and checks every clocked output of the FF model against the
+SS model, so a fast view that carries slow delays fails the build.
 
 In the kit's sequential libraries the clock arc of the clock gate carries a
 condition on its enables, and with it OpenSTA passes no clock through a gate

@@ -622,6 +622,14 @@ with the wire to the new driver net taken at 0.4 ps a um.
   takes back the stage that a wide-leaf split adds (section Clocking),
   which on its own left the registers of such leaves up to 66 ps late.
 
+Both moves are estimates, so the moved clock nets are routed and extracted,
+and the port registers are measured again. A single register still more
+than 45 ps off the mean, on a leaf of the free-register tree, then moves to
+the leaf within 25 um that brings it closest to the mean, at least 5 ps
+closer and within 42 ps. A clock gate whose port registers average more
+than 40 ps early gets buffers at its clock pin until they are within
+30 ps. These moves are routed and extracted once more.
+
 Moved clock nets are routed and extracted again before any repair, because
 the repairs would otherwise time them without parasitics and see the
 registers below them too early. Hold into those registers was repaired

@@ -113,3 +113,45 @@ A second run with ``--record`` at the same commit wrote B0's figures to
 ``runs/signoff.csv`` and ended::
 
     SIGNOFF OPEN sbd_b0 (not signed off): 28 passed; open: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+Round in the release run
+------------------------
+
+The release run (run record *Release 1.0*) made B0 again on A0's new
+database, whose ECO stage moves clocks. On the first A0 database of that
+run the round stopped at the incremental global route (GRT-0116, global
+cells over capacity), so both ECO scripts now leave those to the detailed
+router, which must still end with no violation. A trial with that change
+then routed cleanly but missed setup by 1.6 ps in B0's own check, because
+that A0 had only +6.4 ps, and A0's setup repair now keeps 10 ps. The
+round of the third invocation (commit 163e4cb, eight threads)::
+
+    before B0
+    worst slack max 18.37
+    worst slack min -0.40
+    [INFO RSZ-0046] Found 114 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 110 hold buffers.
+    [INFO RSZ-0098] No setup violations found
+    added: 112  resized: 0  removed: 0  together 0.19% of A0's cells (limit 3%)
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    B0: 0 routing violations, 235 nets rerouted, 0 of them clock nets, 12 minutes since the start
+    after B0
+    worst slack max 17.18
+    worst slack min 5.01
+
+Of the 112 buffers, 67 are in the prediction writer and 33 in the ``mi``
+input buffer, whose clock gate the A0 stage delays by 23 ps. The sign-off
+run with ``--record`` on it ended ``SIGNOFF PASS sbd_b0`` with setup
++11.4 ps, hold +5.0 ps at FF with 10 ps, data slew 99.92 ps against 100,
+port skew 48.2 ps and ``b0_changed_pct`` = 0.189.
+
+================================ ================= ==================
+Figure                           A0 (release)      B0 (release)
+================================ ================= ==================
+Cells added, resized, removed    n/a               112, 0, 0 (0.19%)
+Sign-off setup at SS             +12.6 ps          +11.4 ps
+Sign-off hold at FF              +5.7 ps (5 ps)    +5.0 ps (10 ps)
+Worst data slew at SS            99.9 ps (150)     99.9 ps (100)
+Router violations                0                 0
+Nets rerouted                    n/a               235, no clock net
+================================ ================= ==================

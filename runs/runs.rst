@@ -53,4 +53,10 @@ restitch, scratch            e99c4a5  clock tree        -12.5    n/a   n/a      
 ``make b0`` (closing)        9244033  B0 ECO            +7.9     0     +4.3     n/a      0     n/a       *B0 ECO on A0's routed database*
 ``signoff run`` B0           9244033  full sign-off     +23.3    n/a   +4.3     n/a      0     n/a       *B0 ECO on A0's routed database*
 ``signoff run`` B0 --record  96a5f75  full sign-off     +23.3    n/a   +4.3     n/a      0     n/a       *B0 ECO on A0's routed database*
+``make eco`` trial (5)       see rec. ECO               +13.9    n/a   -14.9    n/a      0     n/a       *Port skew*
+``make signoff`` (5, 1st)    7a0135e  A0 sign-off       +6.4     n/a   +5.9     0        0     n/a       *Release 1.0*
+``make b0`` trial (5)        333b8cc  B0 ECO            -1.6     n/a   +5.0     n/a      0     n/a       *Release 1.0*
+``make signoff`` (5, 3rd)    163e4cb  sign-off A0, B0   +12.6    n/a   +5.7     0        0     n/a       *Release 1.0*
+``signoff run --record``     163e4cb  full sign-off     +12.6    n/a   +5.7     n/a      0     n/a       *Release 1.0*
+``make handoff``             163e4cb  hand-off views    +12.8    0     +5.7     n/a      n/a   n/a       *Release 1.0*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

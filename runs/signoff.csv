@@ -1,30 +1,30 @@
 name,figure,value
 sbd,bench_unit_cycles,768
-sbd,cell_area_um2,8479.86
+sbd,cell_area_um2,8488.34
 sbd,core_area_um2,31100.5
 sbd,die_area_um2,32306.1
 sbd,excepted_endpoints,16
 sbd,exceptions,6
-sbd,hold_slack_ns,0.006248
+sbd,hold_slack_ns,0.005696
 sbd,max_delays_ns,0.5
 sbd,period_ns,1
-sbd,power_mw,79.6075
-sbd,setup_slack_ns,0.023009
+sbd,power_mw,79.5963
+sbd,setup_slack_ns,0.012618
 sbd,synth_cells,50373
 sbd,timed_endpoints,43138
-sbd,wire_length_um,425106
-sbd_b0,b0_changed_pct,0.0944637
+sbd,wire_length_um,425852
+sbd_b0,b0_changed_pct,0.188533
 sbd_b0,bench_unit_cycles,768
-sbd_b0,cell_area_um2,8483.94
+sbd_b0,cell_area_um2,8496.51
 sbd_b0,core_area_um2,31100.5
 sbd_b0,die_area_um2,32306.1
 sbd_b0,excepted_endpoints,16
 sbd_b0,exceptions,6
-sbd_b0,hold_slack_ns,0.004285
+sbd_b0,hold_slack_ns,0.005008
 sbd_b0,max_delays_ns,0.5
 sbd_b0,period_ns,1
-sbd_b0,power_mw,79.6168
-sbd_b0,setup_slack_ns,0.023267
+sbd_b0,power_mw,79.6138
+sbd_b0,setup_slack_ns,0.011431
 sbd_b0,synth_cells,50373
 sbd_b0,timed_endpoints,43138
-sbd_b0,wire_length_um,425147
+sbd_b0,wire_length_um,425988

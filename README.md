@@ -11,102 +11,121 @@ eleven SRAM macros in a 4:1 strip, built for ASAP7 at 1.0 GHz.
 
 ![Routed design, west (AXI, clocks, scan) on the left](doc/layout.png)
 
-The picture is A0's routed database after its ECO stage, with the filler
-cells left out, drawn by `make picture` at commit 9244033: the eight
-prediction banks in facing pairs along the middle, the fragment queue east
-of them, and the two record macros upright side by side at the east edge.
-The yellow bars on the north and south edges are the pin groups, each over
-the registers that drive or take it.
+The picture is A0's signed-off database from the release run, with the
+filler cells left out, drawn by `make picture`: the eight prediction banks
+in facing pairs along the middle, the fragment queue east of them, and the
+two record macros upright side by side at the east edge. The yellow bars on
+the north and south edges are the pin groups, each over the registers that
+drive or take it.
 
-## Status
+## Release 1.0
 
-The RTL is frozen at commit a639193 (see the specification, section RTL
-freeze). The closing pass took it from an empty build folder to GDS, ran
-the ECO stage on the routed database and ran the full sign-off of A0 on the
-result at commit ef71d85 (run record *Closing run of A0*). It ended
-**SIGNOFF OPEN**: 27 groups pass, and port skew at SS and TT is open (66.1 ps
-against 50 ps on 10 of 1,871 port registers). A0 is therefore not signed
-off. Setup, hold, data slew and clock-pin slew, which failed on the third
-pass, pass now. B0 is described below its targets.
+Release 1.0 is commit 163e4cb, tagged `1.0`: the release run built and signed
+off both revisions from it, and the commits after it change only documents,
+records and the picture. **A0 is signed off (SIGNOFF PASS), and B0 is signed
+off (SIGNOFF PASS)** in its run with `--record`.
 
-| Target | Specification | A0, closing run (ef71d85) | Run |
+The release run was `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a
+fresh clone with an empty build folder (run record *Release 1.0*). Its
+first invocation built A0 from the RTL to the routed database, and the
+third ran the ECO stage and everything after it at commit 163e4cb, whose
+flow the release keeps. There, in 89 minutes:
+
+- A0's sign-off ended **SIGNOFF PASS sbd**, 28 groups passed, with setup
+  +12.6 ps, hold +5.7 ps and port skew 48.2 ps against 50;
+- the B0 ECO added 112 hold buffers (0.19% of A0's cells) and routed with
+  0 violations;
+- B0's sign-off passed every group but `record`, because B0's change count
+  had doubled against the row recorded on the closing pass (0.189% against
+  0.094%), since A0's ECO stage now moves clocks and adds more hold buffers
+  on which B0 builds. A run of B0's configuration with `--record` on the
+  same databases then ended **SIGNOFF PASS sbd_b0**, and A0's was recorded
+  again from the same databases as well;
+- the own checks passed.
+
+The pending list is empty.
+
+| Target | Specification | A0 | B0 |
 |---|---|---|---|
-| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 | bench run `test=workload` in the closing sign-off run |
-| Unit rate, all-4x4 inter stream | at most 768 cycles a unit | 768.0 | bench run `test=review`, same run |
-| Record to first request | within 8 cycles | held by an assertion (at most 8) in every run | every bench run, same run |
-| Bench | every run passes | 11 of 11 | same run |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | same run |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | same run |
-| Cell count | about 50,000 | 50,373 at synthesis, 59,282 placed | same run |
-| Core clock at SS with OCV | 1.0 GHz, 30 ps setup uncertainty | met in both modes, +23.0 ps worst | same run |
-| Hold | 5 ps (A0), 10 ps (B0) uncertainty | A0 met, +6.2 ps worst (FF) | same run |
-| Max transition | 100 ps clock (60 ps at TT in sign-off), 150 ps (A0) / 100 ps (B0) data | met; clock pins 53.3 ps at TT; every port group under 54 ps at SS in the flow's report | same run, and `5_1_slew.rpt` of `make grt` |
-| Clock and port skew | sign-off's limits | register skew passes (135 ps); port skew 66.1 ps at SS against 50 on 10 registers (**open**) | same run |
-| B0 changes | at most 3% of instances | see B0 below | `make b0` |
-| Static IR drop | 3% per rail | 1.37% (8.6 mV), fed at the 132 M7 points of each rail (estimate: macro views are typical only) | same run |
-| Power | from the workload | 79.6 mW | same run |
-| SLVT share | at most 28% of cells | 3.24% (1,921 of 59,282) | `make own-checks` on the ECO database |
-| Hold buffers | under 8% of cell area | 2.29% (2,660 buffers) | same |
-| Outline | 4:1 strip, 52% start, die at most 32,400 um2 | 359.3 x 89.9 um (32,306 um2), 51.95% at the floorplan | same, and the closing sign-off run |
-| Routing | M1 to M7, no violation | 0 router violations, 0 overflow; sign-off routing, DRC (65 of 324 windows) and LVS pass | `make route`, `make eco`, the closing sign-off run |
-| Scan | 12 chains, within 10% | 12 chains of 839 and 840, each shifted through in simulation | `make own-checks` on the ECO database |
-| Control outputs after reset | never unknown | known from the fourth core edge of reset | `make fourstate` (Icarus), same |
-| Pass to GDS | fits well inside a session | 150 minutes to GDS, detailed route 93 minutes (200 on the third pass) | run record *Detailed routing time* |
+| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 (bench run `test=workload`) | same RTL |
+| Unit rate, all-4x4 inter stream | at most 768 cycles a unit | 768.0 (bench run `test=review`) | same RTL |
+| Record to first request | within 8 cycles | held by an assertion in every bench run | same RTL |
+| Bench, RTL and gate level | every run passes | 11 of 11 on the RTL; 22 of 22 gate-level runs (synthesis and final netlists) | 22 of 22 gate-level runs (synthesis and B0's final netlist) |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | same RTL |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | same RTL |
+| Cell count | about 50,000 as placed | 50,373 at synthesis; 59,406 placed, 19% over, since the trees, repairs and hold buffers add 9,033 | 59,518 placed (A0's and 112 hold buffers) |
+| Core clock at SS with OCV | 1.0 GHz, 30 ps setup uncertainty | met in both modes, +12.6 ps worst | met, +11.4 ps worst |
+| Hold | 5 ps (A0), 10 ps (B0) uncertainty, at FF | met, +5.7 ps worst | met, +5.0 ps worst |
+| Data slew | 150 ps (A0), 100 ps (B0) | met, 99.9 ps worst at SS | met, 99.9 ps worst at SS |
+| Clock-pin slew | 100 ps; sign-off holds 60 ps at TT | 53.2 ps at TT | 53.2 ps at TT |
+| Port skew | sign-off's 50 ps at each corner | 48.2 ps at SS, 41.1 at TT, 36.8 at FF; `axi_clk` 4.3 ps | 48.2 ps at SS |
+| B0 changes | at most 3% of A0's instances | n/a | 112 added, 0 resized (0.19%) |
+| Frozen in B0 | clock tree, macros, pins, order, outline, logic | n/a | sign-off's frozen check passes (5 of 5) |
+| Static IR drop | 3% per rail | 1.37% (8.6 mV), fed at 132 points of each rail | 1.37% |
+| Power | from the workload | 79.6 mW at SS (macros 67.4 mW from their views) | 79.6 mW |
+| SLVT share | at most 28% of cells | 3.23% (1,921 of 59,406) | A0's, unchanged |
+| Hold buffers | under 8% of cell area | 2.39% (2,784 buffers) | 2.39% and 112 more |
+| Outline | 4:1 strip, 52% start, die at most 32,400 um2 | 359.3 x 89.9 um (32,306 um2), 51.95% at the floorplan | same outline |
+| Routing | M1 to M7, no violation | 0 router violations; routing, DRC (on sign-off's 65 of 324 windows) and LVS pass | 0 router violations; DRC and LVS pass |
+| Scan | 12 chains, within 10% | 12 chains of 839 and 840, each shifted through in simulation | same chains |
+| Control outputs after reset | never unknown | known from the fourth core edge of reset (four-state simulation) | same RTL |
+| Pass to GDS | fits well inside a session | A0 to its routed database in 122 minutes (7 of them held), ECO stage 44 minutes, on eight threads | B0 ECO 12 minutes |
 
-Figures that rest on the SRAM macros carry a 10% derate on a typical-only
-view, so they are estimates. Flat timing across a hierarchy does not
-apply: the block is one flat level, and sign-off times it whole.
-
-### B0
-
-B0 is A0's ECO database with `make b0` run on it (run record *B0 ECO on
-A0's routed database*): 56 hold buffers added, nothing resized or removed,
-0.09% of A0's 59,282 cells against 3%, no data net needing a slew repair,
-and 0 router violations with no clock net redrawn. Its sign-off run at
-commit 9244033 passed setup at SS (+23.3 ps), hold at FF with 10 ps
-(+4.3 ps), data slew at 100 ps, the frozen checks (logic, clock tree, pins,
-pin order and outline as A0 left them), equivalence and the comparison with
-the RTL, and the 3% goal (`b0_changed_pct` = 0.094). It failed only on the
-two third-pass pending rows that nothing fails under any more (removed) and
-on the missing B0 row of `runs/signoff.csv`. A second run with `--record`
-at the same commit ended **SIGNOFF OPEN**: 28 groups pass, and A0's port
-skew, on the same clock tree, is open. B0 is therefore not signed off
-either.
-
-| Target | B0 specification | B0 (9244033) |
-|---|---|---|
-| Hold | 10 ps uncertainty, FF | met, +4.3 ps |
-| Setup | SS with OCV | met, +23.3 ps |
-| Data slew | 100 ps | met |
-| Changes | at most 3% of A0's instances | 56 added, 0 resized (0.09%) |
-| Frozen | clock tree, macros, pins, outline | sign-off's frozen check passes (5 of 5) |
-| Port skew | 50 ps | 66.1 ps at SS on 10 registers (**open**, as A0) |
+All figures are from the release run (run record *Release 1.0*), read from
+the sign-off reports of each revision and from `make own-checks`. Figures
+that rest on the SRAM macros carry a 10% derate on a typical-only view, so
+they are estimates. Flat timing across a hierarchy does not apply: the
+block is one flat level, and sign-off times it whole.
 
 ## What is open
 
-- **Port skew of A0** (`sbd:clocks`): 66.1 ps at SS and 54.5 ps at TT
-  against 50 ps on 10 drain registers on split leaves of the free-register
-  tree. The tree hook's moves left the drain's branch 95 ps late, and two
-  attempts in the ECO stage brought it to this figure (run record *Closing
-  run of A0*). A third, measuring and correcting port-register arrivals in
-  the tree hook itself, is not made yet.
-- **Port skew of B0** (`sbd_b0:clocks`): the same 10 registers, since B0
-  keeps A0's tree.
-- The ECO stage needs two whole-die passes of the detailed router (about
-  16 minutes on twelve threads) however small the change, because the
-  router has no option that limits it to the changed nets (run record *ECO
-  on the routed database*).
-- The closing pass was made stage by stage in one build folder, not by a
-  single `make signoff` from a clean checkout; the commits of each stage are
-  in its record.
-- The hand-off views were made from the closing databases (`make handoff`,
-  both revisions) and read back: abstract 359.316 x 89.91 um with 634
-  signal pins, both Liberty models with every port, SPEF with each mode's
-  SDC at SS (A0 setup +23.5 ps against sign-off's +23.0), and the GDS. The
-  readback's own timing is at SS only, so the FF view was not compared with
-  sign-off's hold figure.
-- The four flops of the reset synchronisers that are set asynchronously are
-  not scanned, because the kit has no scan flop with an asynchronous set.
+- A0's port skew has 1.8 ps to spare at SS. The free-register leaves
+  around the drain's output FIFO come out of the tree builder and its
+  wide-leaf split 40 to 47 ps late, and the ECO stage brings them in by
+  moves that it estimates (run record *Port skew*). A tree hook that
+  balances those leaves before routing would give margin back; it is not
+  written.
+- Setup fell from +23.0 ps on the closing run to +12.6 ps, because the
+  drain's branch and its clock gates now arrive earlier.
+- The ECO stage runs the detailed router three times when it moves clocks,
+  and each run visits the whole die in its first iterations (about 13
+  minutes on eight threads), however small the change.
+- The release run was not one uninterrupted command: the first invocation
+  was moved on to a later commit before its ECO stage, and `make signoff`
+  was then run twice more in the same clone after the ECO stage changed.
+  The stages before the ECO stage ran once; their inputs did not change.
+  B0's sign-off needed a second run with `--record` (above).
+- Sign-off's DRC deck runs on 65 of the die's 324 windows, and its 30,114
+  markers in rules that stock blocks break too are not judged. The kit has
+  no LVS deck, so LVS traces the GDS's metal to the cells' pins only.
+- The SRAM macros have typical-only views: every timing path through them
+  carries a 10% derate, and power and IR drop are estimates.
+- The four flops of the reset synchronisers that are set asynchronously
+  are not scanned, because the kit has no scan flop with an asynchronous
+  set.
+- Survivors of the mutant runs (2 of 30 and 2 of 20) are listed with their
+  reasons in `tb/README.rst`.
+
+## Hand-off views
+
+`make handoff` writes each revision's views from the database that it is
+signed off on, into `build/handoff/a0` and `build/handoff/b0`, and reads
+each back before it succeeds (none is committed):
+
+| View | File | Made by |
+|---|---|---|
+| Layout | `sbd_top.gds` | the flow's final GDS, copied |
+| Abstract | `sbd_top.lef` | `flow/handoff/abstract.tcl` (OpenROAD `write_abstract_lef`) |
+| Netlist | `sbd_top.v` | the flow's final netlist, copied |
+| Parasitics | `sbd_top_SS.spef`, `sbd_top_FF.spef` | `flow/handoff/extract.tcl`, extracted as sign-off extracts |
+| Constraints | `sbd_top_func.sdc`, `sbd_top_shift.sdc` | `flow/handoff/sdc.tcl`, each mode with the revision's figures written in |
+| Timing models | `sbd_top_SS.lib`, `sbd_top_FF.lib` | `flow/handoff/timing_model.tcl`, one session for each corner |
+
+The readback compares the abstract and both models with the routed block,
+times the netlist with its parasitics and each mode's SDC at SS and FF, reads
+the GDS against the abstract, and checks that the FF model's clock-to-output
+is well under the SS model's (a model written with both corners loaded gets
+the slow delays). The integration notes say what the SoC must provide.
 
 ## Running it
 
@@ -123,20 +142,20 @@ the models only, rumur.
 | `make retire-check` | the bench runs with the bank writer's retire-order assertion bound in (Verilator) |
 | `make model` | both Murphi models with rumur (outside CI, about two minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage, in `build/flow` |
-| `make eco` | A0's ECO stage on the routed database (late clock branch, slew, hold and setup), into the flow variant `eco`, which A0's sign-off reads; `ECO_NULL=1` makes the null round |
+| `make eco` | A0's ECO stage on the routed database (clock moves, slew, hold and setup), into the flow variant `eco`, which A0's sign-off reads; `ECO_NULL=1` makes the null round |
 | `make b0` | the B0 ECO on A0's signed-off database and A0's sign-off parasitics, into the flow variant `b0` |
-| `make signoff` | A0's flow and ECO to GDS, `signoff run` on A0, the B0 ECO, `signoff run` on B0 and the own checks (hours) |
+| `make signoff` | A0's flow and ECO to GDS, `signoff run` on A0, the B0 ECO, `signoff run` on B0 and the own checks (about four hours on eight threads; set `FLOW_THREADS` and `SIGNOFF_THREADS`) |
 | `make own-checks` | scan shift through every chain, SLVT share, hold-buffer area, starting utilization and the four-state simulation, with their misses merged into `signoff/pending` |
-| `make handoff` | the hand-off views of both revisions in `build/handoff/{a0,b0}`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF at each corner and each mode's SDC with the revision's figures |
-| `make pin-order`, `make power-sources` | the neighbours' pin orders in `doc/`, and sign-off's supply feed points, from the layout |
+| `make handoff` | the hand-off views of both revisions (above) |
+| `make pin-order` | the neighbours' pin orders in `doc/` from A0's database, and B0's compared with them |
+| `make power-sources` | sign-off's supply feed points, from the layout |
 | `make trial-route` | the trial global and detailed route of the placed design, for macro pin access |
 | `make early` | `signoff run --early` on the placed database |
 | `make picture` | `doc/layout.png` from A0's final database |
 | `make fourstate` | the four-state simulation of reset in Icarus |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
-uses and runs `make ci`, which took 25 minutes in a clean clone of ce35ef2
-(run record *CI in a clean clone*).
+uses and runs `make ci`.
 
 ## Where things are
 
@@ -145,8 +164,8 @@ uses and runs `make ci`, which took 25 minutes in a clean clone of ce35ef2
 | `rtl/` | the RTL, one module per file, with the project's own models of the three macros in `rtl/macros/` |
 | `tb/` | the reference model and the self-checking testbench (see `tb/README.rst`) |
 | `models/` | the Murphi models of the unit protocol |
-| `doc/` | the specification, ports and registers, integration notes and review table |
-| `flow/` | constraints by mode and the ORFS configuration and hooks |
+| `doc/` | the specification, ports and registers, integration notes, pin orders and review table |
+| `flow/` | constraints by mode, the ORFS configuration and hooks, the ECO scripts and the hand-off scripts |
 | `scripts/` | the project's own checks (flow, floorplan, layout targets, scan shift, four-state reset) and the pin-order and feed-point generators |
-| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `signoff/` | the sign-off configurations, the specification's locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
