@@ -109,3 +109,15 @@ minutes while the closing pass's sign-off and ECO null round ran beside it::
     PASS  sdc          23 of 23 items passed, 90 s
     real	25m11.046s
     rc=0
+
+An eighth run, in a fresh clone of commit 1777578 (release 1.0's records)
+with ``HOME`` unset and nothing else running, ended with ``rc=0`` in 12
+minutes::
+
+    PASS  bench        15 of 15 items passed, 28 s
+    PASS  coverage     3 of 3 items passed, 33 s
+    PASS  mutants      2 of 2 items passed, 213 s
+    pass  workload: retire order: 199 retires checked, 1 of them behind queued writes
+    FOURSTATE PASS: every control output known after reset for 204 cycles
+    PASS  sdc          23 of 23 items passed, 46 s
+    rc=0 minutes=12

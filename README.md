@@ -155,7 +155,8 @@ the models only, rumur.
 | `make fourstate` | the four-state simulation of reset in Icarus |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
-uses and runs `make ci`.
+uses and runs `make ci`, which took 12 minutes in a clean clone of 1777578
+(run record *CI in a clean clone*).
 
 ## Where things are
 
