@@ -100,9 +100,15 @@ Findings
      - Moderate
      - Ready registers take their reset one stage earlier than the logic
        behind them.
-     - ``core_reset`` for ``mi`` and ``pred``. ``axi`` checks the readies
-       through an AXI reset but starts none during a write handshake.
-     - partial
+     - ``core_reset`` for ``mi`` and ``pred``. ``axi`` offers a write
+       through four AXI resets, whose reset edge falls on the handshake edge
+       or one or two edges after it. No write may be taken from the reset
+       edge on, no response may follow it, the register must read its reset
+       value, and a write offered in the first cycle after the reset must be
+       answered. Four reads are offered through resets placed in the same
+       way, with the same checks, and a read in the first cycle after the
+       reset must return the reset value.
+     - covered
    * - R9
      - A one-cycle core event counted on ``axi_clk`` is missed when it falls
        between two ``axi_clk`` edges, which is half of all events.

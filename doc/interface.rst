@@ -379,8 +379,10 @@ Core reset (``rst_n`` alone)
 
 AXI reset (``axi_rst_n`` alone)
    From the reset edge until the reset ends, ``awready``, ``wready`` and
-   ``arready`` are low, and ``bvalid`` and ``rvalid`` are low. A transaction
-   in flight is dropped without a response. CTRL and FRAME_SIZE return to
+   ``arready`` are low, and they are already low at the reset edge, so no
+   request is taken at it. ``bvalid`` and ``rvalid`` are low after the reset
+   edge, and a response presented before it can still be taken at that edge.
+   A transaction in flight is dropped without a response. CTRL and FRAME_SIZE return to
    their defaults. The core finishes the open frame on its copies, and the
    next frame takes the defaults (enable 0), so records then wait.
 

@@ -60,4 +60,5 @@ restitch, scratch            e99c4a5  clock tree        -12.5    n/a   n/a      
 ``signoff run --record``     163e4cb  full sign-off     +12.6    n/a   +5.7     n/a      0     n/a       *Release 1.0*
 ``make handoff``             163e4cb  hand-off views    +12.8    0     +5.7     n/a      n/a   n/a       *Release 1.0*
 ``.ci/run``, clean clone     1777578  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *CI in a clean clone*
+``axi``, reset in transfers  82b9926  RTL simulation    n/a      n/a   n/a      n/a      n/a   n/a       *AXI reset during a transfer*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

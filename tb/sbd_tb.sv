@@ -787,6 +787,35 @@ module sbd_tb;
     axi_busy = 1;
   endtask
 
+  function automatic void axi_unlock();
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    axi_busy = 0;
+  endfunction
+
+  // AXI edges from the last offer to its transfer, for a write (AW and W) and a read
+  int write_edges = 0;
+  int read_edges = 0;
+
+  // Full-strobe write or read, with the response ready already high
+  function automatic void offer(bit read, logic [11:0] addr, logic [31:0] data);
+    if (read) begin
+      s_axi_arvalid = 1;
+      s_axi_araddr = addr;
+      s_axi_rready = 1;
+    end else begin
+      s_axi_awvalid = 1;
+      s_axi_awaddr = addr;
+      s_axi_wvalid = 1;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_bready = 1;
+    end
+  endfunction
+
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            output logic [1:0] resp);
     bit aw_done;
@@ -816,6 +845,7 @@ module sbd_tb;
         break;
       end
     end
+    write_edges = wait_cycles;
 
     // Response held for a cycle before bready rises
     s_axi_bready = 0;
@@ -863,7 +893,10 @@ module sbd_tb;
         resp = s_axi_rresp;
         break;
       end
-      if (s_axi_arvalid && s_axi_arready === 1'b1) ar_done = 1;
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        ar_done = 1;
+        read_edges = wait_cycles + 1;
+      end
       #(drive_delay);
       if (ar_done) s_axi_arvalid = 0;
       if (s_axi_rvalid === 1'b1) begin
@@ -1285,15 +1318,8 @@ module sbd_tb;
     axi_lock();
     @(posedge axi_clk);
     #(drive_delay);
-    s_axi_awvalid = 1;
-    s_axi_awaddr = addr;
-    s_axi_wvalid = 1;
-    s_axi_wdata = value;
-    s_axi_wstrb = 4'hF;
-    s_axi_arvalid = 1;
-    s_axi_araddr = addr;
-    s_axi_bready = 1;
-    s_axi_rready = 1;
+    offer(0, addr, value);
+    offer(1, addr, value);
     axi_cycle = 0;
     aw_edge = -1;
     w_edge = -1;
@@ -1321,12 +1347,7 @@ module sbd_tb;
       if (got_b) s_axi_bready = 0;
       if (got_r) s_axi_rready = 0;
     end
-    s_axi_awvalid = 0;
-    s_axi_wvalid = 0;
-    s_axi_arvalid = 0;
-    s_axi_bready = 0;
-    s_axi_rready = 0;
-    axi_busy = 0;
+    axi_unlock();
     if (!(got_b && got_r)) begin
       fail("read and write together: no response");
       return;
@@ -1340,6 +1361,143 @@ module sbd_tb;
     read_check(addr, mask, value, 2'b00);
   endtask
 
+  function automatic logic [31:0] register_mask(logic [11:0] addr);
+    case (addr)
+      A_CTRL: return CTRL_MASK;
+      A_FRAME_SIZE: return FRAME_SIZE_MASK;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  // A write or a read offered through an AXI reset. axi_rst_n falls fall_ns after the edge before
+  // the offer, and the reset edge is the second AXI edge that samples it low. An offer that is not
+  // taken stays up through the reset, so the readies are seen low while the valids are high. A read
+  // answered by the reset edge must give value. The same kind of transfer to next_addr is offered in
+  // the first cycle after the reset, and a read of it must give next_value.
+  localparam int AXI_RESET_EDGES = 6;
+
+  task automatic offer_through_reset(input string name, input bit read, input logic [11:0] addr,
+                                     input logic [31:0] value, input real fall_ns, input int taken_before,
+                                     input logic [11:0] next_addr, input logic [31:0] next_value);
+    string kind;
+    string prefix;
+    string readies;
+    string answer;
+    int edge_index;
+    int low_edges;
+    int reset_edge;
+    int taken_edge;
+    int response_edge;
+    int release_edge;
+    int next_edge;
+    bit answered;
+    bit taken;
+    bit readies_low;
+    bit response;
+    bit response_good;
+    kind = read ? "read" : "write";
+    prefix = $sformatf("reset in %s, %s", kind, name);
+    axi_lock();
+    @(posedge axi_clk);
+    #(drive_delay);
+    offer(read, addr, value);
+    fork
+      #(fall_ns - drive_delay) axi_rst_n = 0;
+    join_none
+    edge_index = 0;
+    low_edges = 0;
+    reset_edge = -1;
+    taken_edge = -1;
+    response_edge = -1;
+    release_edge = -1;
+    next_edge = -1;
+    answered = 0;
+
+    while (!answered && edge_index < 100) begin
+      @(posedge axi_clk);
+      edge_index++;
+      if (read) begin
+        taken = s_axi_arvalid && s_axi_arready === 1'b1;
+        readies_low = s_axi_arready === 1'b0;
+        readies = $sformatf("arready %b", s_axi_arready);
+        response = s_axi_rvalid === 1'b1;
+        answer = $sformatf("%b with %h", s_axi_rresp, s_axi_rdata);
+        response_good = s_axi_rresp === 2'b00;
+      end else begin
+        taken = s_axi_awvalid && s_axi_awready === 1'b1;
+        if (taken != (s_axi_wvalid && s_axi_wready === 1'b1))
+          fail($sformatf("%s: AW and W taken apart at edge %0d", prefix, edge_index));
+        readies_low = s_axi_awready === 1'b0 && s_axi_wready === 1'b0;
+        readies = $sformatf("awready %b wready %b", s_axi_awready, s_axi_wready);
+        response = s_axi_bvalid === 1'b1;
+        answer = $sformatf("%b", s_axi_bresp);
+        response_good = s_axi_bresp === 2'b00;
+      end
+
+      // Readies from the reset edge until the reset ends
+      if (!axi_rst_n) begin
+        low_edges++;
+        if (low_edges == 2) reset_edge = edge_index;
+        if (reset_edge >= 0 && !readies_low)
+          fail($sformatf("%s: %s at reset edge +%0d", prefix, readies, edge_index - reset_edge));
+      end
+
+      // Offered transfer, and the one after the reset
+      if (release_edge < 0 && taken) begin
+        if (reset_edge >= 0)
+          fail($sformatf("%s: %s taken at reset edge +%0d, inside the reset", prefix, kind, edge_index - reset_edge));
+        else
+          taken_edge = edge_index;
+      end
+      if (release_edge >= 0 && taken && next_edge < 0) next_edge = edge_index;
+
+      // Responses. One presented before the reset edge may still be taken at it.
+      if (response) begin
+        if (next_edge >= 0 && edge_index > next_edge) begin
+          answered = 1;
+          if (!response_good || read && (s_axi_rdata & register_mask(next_addr)) !== (next_value & register_mask(next_addr)))
+            fail($sformatf("%s: %s after the reset answered %s, expected 00%s", prefix, kind, answer,
+                           read ? $sformatf(" with %h", next_value) : ""));
+        end else if (taken_edge < 0) begin
+          fail($sformatf("%s: response at edge %0d with no %s taken", prefix, edge_index, kind));
+        end else if (reset_edge >= 0 && edge_index > reset_edge) begin
+          fail($sformatf("%s: response for the dropped %s at reset edge +%0d", prefix, kind, edge_index - reset_edge));
+        end else if (response_edge < 0) begin
+          response_edge = edge_index;
+          if (!response_good || read && (s_axi_rdata & register_mask(addr)) !== (value & register_mask(addr)))
+            fail($sformatf("%s: %s answered %s at edge %0d, expected 00%s", prefix, kind, answer, edge_index,
+                           read ? $sformatf(" with %h", value) : ""));
+        end
+      end
+
+      #(drive_delay);
+      if (taken) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        s_axi_arvalid = 0;
+      end
+      if (low_edges == AXI_RESET_EDGES && release_edge < 0) begin
+        axi_rst_n = 1;
+        release_edge = edge_index;
+        offer(read, next_addr, next_value);
+      end
+    end
+    axi_rst_n = 1;
+    axi_unlock();
+
+    if (next_edge < 0)
+      fail($sformatf("%s: %s offered in the first cycle after the reset not accepted", prefix, kind));
+    else if (!answered)
+      fail($sformatf("%s: %s after the reset has no response", prefix, kind));
+    if (taken_before > 0 && (taken_edge < 0 || reset_edge - taken_edge != taken_before))
+      fail($sformatf("%s: %s taken at edge %0d, not %0d before the reset edge at %0d, so the case was not reached",
+                     prefix, kind, taken_edge, taken_before, reset_edge));
+    $display("NOTE %s: axi_rst_n low %0.1f ns after the offer edge, reset edge %0d, %s taken at %s, %s at %s, next %s taken %0d edges after the reset",
+             prefix, fall_ns, reset_edge, kind, taken_edge < 0 ? "none" : $sformatf("%0d", taken_edge),
+             read ? "R" : "B", response_edge < 0 ? "none" : $sformatf("%0d", response_edge), kind,
+             next_edge - release_edge);
+  endtask
+
   task automatic test_axi();
     logic [31:0] data;
     logic [1:0] resp;
@@ -1347,6 +1505,11 @@ module sbd_tb;
     logic [11:0] unmapped[4];
     int wait_cycles;
     int first_units;
+    int accept_edges[2];
+    real axi_period;
+    real fall_ns[4];
+    string placements[4];
+    int taken_before[4];
     read_only = '{A_STATUS, A_UNITS_OUT, A_BAD_TAGS, A_RECORD_ERRORS, A_ID};
     unmapped = '{12'h01C, 12'h020, 12'h400, 12'hFFC};
     feeder_on = 0;
@@ -1403,6 +1566,37 @@ module sbd_tb;
     axi_r_delay = 3;
     read_check(A_ID, 32'hFFFF_FFFF, ID_VALUE, 2'b00);
     axi_r_delay = 0;
+
+    // AXI reset on an offered write, then on an offered read
+    // Each reset is placed from the edges that the same kind of transfer takes without a reset, and
+    // FRAME_SIZE holds another value than its default before each one.
+    write_check(A_FRAME_SIZE, 32'h0010_0020, 4'hF, 2'b00);
+    read_check(A_FRAME_SIZE, FRAME_SIZE_MASK, 32'h0010_0020, 2'b00);
+    accept_edges = '{write_edges, read_edges};
+    axi_period = 2.0 * period_ns;
+    placements = '{"reset edge at the handshake, reset with the offer", "reset edge at the handshake, reset before the ready",
+                   "handshake one edge before the reset edge", "handshake two edges before the reset edge"};
+    taken_before = '{0, 0, 1, 2};
+    for (int read = 0; read < 2; read++) begin
+      if (accept_edges[read] < 2) begin
+        fail($sformatf("a %s is taken %0d edges after its offer, too soon to place a reset before it",
+                       read ? "read" : "write", accept_edges[read]));
+        continue;
+      end
+      fall_ns = '{(accept_edges[read] - 2) * axi_period + drive_delay, (accept_edges[read] - 1) * axi_period - drive_delay,
+                  (accept_edges[read] - 0.5) * axi_period, accept_edges[read] * axi_period + drive_delay};
+      foreach (placements[i]) begin
+        if (read) begin
+          offer_through_reset(placements[i], 1, A_FRAME_SIZE, 32'h0010_0020, fall_ns[i], taken_before[i], A_FRAME_SIZE,
+                              FRAME_SIZE_RESET);
+        end else begin
+          offer_through_reset(placements[i], 0, A_FRAME_SIZE, 32'h0321_0123, fall_ns[i], taken_before[i], A_CTRL, 32'h2);
+          read_check(A_FRAME_SIZE, FRAME_SIZE_MASK, FRAME_SIZE_RESET, 2'b00);
+          read_check(A_CTRL, CTRL_MASK, 32'h2, 2'b00);
+        end
+        write_check(A_FRAME_SIZE, 32'h0010_0020, 4'hF, 2'b00);
+      end
+    end
     prog_ctrl = 32'h0;
     prog_frame_size = 32'h0010_0020;
 
