@@ -113,6 +113,17 @@ latest sign-off run, in place of the RTL. The ``axi`` run passed there with
 two random initial states (``+verilator+rand+reset+2``, seeds 1 and 2) and
 printed the four write NOTE lines above.
 
+With the read cases, sign-off's gate-level check ran the bench of commit
+7cb3f08 on the synthesis netlist and on each revision's final netlist from
+the release run (run record *Release 1.0*), with
+``signoff run signoff/sbd.toml -j 2 --only lock,design,bench,gatesim`` and
+the same for ``signoff/sbd_b0.toml``::
+
+    PASS  gatesim      22 of 22 items passed, 565 s      (A0)
+    PASS  gatesim      22 of 22 items passed, 562 s      (B0)
+
+Every gate-level ``axi`` run printed all eight NOTE lines.
+
 =============================== ============= ================ ====================
 Design                          Bench of      Bench, write     Bench, write and
                                 82b9926       cases alone      read cases
@@ -120,7 +131,7 @@ Design                          Bench of      Bench, write     Bench, write and
 RTL                             ``PASS``      ``PASS``         ``PASS``
 Copy, both readies on axi_rst   ``PASS``      ``FAIL`` (6)     ``FAIL`` (12)
 Copy, read ready on axi_rst     ``PASS``      ``PASS``         ``FAIL`` (6)
-Final netlist, gate level       not run       ``PASS``         not run
+Final netlist, gate level       not run       ``PASS``         ``PASS``
 =============================== ============= ================ ====================
 
 Not checked
@@ -129,5 +140,4 @@ Not checked
 The readies are compared only while ``axi_rst_n`` is low. The synchroniser
 holds the logic in reset for three more edges after it rises, which is not
 seen at the ports, so a ready that rose early there is caught only through
-the transfer after the reset, which would then get no response. The read cases have not been run
-on the gate-level netlist.
+the transfer after the reset, which would then get no response.

@@ -121,3 +121,18 @@ minutes::
     FOURSTATE PASS: every control output known after reset for 204 cycles
     PASS  sdc          23 of 23 items passed, 46 s
     rc=0 minutes=12
+
+A ninth run, in a fresh clone of commit 7cb3f08 (the bench with the AXI reset
+cases) with ``HOME`` unset, ended with ``rc=0`` in 16 minutes, while sign-off
+of both revisions with ``--release`` ran beside it on ten threads. The
+mutant figures are unchanged, 28 of 30 and 18 of 20::
+
+    PASS  bench        15 of 15 items passed, 82 s
+    PASS  coverage     3 of 3 items passed, 85 s
+    PASS  mutants      2 of 2 items passed, 401 s
+    pass  workload: retire order: 199 retires checked, 1 of them behind queued writes
+    FOURSTATE PASS: every control output known after reset for 204 cycles
+    check_flow: all passed
+    check_floorplan: all passed
+    PASS  sdc          23 of 23 items passed, 48 s
+    rc=0 minutes=16

@@ -60,5 +60,8 @@ restitch, scratch            e99c4a5  clock tree        -12.5    n/a   n/a      
 ``signoff run --record``     163e4cb  full sign-off     +12.6    n/a   +5.7     n/a      0     n/a       *Release 1.0*
 ``make handoff``             163e4cb  hand-off views    +12.8    0     +5.7     n/a      n/a   n/a       *Release 1.0*
 ``.ci/run``, clean clone     1777578  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *CI in a clean clone*
+``make signoff`` (6)         82b9926  sign-off A0, B0   +12.6    n/a   +5.7     0        0     n/a       *Release 1.0*
+``signoff run --release``    82b9926  full sign-off     +12.6    n/a   +5.7     n/a      0     n/a       *Release 1.0*
 ``axi``, reset in transfers  82b9926  RTL simulation    n/a      n/a   n/a      n/a      n/a   n/a       *AXI reset during a transfer*
+``.ci/run``, clean clone     7cb3f08  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *CI in a clean clone*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

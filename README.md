@@ -20,37 +20,34 @@ drive or take it.
 
 ## Release 1.0
 
-Release 1.0 is commit 163e4cb, tagged `1.0`: the release run built and signed
-off both revisions from it, and the commits after it change only documents,
-records and the picture. **A0 is signed off (SIGNOFF PASS), and B0 is signed
-off (SIGNOFF PASS)** in its run with `--record`.
+Release 1.0 is commit 163e4cb, tagged `1.0`. **A0 and B0 are both signed
+off (SIGNOFF PASS).** The release run was one uninterrupted
+`make signoff FLOW_THREADS=12 SIGNOFF_THREADS=8` in a fresh clone with an
+empty build folder, at commit 82b9926, whose RTL, flow, constraints and
+sign-off configurations equal 1.0's (run record *Release 1.0*). It ended
+with exit status 0 in 173 minutes:
 
-The release run was `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a
-fresh clone with an empty build folder (run record *Release 1.0*). Its
-first invocation built A0 from the RTL to the routed database, and the
-third ran the ECO stage and everything after it at commit 163e4cb, whose
-flow the release keeps. There, in 89 minutes:
-
-- A0's sign-off ended **SIGNOFF PASS sbd**, 28 groups passed, with setup
-  +12.6 ps, hold +5.7 ps and port skew 48.2 ps against 50;
+- A0 was built from the RTL to GDS, through the ECO stage, and its
+  sign-off ended **SIGNOFF PASS sbd** with 29 groups passed, the lock and
+  record checks included: setup +12.6 ps, hold +5.7 ps, port skew 48.2 ps
+  against 50;
 - the B0 ECO added 112 hold buffers (0.19% of A0's cells) and routed with
-  0 violations;
-- B0's sign-off passed every group but `record`, because B0's change count
-  had doubled against the row recorded on the closing pass (0.189% against
-  0.094%), since A0's ECO stage now moves clocks and adds more hold buffers
-  on which B0 builds. A run of B0's configuration with `--record` on the
-  same databases then ended **SIGNOFF PASS sbd_b0**, and A0's was recorded
-  again from the same databases as well;
+  0 violations, and B0's sign-off ended **SIGNOFF PASS sbd_b0** with 30
+  groups passed;
 - the own checks passed.
 
-The pending list is empty.
+Every database of the run equals byte for byte the one of the first release
+run on eight threads (the GDS files differ only in time stamps), so the
+flow repeats exactly. Sign-off with `--release`, which requires that
+nothing is open, passed for both revisions on the same databases. The
+pending list is empty.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
 | Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 (bench run `test=workload`) | same RTL |
 | Unit rate, all-4x4 inter stream | at most 768 cycles a unit | 768.0 (bench run `test=review`) | same RTL |
 | Record to first request | within 8 cycles | held by an assertion in every bench run | same RTL |
-| Bench, RTL and gate level | every run passes | 11 of 11 on the RTL; 22 of 22 gate-level runs (synthesis and final netlists) | 22 of 22 gate-level runs (synthesis and B0's final netlist) |
+| Bench, RTL and gate level | every run passes | 11 of 11 on the RTL; 22 of 22 gate-level runs (synthesis and final netlists), and again with the AXI reset cases added after the release (run record *AXI reset during a transfer*) | 22 of 22 gate-level runs (synthesis and B0's final netlist), and again with the AXI reset cases |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | same RTL |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | same RTL |
 | Cell count | about 50,000 as placed | 50,373 at synthesis; 59,406 placed, 19% over, since the trees, repairs and hold buffers add 9,033 | 59,518 placed (A0's and 112 hold buffers) |
@@ -69,7 +66,7 @@ The pending list is empty.
 | Routing | M1 to M7, no violation | 0 router violations; routing, DRC (on sign-off's 65 of 324 windows) and LVS pass | 0 router violations; DRC and LVS pass |
 | Scan | 12 chains, within 10% | 12 chains of 839 and 840, each shifted through in simulation | same chains |
 | Control outputs after reset | never unknown | known from the fourth core edge of reset (four-state simulation) | same RTL |
-| Pass to GDS | fits well inside a session | A0 to its routed database in 122 minutes (7 of them held), ECO stage 44 minutes, on eight threads | B0 ECO 12 minutes |
+| Pass to GDS | fits well inside a session | A0 to its routed database in 84 minutes, ECO stage 40.5 minutes, on twelve threads; the whole release run 173 minutes | B0 ECO 17 minutes |
 
 All figures are from the release run (run record *Release 1.0*), read from
 the sign-off reports of each revision and from `make own-checks`. Figures
@@ -90,11 +87,6 @@ block is one flat level, and sign-off times it whole.
 - The ECO stage runs the detailed router three times when it moves clocks,
   and each run visits the whole die in its first iterations (about 13
   minutes on eight threads), however small the change.
-- The release run was not one uninterrupted command: the first invocation
-  was moved on to a later commit before its ECO stage, and `make signoff`
-  was then run twice more in the same clone after the ECO stage changed.
-  The stages before the ECO stage ran once; their inputs did not change.
-  B0's sign-off needed a second run with `--record` (above).
 - Sign-off's DRC deck runs on 65 of the die's 324 windows, and its 30,114
   markers in rules that stock blocks break too are not judged. The kit has
   no LVS deck, so LVS traces the GDS's metal to the cells' pins only.
@@ -103,6 +95,10 @@ block is one flat level, and sign-off times it whole.
 - The four flops of the reset synchronisers that are set asynchronously
   are not scanned, because the kit has no scan flop with an asynchronous
   set.
+- The bench's AXI reset cases compare the readies only while `axi_rst_n`
+  is low. A ready that rose during the synchroniser's three release edges
+  would show only through the first transfer after the reset, which would
+  then get no response (run record *AXI reset during a transfer*).
 - Survivors of the mutant runs (2 of 30 and 2 of 20) are listed with their
   reasons in `tb/README.rst`.
 
@@ -144,7 +140,7 @@ the models only, rumur.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage, in `build/flow` |
 | `make eco` | A0's ECO stage on the routed database (clock moves, slew, hold and setup), into the flow variant `eco`, which A0's sign-off reads; `ECO_NULL=1` makes the null round |
 | `make b0` | the B0 ECO on A0's signed-off database and A0's sign-off parasitics, into the flow variant `b0` |
-| `make signoff` | A0's flow and ECO to GDS, `signoff run` on A0, the B0 ECO, `signoff run` on B0 and the own checks (about four hours on eight threads; set `FLOW_THREADS` and `SIGNOFF_THREADS`) |
+| `make signoff` | A0's flow and ECO to GDS, `signoff run` on A0, the B0 ECO, `signoff run` on B0 and the own checks (173 minutes with `FLOW_THREADS=12` and `SIGNOFF_THREADS=8` in the release run) |
 | `make own-checks` | scan shift through every chain, SLVT share, hold-buffer area, starting utilization and the four-state simulation, with their misses merged into `signoff/pending` |
 | `make handoff` | the hand-off views of both revisions (above) |
 | `make pin-order` | the neighbours' pin orders in `doc/` from A0's database, and B0's compared with them |
@@ -155,7 +151,7 @@ the models only, rumur.
 | `make fourstate` | the four-state simulation of reset in Icarus |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
-uses and runs `make ci`, which took 12 minutes in a clean clone of 1777578
+uses and runs `make ci`, which took 16 minutes in a clean clone of 7cb3f08
 (run record *CI in a clean clone*).
 
 ## Where things are
