@@ -6,7 +6,7 @@ CONFIG = signoff/sbd.toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all lint bench mutants function early ci clean picture fourstate \
-  coverage retire-check scan-shift check-layout pin-order power-sources signoff signoff-a0 signoff-b0 own-checks
+  coverage retire-check scan-shift check-layout pin-order clock-report power-sources signoff signoff-a0 signoff-b0 own-checks
 
 all: bench
 
@@ -104,6 +104,30 @@ pin-order:
 	  diff -I '^# Generated' doc/pin_order_$$edge.txt build/pin-order-b0/pin_order_$$edge.txt || exit 1; \
 	done
 	@echo "pin orders: B0 equals A0 on the north, south and west edges"
+
+# Clock balance report of a routed database on extracted parasitics, at SS,
+# TT and FF, by default A0's signed-off database on sign-off's parasitics
+CLOCK_ODB ?= $(A0_RESULTS)/6_final.odb
+CLOCK_SDC ?= $(A0_RESULTS)/6_1_fill.sdc
+# The % in CLOCK_SPEF stands for SS, TT or FF.
+CLOCK_SPEF ?= build/signoff/sbd/parasitics/%.spef
+CLOCK_OUT ?= build/clock-report/final
+
+clock-report:
+	mkdir -p $(dir $(CLOCK_OUT))
+	for pair in slow:SS typical:TT fast:FF; do \
+	  corner=$${pair%:*}; spef=$$(echo $(abspath $(CLOCK_SPEF)) | sed "s/%/$${pair#*:}/"); \
+	  rm -f $(CLOCK_OUT)_$$corner.rpt; \
+	  SBD_CLOCK_CORNER=$$corner SBD_CLOCK_INPUT=$(abspath $(CLOCK_ODB)) SBD_CLOCK_SDC=$(abspath $(CLOCK_SDC)) \
+	  SBD_CLOCK_SPEF=$$spef SBD_CLOCK_OUTPUT=$(abspath $(CLOCK_OUT))_$$corner \
+	  SBD_CLOCK_STAGE=$(notdir $(CLOCK_ODB)) SBD_CLOCK_PARASITICS=extracted \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    > $(CLOCK_OUT)_$$corner.log 2>&1 & \
+	done; wait
+	status=0; for corner in slow typical fast; do \
+	  if [ -f $(CLOCK_OUT)_$$corner.rpt ]; then cat $(CLOCK_OUT)_$$corner.rpt; \
+	  else tail -20 $(CLOCK_OUT)_$$corner.log; status=1; fi; \
+	done; exit $$status
 
 power-sources:
 	POWER_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_TOML=signoff/sbd_power.toml \
