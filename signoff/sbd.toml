@@ -13,3 +13,11 @@ sdc = ["flow/constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
+
+# The ECO stage repairs on the routed database with the clock tree, the
+# pins and the outline as the base flow left them, and changes the logic
+# only by sizes and buffers. placement is not kept, because the legaliser
+# moves resized cells.
+[frozen]
+start = "build/flow/results/asap7/sbd/base/5_route.odb"
+keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
