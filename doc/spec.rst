@@ -418,29 +418,44 @@ timing repair:
    pins reached 90 ps of clock slew at TT on the first full pass, against
    sign-off's 60 ps. Every leaf net whose registers span more than 45 um
    (half the perimeter of their box) is therefore cut in two along its
-   longer side, each half behind a buffer at its centre, so all registers
-   of the net keep the same number of stages. The cut adds one stage
-   against the net's neighbours, which the ECO stage takes back where it
-   leaves port registers late (section ECO on the routed database).
+   longer side. The driver moves to the centre of one half and a copy of it
+   on the same input net drives the other, so no register gains a stage.
+   Release 1.0 put each half behind a new buffer instead, and those
+   registers ended 45 to 50 ps later than their neighbours.
 #. Every leaf driver moves to the centre of its sinks and is legalised and
    fixed there. On the third pass the beat clock's leaf drivers had been
    legalised about 60 um from their registers, in a channel between banks,
    and 50 clock pins missed the 60 ps at TT.
-#. Every tree buffer above the leaves then moves to the centre of the pins
-   that it drives, level by level, except the root buffers on the clock
-   ports. Without this step a level-4 buffer stood 80 um from the leaf
-   drivers that it fed, and their inputs reached 129 ps at SS. A buffer
-   with a single load is a repeater and keeps its place.
+#. A tree buffer above the leaves that stands more than 20 um from the
+   centre of the pins that it drives moves there, level by level, except
+   the root buffers on the clock ports. Without this step a level-4 buffer
+   stood 80 um from the leaf drivers that it fed, and their inputs reached
+   129 ps at SS. Release 1.0 moved every such buffer, which lengthened the
+   wire above each by a different amount, made the mean 60 ps later and
+   spread the registers' arrivals from 113 to 182 ps at SS. A buffer with a
+   single load is a repeater and keeps its place.
 #. The tree builder's dummy loads (``clkload*``) go beside their drivers,
    and a tree buffer more than 80 um from its driver, on a net of four or
    more loads, gets a repeater halfway. Before this step a dummy load stood
    87 um from its driver and a leaf driver 103 um from its parent, at 72 and
    66 ps at TT.
+#. The branches are then balanced in delay at SS against the mean of every
+   register on ``clk``, on placement parasitics, in up to four rounds. A
+   branch is a clock gate or a tree buffer that drives registers. Only
+   changes that reach one group of registers alone are made: a group more
+   than 15 ps late loses a buffer of the single-load chain above it (the
+   tree builder's delay buffers), and an early gate or leaf buffer gets
+   ``BUFx2`` delay buffers at its clock input. Moving whole
+   branches onto other tree nets was tried first and diverged, because the
+   load that a branch adds slows every branch already on that net.
 #. The ``axi_clk`` tree is small and sits at the west end, so its registers
-   are clocked about 300 ps before the mean ``clk`` register at the slow
-   corner. Buffers are added at the ``axi_clk`` root until the two means meet
-   (13 or 14 buffers), because registers of the two clocks exchange data at
-   the crossings.
+   are clocked about 280 ps before the mean ``clk`` register at the slow
+   corner. Buffers are added at the ``axi_clk`` root until its mean is
+   58 ps before the ``clk`` mean at SS on placement parasitics, because
+   registers of the two clocks exchange data at the crossings. The 58 ps
+   are the difference that release 1.0 showed between the estimate and
+   the routed, extracted layout: the long wires of the ``clk`` tree came
+   out 72 ps faster at SS, the ``axi_clk`` chain of buffers 13 ps.
 #. The SRAM clock pins are taken off the tree before it is built, because the
    tree builder would give the macros a tree of their own and clock them well
    before their registers. Each is then driven by a buffer 3 um outside its
@@ -461,7 +476,17 @@ arrival against the mean arrival at the registers that write it and that
 read it, and stops the stage when a macro is clocked after its write
 registers. It also reports the worst clock-pin slew at TT and SS and the
 worst slew of every port group at SS (``4_slew.rpt``), and the global-route
-stage does the same on its parasitics (``5_1_slew.rpt``).
+stage does the same on its parasitics (``5_1_slew.rpt``). Both stages also
+write a clock report at SS, TT and FF (``4_clock_*.rpt`` and
+``5_1_clock_*.rpt``), one openroad session a corner: both clocks' mean
+insertion delay, the spread of every register on ``clk``, the port
+registers by branch against the ``clk`` mean, every clock gate with port
+registers, and the SRAM arrival table. Port registers are those that a
+data or scan data port reaches or is reached from, and the arrivals are
+taken as sign-off takes them, so that on release 1.0's signed-off database
+the report reads sign-off's port skew on the same register.
+``make clock-report`` writes the same report for a routed database on
+extracted parasitics.
 
 The flow's own copy of the constraints then gets two margins for the gap
 between its parasitics and sign-off's, which the sign-off constraints do not
@@ -601,39 +626,31 @@ off sign-off's figures. The routed database therefore gets one ECO round
 The round extracts the layout with the kit's extraction rules and the via
 resistances that the technology LEF leaves out, in an openroad session of
 its own, because the extractor rewrites the wires of the database that it
-reads. On those parasitics it first moves late clock branches, then repairs
-data slew, hold with the flow's margins (both modes at once) and setup.
+reads. On those parasitics it repairs data slew, hold with the flow's
+margins (both modes at once) and setup with 10 ps to spare, because B0's
+hold buffers, added on this database, cost setup.
+
+The clock tree is no longer edited after routing, so the port-register skew
+is set by the tree stage alone. Every clock net and every tree buffer is
+dont_touch, and every sequential cell and clock gate is dont_use, because
+the legaliser moves a resized cell and the tree's sinks would then move
+with it. The clock gates themselves are not dont_touch, because the resizer
+stops with an error rather than put a buffer in front of a pin of a
+dont_touch cell, and the gates' enables and scan enables need such buffers.
+The repairs can therefore buffer the data pins of registers, macros and
+clock gates. After the repairs and the legalisation the round compares the
+pins of every clock net, the master, place and orientation of every clock
+cell and macro, and every pin shape with the routed database, and stops on
+any difference. Sign-off's frozen check holds the clock tree, the logic,
+the pins, their order and the outline to the same database, with no
+exception.
+
 Only the new and resized cells are legalised, every other cell stays
-locked, and only the nets whose pins changed or moved are routed again.
-
-A branch of the ``clk`` tree is late when the port registers below it
-average more than 40 ps after the mean arrival of every register on ``clk``
-at SS, which is the mean that sign-off's 50 ps port-skew limit is taken
-from. Port registers are those that a data or scan data port reaches or is
-reached from. The round makes two kinds of move, and both are estimated
-with the wire to the new driver net taken at 0.4 ps a um.
-
-* The buffer below a chain of single-load buffers is hung on the ungated
-  tree net, driving only buffers, that brings its branch to 20 ps after the
-  mean, and the chain is deleted. The 20 ps keep the setup paths into the
-  branch from losing more than the limit asks.
-* A tree buffer whose loads are all tree buffers, and whose port registers
-  are still late, is deleted and its loads go onto its input net. This
-  takes back the stage that a wide-leaf split adds (section Clocking),
-  which on its own left the registers of such leaves up to 66 ps late.
-
-Both moves are estimates, so the moved clock nets are routed and extracted,
-and the port registers are measured again. A single register still more
-than 45 ps off the mean, on a leaf of the free-register tree, then moves to
-the leaf within 25 um that brings it closest to the mean, at least 5 ps
-closer and within 42 ps. A clock gate whose port registers average more
-than 40 ps early gets buffers at its clock pin until they are within
-30 ps. These moves are routed and extracted once more.
-
-Moved clock nets are routed and extracted again before any repair, because
-the repairs would otherwise time them without parasitics and see the
-registers below them too early. Hold into those registers was repaired
-15 ps short when both ran on the first extraction.
+locked, and only the nets whose pins changed or moved are routed again, in
+one detailed route. The router can still redraw a clock net's wires beside
+a new wire, although its cells and sinks stay as they were. The round
+counts those nets and prints the first 20, and the timing after the round
+judges them.
 
 Every net keeps its guides, and the non-default rules come off the
 unchanged nets for the detailed route and go back on after it. Without

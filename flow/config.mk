@@ -107,6 +107,17 @@ export SBD_LEAF_SPAN = 45
 export SBD_CROSSING_HOLD_MARGIN = 30
 export SBD_OUTPUT_TRANSITION = 60
 export SETUP_SLACK_MARGIN = 10
+# Tree buffers above the leaves move to their loads only when farther than
+# SBD_PARENT_REACH um. The clock report after each step of release 1.0's
+# hook found that moving every buffer made the mean 60 ps later and spread
+# the registers from 113 to 182 ps. Branches are then balanced to within
+# SBD_BRANCH_BOUND ps of the clk mean at SS. The axi_clk mean is built to
+# SBD_AXI_CLK_LEAD ps before the clk mean at SS, because the routed clk
+# tree came out that much faster than the placement estimate, against the
+# axi_clk chain (72 against 13 ps at SS on release 1.0).
+export SBD_PARENT_REACH = 20
+export SBD_BRANCH_BOUND = 15
+export SBD_AXI_CLK_LEAD = 58
 
 # Routing
 # The global-route hook reports the worst clock-pin slew at TT and SS and

@@ -8,6 +8,15 @@ set ::sbd_block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock report after a step of this hook, when SBD_CLOCK_STEPS is 1
+proc sbd_step_report {step} {
+  if {![env_var_equals SBD_CLOCK_STEPS 1]} return
+  set ::sbd_clock_report 4_clock_$step
+  set ::sbd_clock_parasitics placement
+  source $::env(SBD_FLOW)/scripts/clock_report.tcl
+}
+sbd_step_report 0_builder
+
 # Clock arrival at a pin at each corner, midway between early and late, in
 # ps; empty where the clock does not reach
 proc sbd_arrivals {name clock} {
@@ -84,10 +93,12 @@ proc sbd_outside_macros {x y} {
 # its own up to 110 um across (the writer's beat registers), whose far pins
 # missed the clock slew limit at TT by up to 30 ps on the first full pass.
 # Each leaf net whose sinks span more than SBD_LEAF_SPAN um is cut in two
-# along its longer side, each half behind a tree buffer at its centre, so
-# that every sink of the net keeps the same number of stages.
+# along its longer side. The driver moves to the centre of one half and a
+# copy of it, on the same input net, drives the other, so that every sink
+# keeps the same number of stages. Release 1.0 put each half behind a new
+# buffer below the driver, which left those registers 45 to 50 ps later
+# than their neighbours.
 proc sbd_split_wide_leaves {span} {
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set split 0
   foreach net [$::sbd_block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -110,24 +121,28 @@ proc sbd_split_wide_leaves {span} {
     if {$dx + $dy <= $span * 1000} continue
     set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
     set half [expr {[llength $sorted] / 2}]
-    set part 0
-    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    foreach group $groups part {0 1} {
       set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]]] / [llength $group])}]
       set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]]] / [llength $group])}]
-      set name sbd_leaf_split_${split}_$part
-      set inst [odb::dbInst_create $::sbd_block $master $name]
+      if {$part == 0} {
+        sbd_place_centre $inst $cx $cy
+        continue
+      }
+      set name sbd_leaf_split_$split
+      set clone [odb::dbInst_create $::sbd_block [$inst getMaster] $name]
       set output [odb::dbNet_create $::sbd_block ${name}_out]
       $output setSigType CLOCK
-      [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $output
-      $inst setLocation $cx $cy
-      $inst setPlacementStatus PLACED
+      [$clone findITerm A] connect $input
+      [$clone findITerm Y] connect $output
+      sbd_place_centre $clone $cx $cy
       foreach s $group {
         set iterm [lindex $s 0]
         $iterm disconnect
         $iterm connect $output
       }
-      incr part
     }
     incr split
   }
@@ -135,6 +150,7 @@ proc sbd_split_wide_leaves {span} {
 }
 puts "wide leaves: [sbd_split_wide_leaves $::env(SBD_LEAF_SPAN)] nets cut in two"
 estimate_parasitics -placement
+sbd_step_report 1_split
 
 # Leaf drivers
 # A leaf driver is a tree buffer whose loads are all clock pins of
@@ -207,14 +223,18 @@ foreach leaf $leaves {
 }
 puts [format "leaf drivers: %d of %d moved, worst %.1f um from its sinks' centre before (%s), %.1f after; legalisation shifted them up to %.1f um" \
   [llength $moved] [llength $leaves] [lindex $leaf_before 1] [lindex $leaf_before 0] [lindex [sbd_worst_leaf $leaves] 1] $shift]
+sbd_step_report 2_leaf_drivers
 
 # Tree buffers above the leaves
 # Moving the leaf drivers lengthens the nets that feed them. On the first
 # run with this hook a level-4 buffer stood 80 um from the leaf drivers
-# that it fed, which reached 129 ps at SS at their inputs. So every tree
-# buffer above the leaves goes to the centre of the pins that it drives,
-# level by level from the leaves up, except the root buffers on the clock
-# ports. A buffer with a single load is a repeater or a delay stage and
+# that it fed, which reached 129 ps at SS at their inputs. So a tree buffer
+# above the leaves that stands more than SBD_PARENT_REACH um from the
+# centre of the pins that it drives goes there, level by level from the
+# leaves up, except the root buffers on the clock ports. Moving every
+# buffer, as release 1.0 did, lengthened the wire above each by a different
+# amount and spread the registers' arrivals from 113 to 182 ps at SS. A
+# buffer with a single load is a repeater or a delay stage and
 # keeps its place, because moving it onto its load collapses the chain into
 # one long hop (on the first try, 147 um and 141 ps at SS on the clk root).
 proc sbd_tree_parents {} {
@@ -250,7 +270,7 @@ for {set round 0} {$round < 8} {incr round} {
   set count 0
   foreach parent [sbd_tree_parents] {
     lassign $parent inst x y distance
-    if {$distance <= 2.0} continue
+    if {$distance <= $::env(SBD_PARENT_REACH)} continue
     lassign [sbd_outside_macros $x $y] x y
     sbd_place_centre $inst $x $y
     incr count
@@ -265,6 +285,7 @@ foreach parent $parents {
 }
 puts [format "tree buffers above the leaves: %d moves in %d rounds, worst %.1f um from its loads' centre before (%s), %.1f after" \
   $parents_moved $round [lindex $parent_before 1] [lindex $parent_before 0] [lindex [sbd_worst_leaf $parents] 1]]
+sbd_step_report 3_parents
 
 # Dummy loads and far loads
 # The tree builder's dummy loads only add capacitance, but legalisation
@@ -316,11 +337,17 @@ foreach repeater $far_repeaters {
 puts [format "clock loads: %d dummy loads beside their drivers, %d repeaters on loads more than 80 um away" \
   $dummies [llength $far_repeaters]]
 estimate_parasitics -placement
+sbd_step_report 4_far_loads
+
+source $::env(SBD_FLOW)/scripts/clock_balance.tcl
+sbd_step_report 4_balance
 
 # axi_clk built up to clk
 # The AXI registers sit at the west end, so their tree is far shorter than
-# the core tree. Buffers go in at the root until the two mean arrivals at
-# the registers meet, because registers of both clocks exchange data.
+# the core tree. Buffers go in at the root until the axi_clk mean arrival
+# at the registers is SBD_AXI_CLK_LEAD ps before the clk mean, because
+# registers of both clocks exchange data and the routed clk tree comes out
+# faster than its estimate here, while the axi_clk chain barely changes.
 set port [$::sbd_block findBTerm axi_clk]
 set port_net [$port getNet]
 lassign [sbd_centre [$port getBBox]] port_x port_y
@@ -329,7 +356,7 @@ lassign [sbd_centre [$port getBBox]] port_x port_y
 # adds 70% of what the remaining gap needs, so that the chain does not
 # overshoot. Buffers on axi_clk leave the clk tree alone, so its mean is
 # measured once.
-set clk_mean [mean_clock_arrival clk slow]
+set clk_mean [expr {[mean_clock_arrival clk slow] - $::env(SBD_AXI_CLK_LEAD)}]
 set start [expr {$clk_mean - [mean_clock_arrival axi_clk slow]}]
 set gap $start
 set stages 0
@@ -353,6 +380,7 @@ for {set round 0} {$round < 6 && $gap >= 12} {incr round} {
   set gap [expr {$clk_mean - [mean_clock_arrival axi_clk slow]}]
   puts [format "axi_clk root: %d stages, clk arrives %.1f ps after axi_clk (%.1f before)" $stages $gap $start]
 }
+sbd_step_report 5_axi_clk
 
 # Ungated clk tree
 # Nets reached from the clk port through tree buffers alone, with the
@@ -572,6 +600,7 @@ foreach entry $macros {
   puts [format "SRAM clock %-44s %-19s %-8s target %6.1f ps reached %6.1f ps (fast)" [$inst getName] \
     [[$buffer getMaster] getName] [expr {$repeater ne "" ? "repeater" : ""}] $target $reached]
 }
+sbd_step_report 6_sram
 
 # Scan chains by clock leaf
 source $::env(SBD_FLOW)/scripts/scan_restitch.tcl
@@ -594,6 +623,7 @@ set_max_transition $::env(SBD_OUTPUT_TRANSITION) [all_outputs]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+puts "endpoints before repair: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold violators"
 
 # Repair and legalise
 repair_timing_helper
@@ -656,3 +686,8 @@ if {[llength $late]} {
 set ::sbd_slew_report 4_slew
 set ::sbd_slew_parasitics placement
 source $::env(SBD_FLOW)/scripts/report_slew.tcl
+
+# Clock report
+set ::sbd_clock_report 4_clock
+set ::sbd_clock_parasitics placement
+source $::env(SBD_FLOW)/scripts/clock_report.tcl
