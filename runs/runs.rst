@@ -64,4 +64,10 @@ restitch, scratch            e99c4a5  clock tree        -12.5    n/a   n/a      
 ``signoff run --release``    82b9926  full sign-off     +12.6    n/a   +5.7     n/a      0     n/a       *Release 1.0*
 ``axi``, reset in transfers  82b9926  RTL simulation    n/a      n/a   n/a      n/a      n/a   n/a       *AXI reset during a transfer*
 ``.ci/run``, clean clone     7cb3f08  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *CI in a clean clone*
+tree stage with reports      9d68803  global route      n/a      n/a   n/a      0        n/a   n/a       *Clock tree of release 1.0, step by step*
+clock report, 1.0 sign-off   9d68803  sign-off database n/a      n/a   n/a      n/a      n/a   n/a       *Clock tree of release 1.0, step by step*
+new ECO stage on 1.0         b623fed  sign-off          +19.1    0     +6.4     n/a      0     n/a       *Clock tree balanced at the tree stage*
+trees A, B, C, E, F          4eb4712  tree stage        n/a      n/a   n/a      n/a      n/a   n/a       *Clock tree balanced at the tree stage*
+tree D, make cts             4eb4712  clock tree        +13.0    n/a   -39.8    n/a      n/a   n/a       *Clock tree balanced at the tree stage*
+tree D to A0 sign-off        4eb4712  sign-off          +5.4     0     +9.4     0        0     n/a       *Clock tree balanced at the tree stage*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -74,19 +74,47 @@ that rest on the SRAM macros carry a 10% derate on a typical-only view, so
 they are estimates. Flat timing across a hierarchy does not apply: the
 block is one flat level, and sign-off times it whole.
 
+## What main's head builds
+
+Release 1.0 stays the released design. Main's head, the work towards
+release 1.1, keeps 1.0's RTL, pins, pin orders, outline and macro places
+and changes the clock tree and the ECO stage:
+
+- the tree is balanced in delay at the tree stage, and the tree stage and
+  global route write a clock report at SS, TT and FF (run records *Clock
+  tree of release 1.0, step by step* and *Clock tree balanced at the tree
+  stage*);
+- A0's ECO stage no longer edits the clock: it repairs data slew, hold and
+  setup in one detailed route, and sign-off's frozen check holds the clock
+  tree, logic, pins, their order and the outline to the base flow's routed
+  database.
+
+A0 built this way (flow of commit 4eb4712, ECO of b623fed, in work
+folders, not in one `make signoff` from a clean checkout) passed sign-off
+with 30 groups, frozen included: port skew 38.2 ps at SS (1.0: 48.2),
+31.5 at TT and 27.1 at FF, hold +9.4 ps, but setup only +5.4 ps (1.0:
++12.6). B0 has not been built on it, and no release run has been made.
+
 ## What is open
 
-- A0's port skew has 1.8 ps to spare at SS. The free-register leaves
-  around the drain's output FIFO come out of the tree builder and its
-  wide-leaf split 40 to 47 ps late, and the ECO stage brings them in by
-  moves that it estimates (run record *Port skew*). A tree hook that
-  balances those leaves before routing would give margin back; it is not
-  written.
-- Setup fell from +23.0 ps on the closing run to +12.6 ps, because the
-  drain's branch and its clock gates now arrive earlier.
-- The ECO stage runs the detailed router three times when it moves clocks,
-  and each run visits the whole die in its first iterations (about 13
-  minutes on eight threads), however small the change.
+- Release 1.0's A0 has 1.8 ps of port skew to spare at SS, reached by
+  clock moves after routing (run record *Port skew*). Main's head balances
+  the tree before routing instead (38.2 ps in the A0 run above), but is
+  not released: B0 on the new A0, a release run from a clean checkout and
+  `--release` are still to run.
+- Setup on main's head is +5.4 ps at SS, short of the +20 ps that release
+  1.1 aims at. The worst path, from `rc_px_ready` (400 ps budget) to the
+  enable of the drain output FIFO's clock gate, is the same as in 1.0; the
+  gate is clocked about 100 ps ahead of its registers inside its own tree.
+- On main's head one bypass of a tree buffer leaves a leaf buffer's input
+  at 107.7 ps at SS at global route, the split leaves' copied drivers sit
+  at +48 ps at global route (40 ps asked), and the tree stage's hold repair
+  stops at -39.8 ps on one scan input (repaired later by global route and
+  the ECO stage).
+- B0's ECO stage makes the clock gates dont_touch, and the resizer refuses
+  to buffer any pin of a dont_touch cell, so B0 would fail if it needed a
+  buffer at a gate's enable; A0's stage leaves the gates free of
+  dont_touch for that reason.
 - Sign-off's DRC deck runs on 65 of the die's 324 windows, and its 30,114
   markers in rules that stock blocks break too are not judged. The kit has
   no LVS deck, so LVS traces the GDS's metal to the cells' pins only.
