@@ -439,6 +439,20 @@ timing repair:
    more loads, gets a repeater halfway. Before this step a dummy load stood
    87 um from its driver and a leaf driver 103 um from its parent, at 72 and
    66 ps at TT.
+#. A clock gate takes its enable at its own clock pin, a whole gated
+   subtree ahead of its registers. The output FIFOs' gates in the drain,
+   the packer and the fragment queue take enables that start at
+   ``rc_px_ready``, ``rc_mi_ready`` and ``frag_ready``, and the builder put
+   them 75 to 131 ps ahead of the ``clk`` mean at SS, behind one or two
+   levels of buffers above their leaf buffers. Those enables were the
+   block's worst setup paths (+5.4 ps at sign-off on tree D). The buffers
+   between each of these 15 gates and its leaf buffers are therefore
+   removed, and the gate becomes an ``ICGx5`` that drives its leaf
+   buffers itself (the ``DC`` gates take 30 to 35 ps more setup at the
+   enable). Its registers then come early, and the balance step
+   below puts the delay back in front of the gate's clock pin, which gives
+   the enable that much more time. The registers keep their place against
+   the mean.
 #. The branches are then balanced in delay at SS against the mean of every
    register on ``clk``, on placement parasitics, in up to four rounds. A
    branch is a clock gate or a tree buffer that drives registers. Only
@@ -468,8 +482,16 @@ timing repair:
    corrected, up to four times. On the third pass a single ``BUFx4``
    driving 25 fF clocked bank 7 40 ps after its write registers at FF, and
    hold failed there by 4.5 ps.
+#. A tree buffer can become a leaf driver after the leaf step, when the
+   balance step hangs a gate on the net above a bypassed buffer or an SRAM
+   driver leaves its net. One that stands more than 15 um from its sinks'
+   centre then goes there and is fixed as well.
 #. The constraints are read again with the tree built, so that every port
-   budget counts from the registers' real mean clock arrival.
+   budget counts from the registers' real mean clock arrival. The timing
+   repair that follows, and the one after global route, aim at 50 ps of
+   setup slack on placement and global-route parasitics, against 10 ps in
+   the placement stage, because the gate enables above lost about 40 ps
+   from global route to sign-off on tree D.
 
 After repair the hook prints, for every macro at both corners, its clock
 arrival against the mean arrival at the registers that write it and that
@@ -627,8 +649,9 @@ The round extracts the layout with the kit's extraction rules and the via
 resistances that the technology LEF leaves out, in an openroad session of
 its own, because the extractor rewrites the wires of the database that it
 reads. On those parasitics it repairs data slew, hold with the flow's
-margins (both modes at once) and setup with 10 ps to spare, because B0's
-hold buffers, added on this database, cost setup.
+margins (both modes at once) and setup with 25 ps to spare. The block
+keeps 20 ps of setup at sign-off in A0 and 15 ps in B0, whose hold buffers
+cost setup and whose own round repairs only to zero.
 
 The clock tree is no longer edited after routing, so the port-register skew
 is set by the tree stage alone. Every clock net and every tree buffer is

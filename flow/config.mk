@@ -107,6 +107,11 @@ export SBD_LEAF_SPAN = 45
 export SBD_CROSSING_HOLD_MARGIN = 30
 export SBD_OUTPUT_TRANSITION = 60
 export SETUP_SLACK_MARGIN = 10
+# The enables of the output FIFOs' clock gates, which take rc_px_ready and
+# rc_mi_ready, read 30 to 47 ps of setup slack at global route on tree D
+# and 5.4 ps at sign-off, so the tree stage and global route repair to a
+# wider margin.
+export SBD_TREE_SETUP_MARGIN = 50
 # Tree buffers above the leaves move to their loads only when farther than
 # SBD_PARENT_REACH um. The clock report after each step of release 1.0's
 # hook found that moving every buffer made the mean 60 ps later and spread
@@ -118,10 +123,14 @@ export SETUP_SLACK_MARGIN = 10
 export SBD_PARENT_REACH = 20
 export SBD_BRANCH_BOUND = 15
 export SBD_AXI_CLK_LEAD = 58
+# The output FIFOs' clock gates, whose enables start at ports, drive their
+# leaf buffers directly, so that the balance step clocks them later.
+export SBD_SHALLOW_GATES = u_drain.u_output_fifo.*.u_icg u_packer.u_output_fifo.*.u_icg u_frag_queue.*.u_icg
 
 # Routing
 # The global-route hook reports the worst clock-pin slew at TT and SS and
 # the worst slew of every port group at SS, on global-route parasitics.
+export PRE_GLOBAL_ROUTE_TCL = $(SBD_FLOW)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SBD_FLOW)/scripts/grt_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

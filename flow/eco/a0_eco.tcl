@@ -177,10 +177,10 @@ global_route -start_incremental
 if {!$null_round} {
   repair_design -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  # B0 is built on this database, and its hold buffers cost setup, so A0
-  # keeps 10 ps. With none, B0's round on a database signed off at +6.4 ps
-  # ended 1.6 ps short.
-  repair_timing -setup -setup_margin 10 -verbose
+  # The block keeps 20 ps of setup at sign-off in A0 and 15 ps in B0, whose
+  # hold buffers cost setup and whose stage repairs only to zero. So A0
+  # repairs to 25 ps, which leaves room for the route after the repairs.
+  repair_timing -setup -setup_margin 25 -verbose
 }
 
 # Only new and resized cells are legalised

@@ -98,7 +98,21 @@ report_check_types -max_slew -max_capacitance -violators
 # clock gates and macros) are not, because the hold repair must still
 # buffer their data pins, so registers are kept from resizing by dont_use
 # on every sequential family, and each sink is checked after the repairs.
+# Clock gates drive clock nets but stay free as well, as in A0's stage,
+# because the resizer stops with an error (RSZ-3006) when a buffer would go
+# in front of a pin of a dont_touch cell; they keep their size, since every
+# ICG is dont_use, and the check after the repairs covers them.
+proc clock_only_inputs {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
 set frozen {}
+set gates {}
 set clock_pins {}
 set touched {}
 foreach net [$block getNets] {
@@ -109,8 +123,12 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
-      $inst setDoNotTouch 1
-      lappend touched $inst
+      if {[clock_only_inputs $inst]} {
+        $inst setDoNotTouch 1
+        lappend touched $inst
+      } else {
+        dict set gates [$inst getName] 1
+      }
     }
     dict set frozen [$inst getName] \
       [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -132,9 +150,9 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   dict set ports [$bterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set_dont_use {*DFF* DHL* DLL*}
-puts [format "B0: %d clock nets, %d frozen cells, %d pins" \
-  [dict size $clock_pins] [dict size $frozen] [dict size $ports]]
+set_dont_use {*DFF* DHL* DLL* ICG*}
+puts [format "B0: %d clock nets, %d frozen cells (%d clock gates not dont_touch), %d pins" \
+  [dict size $clock_pins] [dict size $frozen] [dict size $gates] [dict size $ports]]
 
 # Starting netlist and placement
 # The share is taken of the standard cells that have a signal pin, so fill,

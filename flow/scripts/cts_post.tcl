@@ -186,6 +186,18 @@ proc sbd_leaf_drivers {} {
   return $found
 }
 
+# Distance of each leaf driver from the spot where the leaf step puts it,
+# its sinks' centre or, where that lies on a macro, the nearest legal spot
+proc sbd_leaf_offsets {} {
+  set found {}
+  foreach leaf [sbd_leaf_drivers] {
+    lassign $leaf inst cx cy
+    lassign [sbd_outside_macros $cx $cy] x y
+    lappend found [list $inst $x $y [sbd_distance {*}[sbd_centre [$inst getBBox]] $x $y]]
+  }
+  return $found
+}
+
 proc sbd_worst_leaf {leaves} {
   set worst [list "" 0.0]
   foreach leaf $leaves {
@@ -338,6 +350,9 @@ puts [format "clock loads: %d dummy loads beside their drivers, %d repeaters on 
   $dummies [llength $far_repeaters]]
 estimate_parasitics -placement
 sbd_step_report 4_far_loads
+
+source $::env(SBD_FLOW)/scripts/shallow_gates.tcl
+sbd_step_report 4_shallow_gates
 
 source $::env(SBD_FLOW)/scripts/clock_balance.tcl
 sbd_step_report 4_balance
@@ -602,6 +617,26 @@ foreach entry $macros {
 }
 sbd_step_report 6_sram
 
+# Leaf drivers since the leaf step
+# The balance step hangs a gate on the net above a bypassed buffer, and a
+# tree buffer becomes a leaf driver when an SRAM driver leaves its net. A
+# leaf driver that then stands more than 15 um from its sinks' centre goes
+# there as well and is held there.
+set placed {}
+foreach leaf [sbd_leaf_offsets] {
+  lassign $leaf inst x y distance
+  if {$distance <= 15.0} continue
+  $inst setPlacementStatus PLACED
+  sbd_place_centre $inst $x $y
+  lappend placed $inst
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+puts "leaf drivers since the leaf step: [llength $placed] moved to their sinks"
+
 # Scan chains by clock leaf
 source $::env(SBD_FLOW)/scripts/scan_restitch.tcl
 
@@ -626,6 +661,9 @@ report_worst_slack -min
 puts "endpoints before repair: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold violators"
 
 # Repair and legalise
+# The tree stage and global route repair setup to SBD_TREE_SETUP_MARGIN ps,
+# while the placement stage keeps the flow's SETUP_SLACK_MARGIN.
+set ::env(SETUP_SLACK_MARGIN) $::env(SBD_TREE_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
@@ -636,9 +674,10 @@ report_clock_skew
 
 # Leaf drivers after repair
 # Hold buffers are legalised around the held drivers, so none should have
-# moved. A driver farther than 15 um from its sinks' centre stops the stage.
-set leaf_after [sbd_worst_leaf [sbd_leaf_drivers]]
-puts [format "leaf drivers after repair: worst %.1f um from its sinks' centre (%s)" [lindex $leaf_after 1] [lindex $leaf_after 0]]
+# moved. A driver farther than 15 um from its sinks' centre, or from the
+# nearest legal spot where that centre lies on a macro, stops the stage.
+set leaf_after [sbd_worst_leaf [sbd_leaf_offsets]]
+puts [format "leaf drivers after repair: worst %.1f um from its sinks' centre or the nearest legal spot (%s)" [lindex $leaf_after 1] [lindex $leaf_after 0]]
 if {[lindex $leaf_after 1] > 15.0} {
   utl::error FLW 952 "Leaf driver [lindex $leaf_after 0] is [lindex $leaf_after 1] um from its sinks."
 }
