@@ -6,7 +6,8 @@ CONFIG = signoff/sbd.toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all lint bench mutants function early ci clean picture fourstate \
-  coverage retire-check scan-shift check-layout pin-order clock-report power-sources signoff signoff-a0 signoff-b0 own-checks
+  coverage retire-check scan-shift check-layout pin-order clock-report power-sources signoff signoff-a0 signoff-b0 own-checks \
+  worst-paths
 
 all: bench
 
@@ -128,6 +129,20 @@ clock-report:
 	  if [ -f $(CLOCK_OUT)_$$corner.rpt ]; then cat $(CLOCK_OUT)_$$corner.rpt; \
 	  else tail -20 $(CLOCK_OUT)_$$corner.log; status=1; fi; \
 	done; exit $$status
+
+# Five worst setup paths at SS and hold paths at FF in func, clock paths
+# expanded, re-timed from the inputs of a sign-off run (WORST_PATHS_RUN)
+WORST_PATHS_RUN ?= build/signoff/sbd
+WORST_PATHS_OUT = build/worst-paths/$(notdir $(WORST_PATHS_RUN))
+
+worst-paths:
+	mkdir -p $(WORST_PATHS_OUT)
+	for pair in max:SS min:FF; do \
+	  kind=$${pair%:*}; corner=$${pair#*:}; \
+	  WORST_PATHS_DIR=$(abspath $(WORST_PATHS_RUN))/timing/func/$$corner WORST_PATHS_KIND=$$kind \
+	    openroad -no_splash -no_init -threads 2 -exit scripts/worst_paths.tcl > $(WORST_PATHS_OUT)/$$kind.rpt 2>&1 || exit 1; \
+	  echo "$$kind, func, $$corner:"; python3 scripts/worst_paths.py $(WORST_PATHS_OUT)/$$kind.rpt || exit 1; \
+	done
 
 power-sources:
 	POWER_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_TOML=signoff/sbd_power.toml \

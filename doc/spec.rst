@@ -490,8 +490,8 @@ timing repair:
    budget counts from the registers' real mean clock arrival. The timing
    repair that follows, and the one after global route, aim at 50 ps of
    setup slack on placement and global-route parasitics, against 10 ps in
-   the placement stage, because the gate enables above lost about 40 ps
-   from global route to sign-off on tree D.
+   the placement stage, because on tree D the drain's worst enable read
+   +47.4 ps at global route and +5.4 ps at sign-off.
 
 After repair the hook prints, for every macro at both corners, its clock
 arrival against the mean arrival at the registers that write it and that

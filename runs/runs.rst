@@ -70,4 +70,9 @@ new ECO stage on 1.0         b623fed  sign-off          +19.1    0     +6.4     
 trees A, B, C, E, F          4eb4712  tree stage        n/a      n/a   n/a      n/a      n/a   n/a       *Clock tree balanced at the tree stage*
 tree D, make cts             4eb4712  clock tree        +13.0    n/a   -39.8    n/a      n/a   n/a       *Clock tree balanced at the tree stage*
 tree D to A0 sign-off        4eb4712  sign-off          +5.4     0     +9.4     0        0     n/a       *Clock tree balanced at the tree stage*
+tree D, ``make route``       baada69  detailed route    n/a      n/a   n/a      0        0     n/a       *Setup margin at the output FIFOs' clock gates*
+gate skew U, tree stage      see rec. clock tree        n/a      n/a   n/a      n/a      n/a   n/a       *Setup margin at the output FIFOs' clock gates*
+shallow gates W              see rec. global route      +22.1    n/a   n/a      0        n/a   n/a       *Setup margin at the output FIFOs' clock gates*
+shallow gates, 50 ps, V2     see rec. global route      +55.5    n/a   n/a      0        n/a   n/a       *Setup margin at the output FIFOs' clock gates*
+tree D, ECO to 25 ps         53e1e88  sign-off timing   +11.9    n/a   +9.4     n/a      n/a   n/a       *Setup margin at the output FIFOs' clock gates*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -166,12 +166,14 @@ the models only, rumur.
 | `make retire-check` | the bench runs with the bank writer's retire-order assertion bound in (Verilator) |
 | `make model` | both Murphi models with rumur (outside CI, about two minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage, in `build/flow` |
-| `make eco` | A0's ECO stage on the routed database (clock moves, slew, hold and setup), into the flow variant `eco`, which A0's sign-off reads; `ECO_NULL=1` makes the null round |
+| `make eco` | A0's ECO stage on the routed database (data slew, hold, and setup to 25 ps, with every clock cell and net frozen), into the flow variant `eco`, which A0's sign-off reads; `ECO_NULL=1` makes the null round |
 | `make b0` | the B0 ECO on A0's signed-off database and A0's sign-off parasitics, into the flow variant `b0` |
 | `make signoff` | A0's flow and ECO to GDS, `signoff run` on A0, the B0 ECO, `signoff run` on B0 and the own checks (173 minutes with `FLOW_THREADS=12` and `SIGNOFF_THREADS=8` in the release run) |
 | `make own-checks` | scan shift through every chain, SLVT share, hold-buffer area, starting utilization and the four-state simulation, with their misses merged into `signoff/pending` |
 | `make handoff` | the hand-off views of both revisions (above) |
 | `make pin-order` | the neighbours' pin orders in `doc/` from A0's database, and B0's compared with them |
+| `make clock-report` | the clock report (both clocks' mean insertion delay, register spread, port registers by branch, clock gates, SRAM table) of a routed database on extracted parasitics at SS, TT and FF, by default A0's signed-off one |
+| `make worst-paths` | the five worst setup paths at SS and hold paths at FF in `func`, with their launch and capture clock arrivals, re-timed from the inputs of a sign-off run (`WORST_PATHS_RUN`, by default A0's) |
 | `make power-sources` | sign-off's supply feed points, from the layout |
 | `make trial-route` | the trial global and detailed route of the placed design, for macro pin access |
 | `make early` | `signoff run --early` on the placed database |
