@@ -23,13 +23,15 @@ name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 vars = { HOLD_UNCERTAINTY = "10", MAX_DATA_TRANSITION = "100" }
 
-# The clock tree, the pins and the outline stay as A0 left them, and the
-# logic changes only by sizes and buffers. placement is not kept, because
-# the legaliser moves resized cells. The ECO stage fails by itself when a
-# macro or a clock cell moves.
+# The clock tree, the pins, the outline and every placed cell stay as A0
+# left them, and the logic changes only by added buffers. B0's repairs add
+# buffers and resize or remove no cell of A0 (2 hold buffers in release
+# 1.1), so placement is kept as well. Should a later B0 need a resize, the
+# legaliser would move the resized cell, and placement would have to come
+# out of this list with that reason.
 [frozen]
 start = "$a0/6_final.odb"
-keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
 
 # At most 3% of A0's instances added or resized. Removed cells count too,
 # as in the ECO stage's own count. A0's cells are B0's placed cells less
