@@ -439,20 +439,6 @@ timing repair:
    more loads, gets a repeater halfway. Before this step a dummy load stood
    87 um from its driver and a leaf driver 103 um from its parent, at 72 and
    66 ps at TT.
-#. A clock gate takes its enable at its own clock pin, a whole gated
-   subtree ahead of its registers. The output FIFOs' gates in the drain,
-   the packer and the fragment queue take enables that start at
-   ``rc_px_ready``, ``rc_mi_ready`` and ``frag_ready``, and the builder put
-   them 75 to 131 ps ahead of the ``clk`` mean at SS, behind one or two
-   levels of buffers above their leaf buffers. Those enables were the
-   block's worst setup paths (+5.4 ps at sign-off on tree D). The buffers
-   between each of these 15 gates and its leaf buffers are therefore
-   removed, and the gate becomes an ``ICGx5`` that drives its leaf
-   buffers itself (the ``DC`` gates take 30 to 35 ps more setup at the
-   enable). Its registers then come early, and the balance step
-   below puts the delay back in front of the gate's clock pin, which gives
-   the enable that much more time. The registers keep their place against
-   the mean.
 #. The branches are then balanced in delay at SS against the mean of every
    register on ``clk``, on placement parasitics, in up to four rounds. A
    branch is a clock gate or a tree buffer that drives registers. Only
@@ -490,8 +476,11 @@ timing repair:
    budget counts from the registers' real mean clock arrival. The timing
    repair that follows, and the one after global route, aim at 50 ps of
    setup slack on placement and global-route parasitics, against 10 ps in
-   the placement stage, because on tree D the drain's worst enable read
-   +47.4 ps at global route and +5.4 ps at sign-off.
+   the placement stage. The worst paths end at the enables of the output
+   FIFOs' clock gates, which take ``rc_px_ready``, ``rc_mi_ready`` and
+   ``frag_ready`` and are clocked 70 to 130 ps before the ``clk`` mean,
+   a whole gated subtree ahead of their registers. On tree D the drain's
+   worst enable read +47.4 ps at global route and +5.4 ps at sign-off.
 
 After repair the hook prints, for every macro at both corners, its clock
 arrival against the mean arrival at the registers that write it and that

@@ -123,9 +123,6 @@ export SBD_TREE_SETUP_MARGIN = 50
 export SBD_PARENT_REACH = 20
 export SBD_BRANCH_BOUND = 15
 export SBD_AXI_CLK_LEAD = 58
-# The output FIFOs' clock gates, whose enables start at ports, drive their
-# leaf buffers directly, so that the balance step clocks them later.
-export SBD_SHALLOW_GATES = u_drain.u_output_fifo.*.u_icg u_packer.u_output_fifo.*.u_icg u_frag_queue.*.u_icg
 
 # Routing
 # The global-route hook reports the worst clock-pin slew at TT and SS and

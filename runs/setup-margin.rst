@@ -95,10 +95,20 @@ global-route database, one openroad session, at SS.
 Kept
 ----
 
-Commit 53e1e88 keeps V2 with ``ICGx5``, whose enable setup is that of
+Commit 53e1e88 kept V2 with ``ICGx5``, whose enable setup is that of
 ``ICGx1`` and whose drive is near that of the ``DC`` gates, the 50 ps
 repair at the tree stage and global route, and the 25 ps repair in the
-ECO stage. Its figures are those of the release run.
+ECO stage. Its release run (run record *Release run at 53e1e88*) signed
+A0 off at +49.9 ps of setup. The worst enable's gate clock pin stood at
+289.0 ps at SS, where tree D had it (288.7 ps), so the shallow trees gave
+nothing: an ``ICGx5`` that drives 16 leaf buffers across the FIFO entry is
+about as slow as the stages that it replaced. The gain came from the 50 ps
+repair, which took the logic from the ready to the enable from 330 to
+292 ps (``OR3x4`` and the two fan-out buffers went to SLVT and larger
+sizes). The shallow trees also failed B0: the nets from the packer's gates
+to their leaf buffers reached 112.7 ps of slew at SS, which passes A0's
+150 ps and misses B0's 100 ps. So main's head takes the shallow gated
+trees out again and keeps the rest.
 
 The leaf check with its new measure was run once on a bad input: a copy of
 the tree hook, outside the repository, that moves one held leaf driver

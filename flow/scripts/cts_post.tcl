@@ -351,9 +351,6 @@ puts [format "clock loads: %d dummy loads beside their drivers, %d repeaters on 
 estimate_parasitics -placement
 sbd_step_report 4_far_loads
 
-source $::env(SBD_FLOW)/scripts/shallow_gates.tcl
-sbd_step_report 4_shallow_gates
-
 source $::env(SBD_FLOW)/scripts/clock_balance.tcl
 sbd_step_report 4_balance
 
