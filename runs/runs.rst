@@ -75,4 +75,9 @@ gate skew U, tree stage      see rec. clock tree        n/a      n/a   n/a      
 shallow gates W              see rec. global route      +22.1    n/a   n/a      0        n/a   n/a       *Setup margin at the output FIFOs' clock gates*
 shallow gates, 50 ps, V2     see rec. global route      +55.5    n/a   n/a      0        n/a   n/a       *Setup margin at the output FIFOs' clock gates*
 tree D, ECO to 25 ps         53e1e88  sign-off timing   +11.9    n/a   +9.4     n/a      n/a   n/a       *Setup margin at the output FIFOs' clock gates*
+``.ci/run``, clean clone     53e1e88  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *Release run at 53e1e88*
+``make signoff`` (7)         53e1e88  sign-off A0, B0   +49.9    n/a   +8.6     0        0     n/a       *Release run at 53e1e88*
+``signoff run --record`` A0  16dced1  full sign-off     +49.9    n/a   +8.6     n/a      0     n/a       *Release run at 53e1e88*
+``make handoff-a0``          16dced1  hand-off views    +50.5    0     +8.7     n/a      n/a   n/a       *Release run at 53e1e88*
+leaf check, bad input        see rec. clock tree        n/a      n/a   n/a      n/a      n/a   n/a       *Setup margin at the output FIFOs' clock gates*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -76,46 +76,65 @@ block is one flat level, and sign-off times it whole.
 
 ## What main's head builds
 
-Release 1.0 stays the released design. Main's head, the work towards
-release 1.1, keeps 1.0's RTL, pins, pin orders, outline and macro places
-and changes the clock tree and the ECO stage:
+Release 1.0 stays the released design. Main's head keeps 1.0's RTL, pins,
+pin orders, outline and macro places and changes the clock tree and the
+ECO stage:
 
 - the tree is balanced in delay at the tree stage, and the tree stage and
   global route write a clock report at SS, TT and FF (run records *Clock
   tree of release 1.0, step by step* and *Clock tree balanced at the tree
   stage*);
+- the tree stage and global route repair setup to 50 ps instead of 10, and
+  A0's ECO stage repairs to 25 ps (run record *Setup margin at the output
+  FIFOs' clock gates*);
 - A0's ECO stage no longer edits the clock: it repairs data slew, hold and
   setup in one detailed route, and sign-off's frozen check holds the clock
   tree, logic, pins, their order and the outline to the base flow's routed
-  database.
+  database;
+- B0's ECO stage leaves the clock gates free of dont_touch, as A0's does,
+  and B0's frozen check keeps placement as well.
 
-A0 built this way (flow of commit 4eb4712, ECO of b623fed, in work
-folders, not in one `make signoff` from a clean checkout) passed sign-off
-with 30 groups, frozen included: port skew 38.2 ps at SS (1.0: 48.2),
-31.5 at TT and 27.1 at FF, hold +9.4 ps, but setup only +5.4 ps (1.0:
-+12.6). B0 has not been built on it, and no release run has been made.
+A release run of commit 53e1e88, which also had the output FIFOs' gates
+drive their leaf buffers directly, built both revisions from a clean
+checkout (run record *Release run at 53e1e88*):
+
+- A0 passed every check but the record check, whose 1.0 figure its setup
+  had left behind, and then passed sign-off with `--record`: setup
+  +49.9 ps at SS (1.0: +12.6), hold +8.6 ps at FF (1.0: +5.7), port skew
+  36.6, 30.2 and 25.8 ps at SS, TT and FF (1.0: 48.2, 41.1, 36.8), the two
+  clock means within 9 ps at every corner (1.0: 81 ps apart at SS), and
+  frozen passed.
+- B0 added 2 hold buffers and resized nothing, and its frozen check with
+  placement passed, but B0 failed on data slew: the nets from the packer's
+  clock gates to their leaf buffers reached 112.7 ps at SS against B0's
+  100 ps.
+
+The direct-drive gates gave no setup, so main's head (a6175cf) takes them
+out again. Its tree stage, run on the placed database of the run at 53e1e88, gave a
+`4_cts.odb` byte-identical to that of 53e1e88's flow with the gate list
+left empty: +53.7 ps of setup after repair, 128 hold buffers, and at global
+route the worst port register at +48.0, 39.9 and 34.1 ps at SS, TT and FF,
+as on tree D. It has not been routed and signed off.
 
 ## What is open
 
-- Release 1.0's A0 has 1.8 ps of port skew to spare at SS, reached by
-  clock moves after routing (run record *Port skew*). Main's head balances
-  the tree before routing instead (38.2 ps in the A0 run above), but is
-  not released: B0 on the new A0, a release run from a clean checkout and
-  `--release` are still to run.
-- Setup on main's head is +5.4 ps at SS, short of the +20 ps that release
-  1.1 aims at. The worst path, from `rc_px_ready` (400 ps budget) to the
-  enable of the drain output FIFO's clock gate, is the same as in 1.0; the
-  gate is clocked about 100 ps ahead of its registers inside its own tree.
-- On main's head one bypass of a tree buffer leaves a leaf buffer's input
-  at 107.7 ps at SS at global route, the split leaves' copied drivers sit
-  at +48 ps at global route (40 ps asked), and the tree stage's hold repair
-  stops at -39.8 ps on one scan input (repaired later by global route and
-  the ECO stage).
-- B0's ECO stage makes the clock gates dont_touch, and the resizer refuses
-  to buffer any pin of a dont_touch cell, so B0 would fail if it needed a
-  buffer at a gate's enable; A0's stage leaves the gates free of
-  dont_touch for that reason.
-- Sign-off's DRC deck runs on 65 of the die's 324 windows, and its 30,114
+- Release 1.1 is not made. Main's head has not been run from a clean
+  checkout through both sign-offs, so B0's data slew on it is a
+  prediction (the gates drive one buffer again, as in release 1.0, whose
+  B0 passed at 99.9 ps).
+- The worst setup paths run from `rc_mi_ready` and `rc_px_ready` (400 ps
+  budgets) to the enables of the output FIFOs' clock gates, which are
+  clocked 70 to 130 ps before the `clk` mean. The ECO stage's hold repair
+  puts a 21 ps buffer on `rc_mi_ready` ahead of the branch to the gates. A
+  registered ready in the packer and the drain would take these paths off
+  the gates, but this work changes no RTL.
+- The tree stage's hold repair stops at -39.8 ps on one scan input
+  (RSZ-0064), which global route and the ECO stage then repair. The split
+  leaves' copied drivers are the latest port registers (+36.6 ps at SS in
+  the run at 53e1e88).
+- Release 1.0's clock-tree cells and clock power were not recorded and its
+  databases were not kept, so they cannot be compared.
+- Sign-off's DRC deck runs on 65 of the die's 324 windows, and its 30,057
   markers in rules that stock blocks break too are not judged. The kit has
   no LVS deck, so LVS traces the GDS's metal to the cells' pins only.
 - The SRAM macros have typical-only views: every timing path through them
