@@ -143,6 +143,8 @@ CI
 
 ``.ci/run`` in a clean clone of 53e1e88, with an empty ``HOME``, at low
 priority beside the run's detailed route, ended with status 0 in 1,361 s.
+The same in a clean clone of 8e693a4, main's head with the shallow gated
+trees taken out, ended with status 0 in 1,316 s.
 
 Pin orders
 ----------

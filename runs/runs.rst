@@ -80,4 +80,5 @@ tree D, ECO to 25 ps         53e1e88  sign-off timing   +11.9    n/a   +9.4     
 ``signoff run --record`` A0  16dced1  full sign-off     +49.9    n/a   +8.6     n/a      0     n/a       *Release run at 53e1e88*
 ``make handoff-a0``          16dced1  hand-off views    +50.5    0     +8.7     n/a      n/a   n/a       *Release run at 53e1e88*
 leaf check, bad input        see rec. clock tree        n/a      n/a   n/a      n/a      n/a   n/a       *Setup margin at the output FIFOs' clock gates*
+``.ci/run``, clean clone     8e693a4  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *Release run at 53e1e88*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================
