@@ -231,4 +231,8 @@ Its tree stage, run on the placed database of the run at 53e1e88, gave a
 ``4_cts.odb`` byte-identical to that of 53e1e88's flow with the gate list
 left empty: +53.7 ps of setup after repair, 128 hold buffers, and at global
 route the worst port register at +48.0, 39.9 and 34.1 ps at SS, TT and FF,
-as on tree D. It has not been routed and signed off.
+as on tree D. It was routed in a work folder with 0 violations (the ECO
+stage's own timing read +74.1 ps of setup before its repairs), but its ECO
+stage then stopped in the detailed route with DRT-1231, a pin without an
+access point (``u_drain.side_word[2].word[3]$_DFFE_PP_/D``), after adding
+199 cells. So main's head has no signed-off A0 or B0 yet.

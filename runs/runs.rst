@@ -81,4 +81,6 @@ tree D, ECO to 25 ps         53e1e88  sign-off timing   +11.9    n/a   +9.4     
 ``make handoff-a0``          16dced1  hand-off views    +50.5    0     +8.7     n/a      n/a   n/a       *Release run at 53e1e88*
 leaf check, bad input        see rec. clock tree        n/a      n/a   n/a      n/a      n/a   n/a       *Setup margin at the output FIFOs' clock gates*
 ``.ci/run``, clean clone     8e693a4  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *Release run at 53e1e88*
+main's head, ``make cts``    a6175cf  clock tree        +53.7    n/a   -39.8    n/a      n/a   n/a       *Release run at 53e1e88*
+main's head, route, ECO      a6175cf  ECO (stopped)     +74.1    n/a   -2.5     0        n/a   n/a       *Release run at 53e1e88*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

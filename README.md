@@ -114,7 +114,11 @@ out again. Its tree stage, run on the placed database of the run at 53e1e88, gav
 `4_cts.odb` byte-identical to that of 53e1e88's flow with the gate list
 left empty: +53.7 ps of setup after repair, 128 hold buffers, and at global
 route the worst port register at +48.0, 39.9 and 34.1 ps at SS, TT and FF,
-as on tree D. It has not been routed and signed off.
+as on tree D. It was routed in a work folder with 0 violations (the ECO
+stage's own timing read +74.1 ps of setup before its repairs), but its ECO
+stage then stopped in the detailed route with DRT-1231, a pin without an
+access point (`u_drain.side_word[2].word[3]$_DFFE_PP_/D`), after adding
+199 cells. So main's head has no signed-off A0 or B0 yet.
 
 ## What is open
 
@@ -122,6 +126,10 @@ as on tree D. It has not been routed and signed off.
   checkout through both sign-offs, so B0's data slew on it is a
   prediction (the gates drive one buffer again, as in release 1.0, whose
   B0 passed at 99.9 ps).
+- On main's head the ECO stage's detailed route stopped with DRT-1231 on
+  a register's data pin that the repairs did not touch. The kit notes
+  describe the same stop and its cure (destroy those nets' wires too and
+  route again), which the ECO stage does not do yet.
 - The worst setup paths run from `rc_mi_ready` and `rc_px_ready` (400 ps
   budgets) to the enables of the output FIFOs' clock gates, which are
   clocked 70 to 130 ps before the `clk` mean. The ECO stage's hold repair
