@@ -664,6 +664,22 @@ a new wire, although its cells and sinks stay as they were. The round
 counts those nets and prints the first 20, and the timing after the round
 judges them.
 
+The router can stop a few minutes into that route with DRT-1231, a pin
+without an access point, on a net that the round did not change: a new
+cell beside the pin and the kept wires of the pin's own net leave the pin
+no access that the router accepts. In one round with 199 new cells it
+stopped so on a drain register's D pin. A second
+``detailed_route`` in the same session does not start clean (it began with
+the first route's 93 violations and kept them through 57 iterations), so
+the round lists the pin and stops, and ``make eco`` (and ``make b0``) runs
+the round again in a new session, at most four times
+(``flow/eco/eco_route.tcl``). The repairs repeat exactly, and the new round
+destroys the wires of each listed pin's net as well and routes them with
+the changed nets. A pin listed twice frees every net of its cell; a pin
+listed three times, any other error, or a pin that the database does not
+hold stops the stage. The log of each stopped round is kept as
+``6_0_eco_stopN.log``.
+
 Every net keeps its guides, and the non-default rules come off the
 unchanged nets for the detailed route and go back on after it. Without
 this the router read the plain-width stubs at a clock root's pins as

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -284,6 +285,8 @@ if {$null_round} {
     }
   }
 }
+# Nets of pins that stopped an earlier route of this round (DRT-1231)
+sbd_eco_stopped_pins $block changed
 puts [format "ECO: %d cells added, %d resized, %d nets to route again" \
   $added $resized [dict size $changed]]
 dict for {name net} $changed {
@@ -341,7 +344,8 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 } else {
   lappend drt_args -drc_report_iter_step 5
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$drt_args
+sbd_eco_detailed_route $block \
+  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$drt_args
 set violations [drt::detailed_route_num_drvs]
 foreach {net rule} $ruled {
   $net setNonDefaultRule $rule

@@ -23,6 +23,7 @@ foreach {corner name} {slow SS fast FF} {
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -321,6 +322,8 @@ foreach inst [$block getInsts] {
     dict set changed [$net getName] $net
   }
 }
+# Nets of pins that stopped an earlier route of this round (DRT-1231)
+sbd_eco_stopped_pins $block changed
 puts [format "B0: %d nets to route again" [dict size $changed]]
 dict for {name net} $changed {
   set wire [$net getWire]
@@ -377,7 +380,8 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 } else {
   lappend drt_args -drc_report_iter_step 5
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt {*}$drt_args
+sbd_eco_detailed_route $block \
+  -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt {*}$drt_args
 set violations [drt::detailed_route_num_drvs]
 foreach {net rule} $ruled {
   $net setNonDefaultRule $rule
