@@ -172,7 +172,21 @@ the port's budget is added.
 
 A0, setup at SS::
 
-
+      +49.9 ps  rc_mi_ready -> u_packer.u_output_fifo.entry[1].gate.u_icg
+              launch clk  462.4 ps at u_pred_write.writer.bank_column[2].entry[1].stored_word[56]$_DFFE_PP_/CLK
+              capture clk  289.0 ps at u_packer.u_output_fifo.entry[1].gate.u_icg/CLK
+      +51.9 ps  rc_mi_ready -> u_packer.u_output_fifo.out_data[105]$_DFFE_PP_
+              launch clk  462.4 ps at u_pred_write.writer.bank_column[2].entry[1].stored_word[56]$_DFFE_PP_/CLK
+              capture clk  386.2 ps at u_packer.u_output_fifo.out_data[105]$_DFFE_PP_/CLK
+      +53.0 ps  rc_mi_ready -> u_packer.u_output_fifo.out_data[113]$_DFFE_PP_
+              launch clk  462.4 ps at u_pred_write.writer.bank_column[2].entry[1].stored_word[56]$_DFFE_PP_/CLK
+              capture clk  386.3 ps at u_packer.u_output_fifo.out_data[113]$_DFFE_PP_/CLK
+      +53.0 ps  rc_mi_ready -> u_packer.u_output_fifo.out_data[121]$_DFFE_PP_
+              launch clk  462.4 ps at u_pred_write.writer.bank_column[2].entry[1].stored_word[56]$_DFFE_PP_/CLK
+              capture clk  386.6 ps at u_packer.u_output_fifo.out_data[121]$_DFFE_PP_/CLK
+      +53.6 ps  rc_mi_ready -> u_packer.u_output_fifo.out_data[120]$_DFFE_PP_
+              launch clk  462.4 ps at u_pred_write.writer.bank_column[2].entry[1].stored_word[56]$_DFFE_PP_/CLK
+              capture clk  386.6 ps at u_packer.u_output_fifo.out_data[120]$_DFFE_PP_/CLK
 
 A0, hold at FF::
 
@@ -194,7 +208,21 @@ A0, hold at FF::
 
 B0, setup at SS::
 
-
+      +49.9 ps  rc_mi_ready -> u_packer.u_output_fifo.entry[1].gate.u_icg
+              launch clk  462.4 ps at u_pred_write.writer.bank_column[2].entry[1].stored_word[56]$_DFFE_PP_/CLK
+              capture clk  289.0 ps at u_packer.u_output_fifo.entry[1].gate.u_icg/CLK
+      +51.9 ps  rc_mi_ready -> u_packer.u_output_fifo.out_data[105]$_DFFE_PP_
+              launch clk  462.4 ps at u_pred_write.writer.bank_column[2].entry[1].stored_word[56]$_DFFE_PP_/CLK
+              capture clk  386.2 ps at u_packer.u_output_fifo.out_data[105]$_DFFE_PP_/CLK
+      +53.0 ps  rc_mi_ready -> u_packer.u_output_fifo.out_data[113]$_DFFE_PP_
+              launch clk  462.4 ps at u_pred_write.writer.bank_column[2].entry[1].stored_word[56]$_DFFE_PP_/CLK
+              capture clk  386.3 ps at u_packer.u_output_fifo.out_data[113]$_DFFE_PP_/CLK
+      +53.0 ps  rc_mi_ready -> u_packer.u_output_fifo.out_data[121]$_DFFE_PP_
+              launch clk  462.4 ps at u_pred_write.writer.bank_column[2].entry[1].stored_word[56]$_DFFE_PP_/CLK
+              capture clk  386.6 ps at u_packer.u_output_fifo.out_data[121]$_DFFE_PP_/CLK
+      +53.6 ps  rc_mi_ready -> u_packer.u_output_fifo.out_data[120]$_DFFE_PP_
+              launch clk  462.4 ps at u_pred_write.writer.bank_column[2].entry[1].stored_word[56]$_DFFE_PP_/CLK
+              capture clk  386.6 ps at u_packer.u_output_fifo.out_data[120]$_DFFE_PP_/CLK
 
 B0, hold at FF::
 
