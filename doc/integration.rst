@@ -31,19 +31,34 @@ the two clocks.
 
 Inside the block each clock has its own tree. The mean insertion delay of
 the registers, from the port to the register's clock pin, was in A0's
-release run:
+sign-off of release 1.1's release run (sign-off's clock check and ``make
+clock-report`` on the same database and parasitics):
 
 =========== ========= ========= =========
 Clock       SS        TT        FF
 =========== ========= ========= =========
-``clk``     444 ps    329 ps    264 ps
-``axi_clk`` 525 ps    388 ps    306 ps
+``clk``     432.0 ps  320.8 ps  257.7 ps
+``axi_clk`` 425.4 ps  314.0 ps  248.4 ps
 =========== ========= ========= =========
 
 Every register that a port reaches or is reached from is clocked within
-50 ps of its clock's mean (from 39.8 ps before to 48.2 ps after it at SS
-on ``clk``), so the SoC can budget the ports against one latency per clock.
-The timing models carry these delays in their arcs. B0 keeps A0's trees.
+40 ps of its clock's mean at each corner, so the SoC can budget the ports
+against one latency per clock. The port registers' spread against their
+clock's mean was:
+
+=========== ======================= ======================= =======================
+Clock       SS                      TT                      FF
+=========== ======================= ======================= =======================
+``clk``     -23.1 to +39.3 ps       -16.4 to +32.4 ps       -13.5 to +27.7 ps
+``axi_clk`` -2.9 to +2.7 ps         -2.5 to +3.1 ps         -2.3 to +3.2 ps
+=========== ======================= ======================= =======================
+
+The latest ``clk`` port register is ``u_drain.u_output_fifo.stored[3]``,
+one of the three port registers on split leaves, which lie 38.6 to 39.3 ps
+after the mean at SS; the earliest are those behind the fragment queue's
+output gates. All ``clk`` registers lie within -25.6 to
++48.8 ps of the mean at SS. The timing models carry these delays in their
+arcs. B0 keeps A0's trees.
 
 ========================= ========== ========== ==========
 Uncertainty               Setup      Hold A0    Hold B0
@@ -192,8 +207,8 @@ Macro                    Count   Each         Total
 
 The cells' share of the power comes from the activity of the sustained
 workload run. The block's share of the static drop is 3% of the supply per
-rail, measured from the feed points. A0's sign-off in the release run
-measured 79.6 mW and a static drop of 1.37% (8.6 mV). The SoC's
+rail, measured from the feed points. A0's sign-off in release 1.1's
+release run measured 79.6 mW and a static drop of 1.37% (8.6 mV). The SoC's
 own drop down to the M8 straps adds to the block's, so the SoC grid must be
 budgeted for the sum. The macros have a typical view only, so the block's
 figures are estimates.
@@ -240,8 +255,8 @@ Hold uncertainty          5 ps                   10 ps
 Data slew limit           150 ps                 100 ps
 Clock slew limit          100 ps                 100 ps
 Cells                     the flow's result      A0's, with added hold
-                                                 and slew buffers and
-                                                 some cells resized
+                                                 and slew buffers (in
+                                                 1.1 none resized)
 Outline, pins, supplies   as listed above        the same as A0
 Clock tree and macros     the flow's result      the same as A0
 ========================= ====================== ======================
@@ -278,17 +293,23 @@ setup and hold arcs are taken against the clock port.
 
 The SDC's reference register is chosen for both corners at once, while
 sign-off chooses one at each corner, so a port path can differ from
-sign-off's by a fraction of a picosecond. In the release run ``make
-handoff`` read the views back as follows, against the sign-off runs of the
-same databases:
+sign-off's. In release 1.1's run ``make handoff`` read the views back as
+follows, against the sign-off runs of the same databases:
 
 =============================== =========== =========== =========== ===========
 Figure                          A0 views    A0 sign-off B0 views    B0 sign-off
 =============================== =========== =========== =========== ===========
-Setup, func at SS               +12.76 ps   +12.6 ps    +11.57 ps   +11.4 ps
-Hold, func at FF                +5.70 ps    +5.7 ps     +5.01 ps    +5.0 ps
+Setup, func at SS               +43.98 ps   +44.3 ps    +43.98 ps   +47.1 ps
+Hold, func at FF                +9.22 ps    +9.2 ps     +5.06 ps    +5.1 ps
 FF clock-to-output against SS   at most 61% n/a         at most 61% n/a
 =============================== =========== =========== =========== ===========
+
+The worst setup path of both sign-offs is the same port path
+(``rc_mi_ready`` to the enable of ``u_packer.u_output_fifo.entry[3].gate``).
+B0's sign-off took a reference register whose clock arrives 2.8 ps earlier
+than A0's, which gives that path 2.8 ps more. The views fix one reference
+register for both revisions, and their +44.0 ps is the figure that holds
+for both.
 
 The readback times the netlist with its parasitics and each mode's SDC at
 both corners, and checks every clocked output of the FF model against the

@@ -83,4 +83,12 @@ leaf check, bad input        see rec. clock tree        n/a      n/a   n/a      
 ``.ci/run``, clean clone     8e693a4  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *Release run at 53e1e88*
 main's head, ``make cts``    a6175cf  clock tree        +53.7    n/a   -39.8    n/a      n/a   n/a       *Release run at 53e1e88*
 main's head, route, ECO      a6175cf  ECO (stopped)     +74.1    n/a   -2.5     0        n/a   n/a       *Release run at 53e1e88*
+ECO stage, two rounds        98acd88  ECO to GDS        +56.8    0     +4.2     n/a      0     n/a       *Release 1.1*
+``signoff run --record`` A0  98acd88  full sign-off     +44.3    n/a   +9.2     n/a      0     n/a       *Release 1.1*
+``make b0``, ``--record`` B0 98acd88  full sign-off     +47.1    n/a   +5.1     n/a      0     n/a       *Release 1.1*
+``.ci/run``, clean clone     9224fcb  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *Release 1.1*
+``make signoff``, release    9224fcb  sign-off A0, B0   +44.3    n/a   +9.2     0        0     n/a       *Release 1.1*
+``signoff run --record``     9224fcb  full sign-off     +44.3    n/a   +9.2     n/a      0     n/a       *Release 1.1*
+``signoff run --release``    9224fcb  full sign-off     +44.3    n/a   +9.2     n/a      0     n/a       *Release 1.1*
+``make handoff``             9224fcb  hand-off views    +44.0    0     +9.2     n/a      n/a   n/a       *Release 1.1*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -18,67 +18,12 @@ two record macros upright side by side at the east edge. The yellow bars on
 the north and south edges are the pin groups, each over the registers that
 drive or take it.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 163e4cb, tagged `1.0`. **A0 and B0 are both signed
-off (SIGNOFF PASS).** The release run was one uninterrupted
-`make signoff FLOW_THREADS=12 SIGNOFF_THREADS=8` in a fresh clone with an
-empty build folder, at commit 82b9926, whose RTL, flow, constraints and
-sign-off configurations equal 1.0's (run record *Release 1.0*). It ended
-with exit status 0 in 173 minutes:
-
-- A0 was built from the RTL to GDS, through the ECO stage, and its
-  sign-off ended **SIGNOFF PASS sbd** with 29 groups passed, the lock and
-  record checks included: setup +12.6 ps, hold +5.7 ps, port skew 48.2 ps
-  against 50;
-- the B0 ECO added 112 hold buffers (0.19% of A0's cells) and routed with
-  0 violations, and B0's sign-off ended **SIGNOFF PASS sbd_b0** with 30
-  groups passed;
-- the own checks passed.
-
-Every database of the run equals byte for byte the one of the first release
-run on eight threads (the GDS files differ only in time stamps), so the
-flow repeats exactly. Sign-off with `--release`, which requires that
-nothing is open, passed for both revisions on the same databases. The
-pending list is empty.
-
-| Target | Specification | A0 | B0 |
-|---|---|---|---|
-| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 (bench run `test=workload`) | same RTL |
-| Unit rate, all-4x4 inter stream | at most 768 cycles a unit | 768.0 (bench run `test=review`) | same RTL |
-| Record to first request | within 8 cycles | held by an assertion in every bench run | same RTL |
-| Bench, RTL and gate level | every run passes | 11 of 11 on the RTL; 22 of 22 gate-level runs (synthesis and final netlists), and again with the AXI reset cases added after the release (run record *AXI reset during a transfer*) | 22 of 22 gate-level runs (synthesis and B0's final netlist), and again with the AXI reset cases |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | same RTL |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | same RTL |
-| Cell count | about 50,000 as placed | 50,373 at synthesis; 59,406 placed, 19% over, since the trees, repairs and hold buffers add 9,033 | 59,518 placed (A0's and 112 hold buffers) |
-| Core clock at SS with OCV | 1.0 GHz, 30 ps setup uncertainty | met in both modes, +12.6 ps worst | met, +11.4 ps worst |
-| Hold | 5 ps (A0), 10 ps (B0) uncertainty, at FF | met, +5.7 ps worst | met, +5.0 ps worst |
-| Data slew | 150 ps (A0), 100 ps (B0) | met, 99.9 ps worst at SS | met, 99.9 ps worst at SS |
-| Clock-pin slew | 100 ps; sign-off holds 60 ps at TT | 53.2 ps at TT | 53.2 ps at TT |
-| Port skew | sign-off's 50 ps at each corner | 48.2 ps at SS, 41.1 at TT, 36.8 at FF; `axi_clk` 4.3 ps | 48.2 ps at SS |
-| B0 changes | at most 3% of A0's instances | n/a | 112 added, 0 resized (0.19%) |
-| Frozen in B0 | clock tree, macros, pins, order, outline, logic | n/a | sign-off's frozen check passes (5 of 5) |
-| Static IR drop | 3% per rail | 1.37% (8.6 mV), fed at 132 points of each rail | 1.37% |
-| Power | from the workload | 79.6 mW at SS (macros 67.4 mW from their views) | 79.6 mW |
-| SLVT share | at most 28% of cells | 3.23% (1,921 of 59,406) | A0's, unchanged |
-| Hold buffers | under 8% of cell area | 2.39% (2,784 buffers) | 2.39% and 112 more |
-| Outline | 4:1 strip, 52% start, die at most 32,400 um2 | 359.3 x 89.9 um (32,306 um2), 51.95% at the floorplan | same outline |
-| Routing | M1 to M7, no violation | 0 router violations; routing, DRC (on sign-off's 65 of 324 windows) and LVS pass | 0 router violations; DRC and LVS pass |
-| Scan | 12 chains, within 10% | 12 chains of 839 and 840, each shifted through in simulation | same chains |
-| Control outputs after reset | never unknown | known from the fourth core edge of reset (four-state simulation) | same RTL |
-| Pass to GDS | fits well inside a session | A0 to its routed database in 84 minutes, ECO stage 40.5 minutes, on twelve threads; the whole release run 173 minutes | B0 ECO 17 minutes |
-
-All figures are from the release run (run record *Release 1.0*), read from
-the sign-off reports of each revision and from `make own-checks`. Figures
-that rest on the SRAM macros carry a 10% derate on a typical-only view, so
-they are estimates. Flat timing across a hierarchy does not apply: the
-block is one flat level, and sign-off times it whole.
-
-## What main's head builds
-
-Release 1.0 stays the released design. Main's head keeps 1.0's RTL, pins,
-pin orders, outline and macro places and changes the clock tree and the
-ECO stage:
+Release 1.1 is tagged `1.1`. **A0 and B0 are both signed off (SIGNOFF
+PASS), from a clean checkout.** It keeps release 1.0's RTL, pins, pin
+orders, outline and macro places, and changes the clock tree and the ECO
+stages:
 
 - the tree is balanced in delay at the tree stage, and the tree stage and
   global route write a clock report at SS, TT and FF (run records *Clock
@@ -92,57 +37,133 @@ ECO stage:
   tree, logic, pins, their order and the outline to the base flow's routed
   database;
 - B0's ECO stage leaves the clock gates free of dont_touch, as A0's does,
-  and B0's frozen check keeps placement as well.
+  and B0's frozen check keeps placement as well;
+- both ECO stages run their round again in a new session when the detailed
+  router stops on a pin without access (DRT-1231), with that pin's net
+  routed again too (run record *Release 1.1*).
 
-A release run of commit 53e1e88, which also had the output FIFOs' gates
-drive their leaf buffers directly, built both revisions from a clean
-checkout (run record *Release run at 53e1e88*):
+The release run was one uninterrupted
+`make signoff FLOW_THREADS=12 SIGNOFF_THREADS=8` in a fresh clone with an
+empty build folder and the locked limits beside it, at commit 9224fcb,
+whose flow, constraints and sign-off configurations equal 1.1's (run
+record *Release 1.1*). It ended with exit status 0 in 121 minutes:
 
-- A0 passed every check but the record check, whose 1.0 figure its setup
-  had left behind, and then passed sign-off with `--record`: setup
-  +49.9 ps at SS (1.0: +12.6), hold +8.6 ps at FF (1.0: +5.7), port skew
-  36.6, 30.2 and 25.8 ps at SS, TT and FF (1.0: 48.2, 41.1, 36.8), the two
-  clock means within 9 ps at every corner (1.0: 81 ps apart at SS), and
-  frozen passed.
-- B0 added 2 hold buffers and resized nothing, and its frozen check with
-  placement passed, but B0 failed on data slew: the nets from the packer's
-  clock gates to their leaf buffers reached 112.7 ps at SS against B0's
-  100 ps.
+- A0 was built from the RTL to GDS, through the ECO stage, and its
+  sign-off ended **SIGNOFF PASS sbd** with 30 groups passed, the lock,
+  frozen and record checks included: setup +44.3 ps, hold +9.2 ps, port
+  skew 39.3 ps at SS against 50. The ECO stage's first round stopped on a
+  pin without access and its second round routed with 0 violations;
+- the B0 ECO added 2 slew buffers and 1 hold buffer (0.0051% of A0's
+  instances), resized and removed nothing and routed 5 nets again with 0
+  violations, and B0's sign-off ended **SIGNOFF PASS sbd_b0** with 30
+  groups passed, frozen 6 of 6 with placement;
+- the own checks passed.
 
-The direct-drive gates gave no setup, so main's head (a6175cf) takes them
-out again. Its tree stage, run on the placed database of the run at 53e1e88, gave a
-`4_cts.odb` byte-identical to that of 53e1e88's flow with the gate list
-left empty: +53.7 ps of setup after repair, 128 hold buffers, and at global
-route the worst port register at +48.0, 39.9 and 34.1 ps at SS, TT and FF,
-as on tree D. It was routed in a work folder with 0 violations (the ECO
-stage's own timing read +74.1 ps of setup before its repairs), but its ECO
-stage then stopped in the detailed route with DRT-1231, a pin without an
-access point (`u_drain.side_word[2].word[3]$_DFFE_PP_/D`), after adding
-199 cells. So main's head has no signed-off A0 or B0 yet.
+On the same databases, sign-off with `--release`, which requires that
+nothing is open, passed for both revisions, and sign-off with `--record`
+wrote `runs/signoff.csv` again with no change. The pending list is empty.
+Every margin that the release aims at is met, and none is worse than
+1.0's (below).
+
+| Target | Specification | 1.1 A0 | 1.1 B0 | 1.0 A0 / B0 |
+|---|---|---|---|---|
+| Unit rate, all-inter workload | at most 768 cycles a unit | 768.0 (bench run `test=workload`) | same RTL | 768.0 / same RTL |
+| Unit rate, all-4x4 inter stream | at most 768 cycles a unit | 768.0 (bench run `test=review`) | same RTL | 768.0 / same RTL |
+| Record to first request | within 8 cycles | held by an assertion in every bench run | same RTL | the same |
+| Bench, RTL and gate level | every run passes | 11 of 11 on the RTL; 22 of 22 gate-level runs (synthesis and final netlists), each from four starting states | 22 of 22 gate-level runs (synthesis and B0's final netlist) | the same |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 (survivors listed in `tb/README.rst`) | same RTL | the same |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | same RTL | the same |
+| Cell count | about 50,000 as placed | 50,373 at synthesis; 59,032 placed, 18% over, since the trees, repairs and hold buffers add 8,659 | 59,035 placed (A0's and 3 buffers) | 59,406 / 59,518 |
+| Core clock at SS with OCV | 1.0 GHz, 30 ps setup uncertainty | met in both modes, +44.3 ps worst | met, +47.1 ps worst | +12.6 / +11.4 ps |
+| Hold | 5 ps (A0), 10 ps (B0) uncertainty, at FF | met, +9.2 ps worst | met, +5.1 ps worst | +5.7 / +5.0 ps |
+| Data slew | 150 ps (A0), 100 ps (B0) | met, 100.3 ps worst at SS | met, 99.97 ps worst at SS | 99.9 / 99.9 ps |
+| Clock-pin slew | 100 ps; sign-off holds 60 ps at TT | 51.2 ps at TT | 51.2 ps at TT | 53.2 / 53.2 ps |
+| Port skew | sign-off's 50 ps at each corner | 39.3, 32.4 and 27.7 ps at SS, TT and FF; `axi_clk` 2.9, 3.1 and 3.2 ps | A0's tree | 48.2, 41.1, 36.8 ps |
+| B0 changes | at most 3% of A0's instances | n/a | 3 added (2 slew buffers, 1 hold buffer), 0 resized or removed (0.0051%) | n/a / 112 added (0.19%) |
+| Frozen | B0: clock tree, macros, pins, order, outline, logic | clock tree, logic, pins, order, outline against the routed base: 5 of 5 | 6 of 6, placement included | n/a / 5 of 5 |
+| Static IR drop | 3% per rail | 1.37% (8.6 mV), fed at 132 points of each rail | 1.37% | 1.37% / 1.37% |
+| Power | from the workload | 79.6 mW at SS (macros 67.5 mW from their views) | 79.6 mW | 79.6 / 79.6 mW |
+| SLVT share | at most 28% of cells | 3.29% (1,942 of 59,032) | A0's and 3 buffers | 3.23% / the same |
+| Hold buffers | under 8% of cell area | 1.96% (2,270 buffers) | 1.96% and 1 more | 2.39% (2,784) / 112 more |
+| Outline | 4:1 strip, 52% start, die at most 32,400 um2 | 359.3 x 89.9 um (32,306 um2), 51.95% at the floorplan | same outline | the same |
+| Routing | M1 to M7, no violation | 0 router violations; routing, DRC (on sign-off's 65 of 324 windows) and LVS pass | 0 router violations; DRC and LVS pass | the same |
+| Scan | 12 chains, within 10% | 12 chains of 839 and 840, each shifted through in simulation | same chains | 12 chains, shifted through |
+| Control outputs after reset | never unknown | known from the fourth core edge of reset (four-state simulation) | same RTL | the same |
+| Pass to GDS | fits well inside a session | A0 to its routed database in 67 minutes, ECO stage 16 minutes (two rounds), on twelve threads; the whole release run 121 minutes | B0 ECO 12 minutes | 84 + 40.5 min / 17 min; 173 min in all |
+
+All figures are from the release run (run record *Release 1.1*), read from
+the sign-off reports of each revision and from `make own-checks`. Figures
+that rest on the SRAM macros carry a 10% derate on a typical-only view, so
+they are estimates. Flat timing across a hierarchy does not apply: the
+block is one flat level, and sign-off times it whole.
+
+### Margins against release 1.0
+
+These are the block's own margins, read from each revision's sign-off
+report of the release run. They are not written into sign-off, whose
+limits stay as locked.
+
+| Margin | Aim | 1.1 | 1.0 |
+|---|---|---|---|
+| Port skew, SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 ps | 48.2 / 41.1 / 36.8 ps |
+| `axi_clk` mean less `clk` mean, SS / TT / FF | within 10 ps | -6.6 / -6.8 / -9.3 ps | +81 ps at SS |
+| Setup at SS, A0 | at least +20 ps | +44.3 ps | +12.6 ps |
+| Setup at SS, B0 | at least +15 ps | +47.1 ps | +11.4 ps |
+| Hold at FF, A0 (5 ps uncertainty) | 0 or more | +9.2 ps | +5.7 ps |
+| Hold at FF, B0 (10 ps uncertainty) | 0 or more | +5.1 ps | +5.0 ps |
+| Hold buffers, A0 / added by B0 | reported | 2,270 / 1 | 2,784 / 112 |
+| Clock-tree buffers and gates, A0 | reported | 1,605 buffers (354.7 um2) and 145 gates (38.1 um2) | not recorded |
+| Clock power, A0, workload at SS | reported | 3.81 mW | not recorded |
+| `clk` mean insertion delay, SS / TT / FF | reported | 432.0 / 320.8 / 257.7 ps | 444 / 329 / 264 ps |
+| `axi_clk` mean insertion delay, SS / TT / FF | reported | 425.4 / 314.0 / 248.4 ps | 525 / 388 / 306 ps |
+| ECO stage, A0, to GDS | reported | 16 min (two rounds) | 40.5 min |
+
+B0's worst setup path is A0's (from `rc_mi_ready` to the enable of
+`u_packer.u_output_fifo.entry[3].gate`). It reads 2.8 ps better in B0's
+sign-off because that run took another register as the reference for the
+input budgets (launch clock at 459.6 against 462.4 ps), so A0's
++44.3 ps is the margin that both revisions have; read back from the
+hand-off views, whose constraints fix the reference register once for both
+corners, the path has +44.0 ps in both. Port skew at SS meets its aim with
+0.7 ps to spare.
+
+## Release 1.0
+
+Release 1.0 is commit 163e4cb, tagged `1.0`; the tag is unchanged and
+holds 1.0's own files. Its release run (`make signoff` in a fresh clone,
+173 minutes) signed off both revisions: setup +12.6 ps and hold +5.7 ps in
+A0, port skew 48.2 ps at SS against 50, and a B0 of 112 hold buffers (run
+record *Release 1.0*). Its ECO stage edited the clock tree after routing
+and routed the die three times. A release run of commit 53e1e88 between
+the two releases signed off A0 but failed B0 on data slew (run record
+*Release run at 53e1e88*).
 
 ## What is open
 
-- Release 1.1 is not made. Main's head has not been run from a clean
-  checkout through both sign-offs, so B0's data slew on it is a
-  prediction (the gates drive one buffer again, as in release 1.0, whose
-  B0 passed at 99.9 ps).
-- On main's head the ECO stage's detailed route stopped with DRT-1231 on
-  a register's data pin that the repairs did not touch. The kit notes
-  describe the same stop and its cure (destroy those nets' wires too and
-  route again), which the ECO stage does not do yet.
+- Port skew at SS is 39.3 ps against the release's aim of 40 ps, so the
+  next change to the tree has little room there. The latest port registers
+  are the three on split leaves (the worst is
+  `u_drain.u_output_fifo.stored[3]`), 38.6 to 39.3 ps after the `clk` mean at
+  SS; the free tree and the gated trees keep their port registers within
+  31.6 ps (-23.1 to +31.6 ps) of it (`make clock-report`, integration notes).
 - The worst setup paths run from `rc_mi_ready` and `rc_px_ready` (400 ps
   budgets) to the enables of the output FIFOs' clock gates, which are
-  clocked 70 to 130 ps before the `clk` mean. The ECO stage's hold repair
-  puts a 21 ps buffer on `rc_mi_ready` ahead of the branch to the gates. A
-  registered ready in the packer and the drain would take these paths off
-  the gates, but this work changes no RTL.
+  clocked 68 to 125 ps before the `clk` mean (run record *Release 1.1*,
+  worst paths). A registered ready in the packer and the drain would take
+  these paths off the gates, but this release changes no RTL.
+- The ECO stage's router redrew the wires of one clock net
+  (`clknet_leaf_24_clk_regs`) beside a new wire. Its cells and sinks are
+  unchanged, which is what sign-off's frozen check holds, and sign-off
+  timed the redrawn net.
 - The tree stage's hold repair stops at -39.8 ps on one scan input
-  (RSZ-0064), which global route and the ECO stage then repair. The split
-  leaves' copied drivers are the latest port registers (+36.6 ps at SS in
-  the run at 53e1e88).
+  (RSZ-0064), which global route and the ECO stage then repair.
+- The placed cell count is 18% over the planned 50,000 (59,032 in
+  A0). Synthesis gives 50,373 cells with `SEQ_ENTRIES` at its default of 56
+  (the specification's section on the sequencer gives why 56 and not the
+  plan's 64), and the trees, repairs and hold buffers add 8,659.
 - Release 1.0's clock-tree cells and clock power were not recorded and its
   databases were not kept, so they cannot be compared.
-- Sign-off's DRC deck runs on 65 of the die's 324 windows, and its 30,057
+- Sign-off's DRC deck runs on 65 of the die's 324 windows, and its 30,094
   markers in rules that stock blocks break too are not judged. The kit has
   no LVS deck, so LVS traces the GDS's metal to the cells' pins only.
 - The SRAM macros have typical-only views: every timing path through them
@@ -193,9 +214,9 @@ the models only, rumur.
 | `make retire-check` | the bench runs with the bank writer's retire-order assertion bound in (Verilator) |
 | `make model` | both Murphi models with rumur (outside CI, about two minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage, in `build/flow` |
-| `make eco` | A0's ECO stage on the routed database (data slew, hold, and setup to 25 ps, with every clock cell and net frozen), into the flow variant `eco`, which A0's sign-off reads; `ECO_NULL=1` makes the null round |
+| `make eco` | A0's ECO stage on the routed database (data slew, hold, and setup to 25 ps, with every clock cell and net frozen), into the flow variant `eco`, which A0's sign-off reads; the round runs again, at most four times, when the router stops on a pin without access; `ECO_NULL=1` makes the null round |
 | `make b0` | the B0 ECO on A0's signed-off database and A0's sign-off parasitics, into the flow variant `b0` |
-| `make signoff` | A0's flow and ECO to GDS, `signoff run` on A0, the B0 ECO, `signoff run` on B0 and the own checks (173 minutes with `FLOW_THREADS=12` and `SIGNOFF_THREADS=8` in the release run) |
+| `make signoff` | A0's flow and ECO to GDS, `signoff run` on A0, the B0 ECO, `signoff run` on B0 and the own checks (121 minutes with `FLOW_THREADS=12` and `SIGNOFF_THREADS=8` in release 1.1's run) |
 | `make own-checks` | scan shift through every chain, SLVT share, hold-buffer area, starting utilization and the four-state simulation, with their misses merged into `signoff/pending` |
 | `make handoff` | the hand-off views of both revisions (above) |
 | `make pin-order` | the neighbours' pin orders in `doc/` from A0's database, and B0's compared with them |
@@ -208,8 +229,8 @@ the models only, rumur.
 | `make fourstate` | the four-state simulation of reset in Icarus |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
-uses and runs `make ci`, which took 16 minutes in a clean clone of 7cb3f08
-(run record *CI in a clean clone*).
+uses and runs `make ci`, which took 17 minutes (1,007 s) in a clean clone
+of 9224fcb with an empty `HOME` (run record *Release 1.1*).
 
 ## Where things are
 
