@@ -358,6 +358,8 @@ CI
 
 ``.ci/run`` in a clean clone of 9224fcb, the release run's commit, with
 ``HOME`` unset, ended with status 0 in 1,007 s, before the release run.
+The same in a clean clone of 565838d, the first commit of this record,
+ended with status 0 in 718 s, after the release run.
 
 What is open
 ------------

@@ -91,4 +91,5 @@ ECO stage, two rounds        98acd88  ECO to GDS        +56.8    0     +4.2     
 ``signoff run --record``     9224fcb  full sign-off     +44.3    n/a   +9.2     n/a      0     n/a       *Release 1.1*
 ``signoff run --release``    9224fcb  full sign-off     +44.3    n/a   +9.2     n/a      0     n/a       *Release 1.1*
 ``make handoff``             9224fcb  hand-off views    +44.0    0     +9.2     n/a      n/a   n/a       *Release 1.1*
+``.ci/run``, clean clone     565838d  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *Release 1.1*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

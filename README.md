@@ -229,8 +229,8 @@ the models only, rumur.
 | `make fourstate` | the four-state simulation of reset in Icarus |
 
 `build/` holds every result and is not committed. `.ci/run` installs what it
-uses and runs `make ci`, which took 17 minutes (1,007 s) in a clean clone
-of 9224fcb with an empty `HOME` (run record *Release 1.1*).
+uses and runs `make ci`, which took 12 minutes (718 s) in a clean clone
+of 565838d with `HOME` unset (run record *Release 1.1*).
 
 ## Where things are
 
