@@ -9,6 +9,8 @@
     "rtl/sram_256x128.sv",
     "rtl/sram_128x64.sv",
     "rtl/clock_gate.sv",
+    "rtl/tie_high.sv",
+    "rtl/tie_low.sv",
     "rtl/reset_sync.sv",
     "rtl/skid_buffer.sv",
     "rtl/output_fifo.sv",

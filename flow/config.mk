@@ -16,8 +16,8 @@ WORK_HOME ?= $(SBD_ROOT)/build/flow
 DESIGN_JSON ?= $(SBD_ROOT)/design.json
 SBD_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SBD_INCLUDES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(DESIGN_JSON))
-export VERILOG_FILES = $(addprefix $(SBD_ROOT)/,$(filter-out rtl/macros/% %/clock_gate.sv,$(SBD_RTL))) \
-                       $(SBD_FLOW)/synth/clock_gate.v
+export VERILOG_FILES = $(addprefix $(SBD_ROOT)/,$(filter-out rtl/macros/% %/clock_gate.sv %/tie_high.sv %/tie_low.sv,$(SBD_RTL))) \
+                       $(SBD_FLOW)/synth/clock_gate.v $(SBD_FLOW)/synth/tie_high.v $(SBD_FLOW)/synth/tie_low.v
 export VERILOG_INCLUDE_DIRS = $(addprefix $(SBD_ROOT)/,$(SBD_INCLUDES))
 ifneq ($(SEQ_ENTRIES),)
 export VERILOG_TOP_PARAMS = SEQ_ENTRIES $(SEQ_ENTRIES)

@@ -210,6 +210,25 @@ module axi_regs
     end
   end
 
+  // Revision byte of ID
+  // Each bit comes from its own tie cell, with a tie cell of the other value
+  // placed beside it, so that a metal-only revision can set its own ID.
+  logic [7:0] revision_high;
+  logic [7:0] revision_low;
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : revision_tie
+    tie_high u_high (
+      .high(revision_high[bit_index])
+    );
+
+    tie_low u_low (
+      .low(revision_low[bit_index])
+    );
+
+    assign revision[bit_index] = BLOCK_ID[bit_index] ? revision_high[bit_index] : revision_low[bit_index];
+  end
+
   // Read mux over both domains
   logic [31:0] read_mux;
   logic        read_hit;
@@ -224,7 +243,7 @@ module axi_regs
       WORD_UNITS_OUT: read_mux = units_out;
       WORD_BAD_TAGS: read_mux = bad_tags;
       WORD_RECORD_ERRORS: read_mux = record_errors;
-      WORD_ID: read_mux = BLOCK_ID;
+      WORD_ID: read_mux = {BLOCK_ID[31:8], revision};
       default: read_hit = 1'b0;
     endcase
   end

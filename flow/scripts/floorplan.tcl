@@ -2,6 +2,21 @@
 
 source $::env(SBD_FLOW)/scripts/scan_replace.tcl
 
+# ID tie cells
+# The floorplan's tie repair would replace each tie cell with a new one per
+# load and delete the unloaded ones, so the revision byte's pairs are held
+# dont_touch from here to the end. A metal-only revision moves their loads.
+set id_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_axi_regs.revision_tie* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr id_ties
+  }
+}
+if {$id_ties != 16} {
+  utl::error FLW 930 "Found $id_ties ID tie cells, expected 16."
+}
+
 # Cell and macro area
 # The scan twins are in before the sum, so the placer starts from the
 # specification's utilization of the netlist that it places.
