@@ -14,7 +14,9 @@ inside the block use M1 to M7.
 
 Revisions A0 and B0 have the same RTL, outline, pins and pin order. B0 is an
 ECO on the routed A0 database, so everything below holds for both unless the
-section on revisions says otherwise.
+section on revisions says otherwise. Revision B1 changes only the metal of
+B0, so it keeps B0's outline, pins and supplies, and differs from both in two
+registers (section Software).
 
 Clocks
 ======
@@ -248,18 +250,65 @@ and the outline stay exactly as A0 left them, and B0 adds or resizes at most
 pins, and must take each revision's own netlist, parasitics, timing models
 and SDC.
 
-========================= ====================== ======================
-Item                      A0                     B0
-========================= ====================== ======================
-Hold uncertainty          5 ps                   10 ps
-Data slew limit           150 ps                 100 ps
-Clock slew limit          100 ps                 100 ps
-Cells                     the flow's result      A0's, with added hold
-                                                 and slew buffers (in
-                                                 1.1 none resized)
-Outline, pins, supplies   as listed above        the same as A0
-Clock tree and macros     the flow's result      the same as A0
-========================= ====================== ======================
+========================= ====================== ====================== ======================
+Item                      A0                     B0                     B1
+========================= ====================== ====================== ======================
+Hold uncertainty          5 ps                   10 ps                  10 ps
+Data slew limit           150 ps                 100 ps                 100 ps
+Clock slew limit          100 ps                 100 ps                 100 ps
+Cells                     the flow's result      A0's, with added hold  B0's, with spare cells
+                                                 and slew buffers (in   wired into the logic
+                                                 1.1 none resized)      in metal
+Outline, pins, supplies   as listed above        the same as A0         the same as B0
+Clock tree and macros     the flow's result      the same as A0         the same as B0
+ID                        0x5342_4401            0x5342_4401            0x5342_4402
+Write to BAD_TAGS or      SLVERR, no change      SLVERR, no change      OKAY, clears that
+RECORD_ERRORS                                                           counter
+========================= ====================== ====================== ======================
+
+B1 is made on B0's routed database from the spare cells that A0's base layers
+already carry, so B0's masks below the metal serve B1 too.
+
+Software
+========
+
+The registers are listed in *kemnay-sbd ports and registers* (section
+Registers). Software sees the revisions differ in ID and in the two error
+counters.
+
+A driver tells the revisions apart by reading ID (0x018). A0 and B0 read
+0x5342_4401 and B1 reads 0x5342_4402. A0 and B0 have the same RTL, so
+software has no need to tell them apart, and the ID cannot.
+
+BAD_TAGS counts beats that MC fetch returned with a bad or stale tag, and
+RECORD_ERRORS counts invalid partition codes. Both stop at 0xFFFF_FFFF. In A0
+and B0 only a core reset clears them, which also discards the frame in
+flight, and a write to either answers SLVERR and changes nothing. A driver
+there counts per frame by the difference between two reads, which holds
+until a counter saturates. In B1 a write to
+either counter clears it and answers OKAY. The data and strobes of the write
+are ignored, and the other counter is not touched.
+
+To count errors per frame on B1, the driver waits until the frame's last unit
+is out (UNITS_OUT has grown by the frame's units) and then offers a read and a
+write of the counter in the same ``axi_clk`` cycle, with no response
+outstanding, so that both are taken at one edge. The read returns the frame's
+count and the write starts the next one. Only events within three ``clk``
+cycles of the clear are counted in neither frame, namely bad beats
+handshaken 4 to 2 cycles before the clear and invalid records from 2 cycles
+before it to its own cycle. If the read is taken earlier than the clear,
+every event in between is lost as well. A read taken after the clear's
+response never returns the old count.
+
+For example, a frame with three bad beats gives 3 on the read that is taken
+with the clear, and a read at the next ``axi_clk`` edge gives 0.
+
+Where no event may be lost, the driver can hold the next frame back. It
+writes 0 to CTRL.enable during the frame, which the core takes at the next
+frame, waits for the frame's last unit and STATUS.busy = 0, reads and clears
+the counters, and sets enable again. The next frame then waits for those
+accesses. The cycle timing of a clear is given in *kemnay-sbd specification*
+(section Registers).
 
 Hand-off views
 ==============

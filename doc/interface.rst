@@ -313,9 +313,20 @@ Offset Name          Access Reset        Fields
 0x018  ID            RO     0x5342_4401  Constant
 ====== ============= ====== ============ ======================================
 
+Revision B1 differs in three rows.
+
+====== ============= ==========================================================
+Offset Name          In B1
+====== ============= ==========================================================
+0x010  BAD_TAGS      A write clears the counter and answers OKAY
+0x014  RECORD_ERRORS A write clears the counter and answers OKAY
+0x018  ID            Reads 0x5342_4402
+====== ============= ==========================================================
+
 CTRL and FRAME_SIZE are reset by ``axi_rst_n``. STATUS and the counters live
-in the ``clk`` domain and are cleared by ``rst_n`` only. A FRAME_SIZE field of
-0 reads back as 0 and is taken as 1. Address bits [1:0] are ignored.
+in the ``clk`` domain and are cleared by ``rst_n``, and in B1 each counter
+also by a write to it. A FRAME_SIZE field of 0 reads back as 0 and is taken
+as 1. Address bits [1:0] are ignored.
 
 The core takes its copy of CTRL and FRAME_SIZE while no frame is open and
 holds it from a frame's first record to the frame's end, so a write during a
@@ -329,6 +340,15 @@ held until ``rready``. Byte strobes apply to the RW registers. A write to a
 read-only or unmapped offset answers SLVERR (2'b10) and changes nothing. A
 read of an unmapped offset answers SLVERR with data 0. All other accesses
 answer OKAY.
+
+In B1 a write to BAD_TAGS or RECORD_ERRORS clears that counter and answers
+OKAY, whatever its data and strobes, and leaves the other counter alone.
+Writes to STATUS, UNITS_OUT, ID and unmapped offsets still answer SLVERR and
+change nothing. A read taken at the clear's own edge returns the value before
+the clear, and a read taken at the next ``axi_clk`` edge or later returns 0
+plus the events counted after the clear. The cycle of each error event at the
+ports against the clear, and which of them are counted, are given in
+*kemnay-sbd specification* (section Registers).
 
 Throughput and latency
 ======================
@@ -435,6 +455,16 @@ Shared addresses and resources
      - No transfer takes place, because the ready is already low.
    * - An AXI read and write of one register handshaking in one cycle
      - The write takes place and the read returns the value before it.
+   * - An AXI read and a clear of one counter handshaking in one cycle (B1)
+     - The read returns the value before the clear, with the events counted
+       up to one ``clk`` cycle after the handshake. The clear answers OKAY,
+       and a read taken at the next ``axi_clk`` edge returns 0.
+   * - An AXI reset after a clear's handshake (B1)
+     - A clear taken at the ``axi_clk`` edge just before the reset edge is
+       dropped without a response, and the counter keeps its value and goes
+       on counting. A clear taken two or more ``axi_clk`` edges before the
+       reset edge clears the counter, and its OKAY can still be taken at the
+       reset edge.
    * - An AXI write to CTRL or FRAME_SIZE during a frame
      - The register changes at once and the core uses it from the next frame.
    * - A counter read and a counted event in one cycle

@@ -534,6 +534,109 @@ synchroniser flops. The bound counts from the ideal clock edge, since the
 registers' mean arrival, from which the port budgets count, is itself about
 500 ps at the slow corner.
 
+Registers
+=========
+
+``axi_regs`` holds CTRL and FRAME_SIZE on ``axi_clk``. STATUS and the three
+event counters sit beside it on ``clk`` and are read over the timed path
+between the two clocks. The registers as software sees them are listed in
+*kemnay-sbd ports and registers* (section Registers).
+
+Cycles in this section are ``clk`` cycles, and an access's handshake is
+edge 0, which is always an ``axi_clk`` edge too. A write registers its word
+address and data at its handshake. At edge 2, the next ``axi_clk`` edge, the
+addressed register takes the data and the response is loaded. No write is
+taken until that response has been taken, so the registered address holds
+until then. A read registers its word address at its handshake and loads
+``rdata`` at edge 2, so it returns a ``clk`` register as it stands after
+edge 1.
+
+Error counters
+--------------
+
+BAD_TAGS and RECORD_ERRORS count error events and stop at 0xFFFF_FFFF. The
+events are defined at the ports:
+
+* A bad beat is a beat handshaken on ``pred`` whose tag is ``SEQ_ENTRIES`` or
+  more, or names an entry with no fragment outstanding.
+* An invalid record is a record handshaken on ``mi`` that carries an invalid
+  code, a code not legal at its level or a code not allowed at the frame edge.
+  Each such code counts once, on consecutive edges.
+
+An event passes through the block's pipeline and a register beside its
+counter, and on an idle block the counter takes it at a fixed edge after the
+handshake. Idle means that no fragment is outstanding and, for a record, that
+it is the first record of a frame and the frame before it has been sent.
+
+=============== =============== =========================================
+Event           Counter         Counted at
+=============== =============== =========================================
+Bad beat        BAD_TAGS        edge 6 after its ``pred`` handshake
+Invalid record  RECORD_ERRORS   edge 4 after its ``mi`` handshake
+=============== =============== =========================================
+
+Under traffic an event can reach its counter later, but not earlier. Each
+counter has its own clock gate, whose enable is the event or the counter's
+reset term. That term is ``rst`` in A0 and B0, and in B1 it also carries the
+clear below.
+
+Counter clear
+-------------
+
+In B1 a write to BAD_TAGS (0x010) or RECORD_ERRORS (0x014) clears that
+counter and answers OKAY. Its data and strobes are ignored, and the other
+counter is not touched. The two words differ only in bit 0 of the word
+address, so one compare of bits [9:1] (``write_clear_hit``) decodes both and
+bit 0 chooses the counter. At edge 2, where another register would take its
+data, ``counter_clear`` rises for one ``axi_clk`` cycle. While it is high the
+counter's reset term (``bad_tags_reset`` or ``record_errors_reset``) is high.
+The term replaces ``rst`` at the counter's synchronous reset and in its gate's
+enable, so the counter is cleared at edges 3 and 4 whether an event arrives or
+not. An increment due at either edge is lost, because the reset wins.
+
+For a clear handshaken at edge 0, an event near it ends up as follows. "In the
+old value" means that a read handshaken together with the clear includes it.
+
+============== ================ ==============================================
+Bad beat at    Invalid record   Outcome
+               at
+============== ================ ==============================================
+-5 or earlier  -3 or earlier    In the old value, then cleared
+-4             -2               Counted at edge 2 and cleared, so lost
+-3 or -2       -1 or 0          Lost at the clear (edge 3 or 4)
+-1 or later    1 or later       Counted after the clear (edge 5 on)
+============== ================ ==============================================
+
+A read handshaken together with the clear returns the old value, with the
+events counted up to edge 1. A read handshaken at edge 2, the next
+``axi_clk`` edge, is the first to return 0, and it always returns exactly 0,
+because the counter is cleared at edge 3 and an event due there is lost. A read
+at edge 4 or later returns the events counted from edge 5 up to one edge after
+its own handshake. The clear's response is taken at edge 4 at the earliest,
+and a read offered after that never returns the old value.
+
+For example, let BAD_TAGS hold 7 and bad beats be handshaken at -6 and -1. A
+read handshaken with the clear returns 8, a read at edge 2 returns 0, and a
+read from edge 4 on returns 1.
+
+A driver that reads and clears a counter in one cycle therefore loses the
+events of three cycles (bad beats at -4 to -2, invalid records at -2 to 0),
+and one that reads earlier loses everything between its read and edge 4. A
+saturated counter is cleared in the same way, since the reset term overrides
+the hold at 0xFFFF_FFFF. B1's bench run ``test=clear`` puts a bad beat in
+each cycle from -7 to 1 and an invalid record in each cycle from -5 to 3,
+with the read at edge 0, and repeats some of them with the read at edge 2
+(*kemnay-sbd testbench*, section Revision B1).
+
+``counter_clear`` is reset by the AXI reset, like ``write_pending``. A clear
+handshaken at the ``axi_clk`` edge just before the reset edge is therefore
+dropped. ``counter_clear`` never rises, the counter keeps its value and goes on
+counting, and no response follows, as for any write taken there. A clear
+handshaken two ``axi_clk`` edges or more before the reset edge takes full
+effect. In the closest case the counter is cleared at edges 3 and 4, the
+second being the reset edge, and the OKAY presented before the reset edge can
+be taken at it. A core reset clears both counters in every revision.
+
 Clock gating
 ============
 
@@ -789,6 +892,60 @@ The drop is analysed with all macros active at their stated power, which is
 2 mW), with the cells' power taken from the sustained workload's activity.
 The 3% is the block's share, measured from those feed points. The macros have
 a typical view only, so the drop at the macros is an estimate.
+
+Revisions
+=========
+
+A0 is the flow's result. B0 is an ECO script on A0's routed database that
+repairs hold and data slew to B0's tighter figures and keeps A0's RTL. B1 is
+a metal-only revision of B0, made on B0's routed database from spare cells
+alone. Its function differs from A0's and B0's in two places, the counter
+clear (section Registers) and ID.
+
+========================= ================ ================ ==================
+Item                      A0               B0               B1
+========================= ================ ================ ==================
+RTL                       ``rtl/``         A0's             A0's with
+                                                            ``eco/b1_rtl.patch``
+ID                        0x5342_4401      0x5342_4401      0x5342_4402
+Write to BAD_TAGS or      SLVERR, no       as A0            OKAY, clears the
+RECORD_ERRORS             change                            counter
+Made from                 the flow         A0's routed      B0's routed
+                                           database         database, in metal
+Hold uncertainty and      5 ps, 150 ps     10 ps, 100 ps    as B0
+data slew
+Sign-off                  ``sbd``          ``sbd_b0``       ``sbd_b1``
+========================= ================ ================ ==================
+
+Revision ID
+-----------
+
+The low byte of ID is the revision. Each of its bits comes from a tie cell of
+its own (``tie_high`` or ``tie_low`` on ``TIEHIx1`` or ``TIELOx1``), with a
+tie cell of the other value beside it and no load on that one
+(``revision_tie`` in ``axi_regs``). All 16 are kept through synthesis and
+held dont_touch from the floorplan, so that tie repair leaves one load on
+each. A revision sets its ID by moving a bit's load to the other cell in
+metal. B1 moves bits 0 and 1, so it reads 0x5342_4402. A0 and B0 share one
+RTL and one ID, so the ID tells B1 apart from them and nothing more.
+
+B1 ECO
+------
+
+B1's RTL and bench changes are patches applied to a copy, so that A0's and
+B0's sources stay as they are. ``make b1-sources`` copies ``rtl/`` and
+``tb/`` to ``build/b1`` and applies ``eco/b1_rtl.patch`` and
+``eco/b1_tb.patch``, and B1's design file ``eco/b1_design.json`` names that
+copy. ``signoff/sbd_b1.toml`` signs B1 off at B0's limits, and the netlist
+that ``make b1-synth`` synthesises from the copy is the reference against
+which equivalence proves B1's layout.
+
+The RTL change is the decode ``write_clear_hit``, the register
+``counter_clear``, the two reset terms at the counters and their gates, the
+OKAY term of the write response, and BLOCK_ID, whose new low byte moves the
+loads of two revision bits to the other tie cell. The netlist patch is made
+by hand against B0's netlist from spare cells, and the mapping of each of its
+cells onto a spare is given in B1's ECO script and its run record.
 
 RTL freeze
 ==========

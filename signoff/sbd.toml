@@ -1,5 +1,6 @@
 # kemnay-sbd, revision A0: the routed database after its ECO stage (make eco)
 include = ["signoff/sbd.limits.toml", "signoff/sbd_common.toml", "signoff/sbd_power.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/sbd/base/1_2_yosys.v"

@@ -2,6 +2,7 @@
 # The SDCs take B0's hold uncertainty and data slew through their mode
 # variables. B0 has A0's RTL, so it is compared with A0's synthesis.
 include = ["signoff/sbd_b0.limits.toml", "signoff/sbd_common.toml", "signoff/sbd_power.toml"]
+design = "design.json"
 
 # A0's results, the folder of the database that signoff/sbd.toml reads.
 # make signoff-b0 sets it from there.

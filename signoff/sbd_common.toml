@@ -1,5 +1,4 @@
-# kemnay-sbd: settings that revisions A0 and B0 share
-design = "design.json"
+# kemnay-sbd: settings that revisions A0, B0 and B1 share
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
