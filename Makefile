@@ -14,6 +14,9 @@ all: bench
 include flow/Makefile.inc
 include flow/handoff.mk
 include models/model.mk
+include flow/spares.mk
+include eco/b1.mk
+include flow/b1.mk
 
 # RTL
 lint:
@@ -37,8 +40,17 @@ early:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 # Continuous integration: function checks, the flow through placement with
-# its checks, and the early sign-off on the placed database
-ci: function retire-check fourstate flow-ci early
+# its checks, the early sign-off on the placed database, and B1's function
+# checks. B1's checks run beside the flow, whose placement leaves most cores
+# idle, and their log is printed after the flow's.
+ci: function retire-check fourstate
+	mkdir -p build
+	$(MAKE) --no-print-directory b1-checks > build/ci-b1.log 2>&1 & b1=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory flow-ci early || status=1; \
+	wait $$b1 || status=1; \
+	cat build/ci-b1.log; \
+	exit $$status
 
 # Bench runs with the bank writer's retire-order check bound in
 retire-check:
@@ -60,11 +72,12 @@ fourstate:
 
 # Own checks of the layout
 # Scan shift through every chain of the final netlist; SLVT share,
-# hold-buffer area and starting utilization. Each writes its misses, under
+# hold-buffer area and starting utilization; spare cells and ID tie cells
+# where the placement stage put them. Each writes its misses, under
 # keys without a colon, to build/own/, and own-checks merges them into
 # signoff/pending.
 OWN = build/own
-OWN_KEYS = scan_shift|fourstate|slvt_share|hold_buffer_area|floorplan_utilization|layout_checks
+OWN_KEYS = scan_shift|fourstate|slvt_share|hold_buffer_area|floorplan_utilization|layout_checks|spare_cells
 
 scan-shift:
 	mkdir -p $(OWN)
@@ -86,11 +99,12 @@ own-checks:
 	status=0; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) check-layout || status=1; \
+	$(MAKE) check-spares || status=1; \
 	if $(MAKE) fourstate; then : > $(OWN)/fourstate.txt; \
 	else echo "fourstate  a control output is unknown after reset (build/fourstate/run.log)" > $(OWN)/fourstate.txt; status=1; fi; \
 	touch signoff/pending; \
 	grep -v -E '^($(OWN_KEYS))  ' signoff/pending > $(OWN)/pending.new || true; \
-	cat $(OWN)/scan_shift.txt $(OWN)/layout.txt $(OWN)/fourstate.txt >> $(OWN)/pending.new; \
+	cat $(OWN)/scan_shift.txt $(OWN)/layout.txt $(OWN)/spares.txt $(OWN)/fourstate.txt >> $(OWN)/pending.new; \
 	mv $(OWN)/pending.new signoff/pending; \
 	exit $$status
 

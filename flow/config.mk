@@ -16,7 +16,7 @@ WORK_HOME ?= $(SBD_ROOT)/build/flow
 DESIGN_JSON ?= $(SBD_ROOT)/design.json
 SBD_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SBD_INCLUDES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(DESIGN_JSON))
-export VERILOG_FILES = $(addprefix $(SBD_ROOT)/,$(filter-out rtl/macros/% %/clock_gate.sv %/tie_high.sv %/tie_low.sv,$(SBD_RTL))) \
+export VERILOG_FILES = $(addprefix $(SBD_ROOT)/,$(filter-out %/clock_gate.sv %/tie_high.sv %/tie_low.sv,$(foreach file,$(SBD_RTL),$(if $(findstring rtl/macros/,$(file)),,$(file))))) \
                        $(SBD_FLOW)/synth/clock_gate.v $(SBD_FLOW)/synth/tie_high.v $(SBD_FLOW)/synth/tie_low.v
 export VERILOG_INCLUDE_DIRS = $(addprefix $(SBD_ROOT)/,$(SBD_INCLUDES))
 ifneq ($(SEQ_ENTRIES),)
@@ -88,6 +88,29 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SBD_FLOW)/scripts/pin_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(SBD_FLOW)/scripts/global_place_post.tcl
 export SCAN_CHAINS = 12
+
+# Spare cells
+# Groups of one recipe on a lattice over the standard-cell area: columns at
+# most SBD_SPARE_PITCH um apart along the bank row and SBD_SPARE_CONTROL_PITCH
+# um in the control ends, SBD_SPARE_LEVELS heights, each group packed into
+# SBD_SPARE_GROUP_ROWS rows. A group whose SBD_SPARE_WINDOW um window is
+# over SBD_SPARE_HOT_DENSITY of cell area or SBD_SPARE_HOT_PINS pins per
+# um2 after global placement moves to a cooler window nearby, and so does
+# one in a window of SBD_SPARE_ROUTER_HOT (column,row from the core's lower
+# left corner). Those are the windows that kept more than 17 violations,
+# the top tenth, after two iterations of a trial route of A0's placement,
+# which the densities did not single out. Flop groups keep
+# SBD_SPARE_FLOP_CLEARANCE um from the ungated port registers of their clock.
+export SBD_SPARE_PITCH = 30
+export SBD_SPARE_CONTROL_PITCH = 20
+export SBD_SPARE_LEVELS = 3
+export SBD_SPARE_GROUP_ROWS = 4
+export SBD_SPARE_WINDOW = 10
+export SBD_SPARE_HOT_DENSITY = 0.55
+export SBD_SPARE_HOT_PINS = 13
+export SBD_SPARE_MACRO_KEEPOUT = $(MACRO_ROWS_HALO_X)
+export SBD_SPARE_FLOP_CLEARANCE = 8
+export SBD_SPARE_ROUTER_HOT = 4,1 4,3 4,4 4,5 4,6 4,7 5,6 10,7 11,1 12,1 13,1 14,1 17,1 22,7 22,8 23,7 23,8 26,5 30,1
 
 # Clock tree
 # The SDC is sourced again once the tree is built, so that the port budgets

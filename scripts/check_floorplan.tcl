@@ -372,6 +372,25 @@ if {!$stitched} {
   check {$mix_ok} "clock domains meet only through a lockup latch"
 }
 
+# Spare flops
+# They are plain flops, so the stitch and the chain walk above pass them
+# by, and each hangs on a clock port like the logic around it.
+set spare_flops 0
+set spare_ok 1
+foreach inst [$block getInsts] {
+  if {![string match spare_g*_flop* [$inst getName]]} continue
+  incr spare_flops
+  set master [[$inst getMaster] getName]
+  set root [clock_root [$inst findITerm CLK]]
+  if {[string match SDF* $master] || $root ni {clk axi_clk}} {
+    puts "      [$inst getName] is $master on '$root'"
+    set spare_ok 0
+  }
+}
+if {$spare_flops} {
+  check {$spare_ok} "spare flops are plain flops on clk or axi_clk, off the chains ($spare_flops)"
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failed"
   exit 1

@@ -9,6 +9,7 @@ import sys
 
 CHAINS = 12
 PATTERN_BITS = 256
+SPARE_PREFIX = "spare_g"
 
 
 # Liberty functions
@@ -460,19 +461,24 @@ def prepare(arguments):
     scan_flops = {name for name, (master, _) in netlist.instances.items()
                   if master in cells and cells[master]["ff"] and "SI" in cells[master]["pins"]}
     chained = {name for chain in chains for name in chain["stages"]}
+    # Spare flops are plain flops left off the chains on purpose
+    spare_flops = {name for name, (master, _) in netlist.instances.items()
+                   if master in cells and cells[master]["ff"] and name.startswith(SPARE_PREFIX)}
     longest = max([chain["length"] for chain in chains] + [len(scan_flops) // CHAINS + 1])
     result = {
         "netlist": arguments.netlist,
         "scan_flops": len(scan_flops),
         "unchained": sorted(scan_flops - chained)[:20],
         "unchained_count": len(scan_flops - chained),
+        "spare_flops": len(spare_flops),
+        "spare_flops_chained": sorted(spare_flops & chained),
         "cycles": longest + PATTERN_BITS,
         "chains": chains,
     }
     with open(arguments.out, "w") as handle:
         json.dump(result, handle, indent=1)
     print(f"scan_shift: traced {len(chained)} stages over {CHAINS} chains, "
-          f"{len(scan_flops)} scan flops, {result['cycles']} shift cycles")
+          f"{len(scan_flops)} scan flops, {len(spare_flops)} spare flops, {result['cycles']} shift cycles")
     return 0
 
 
@@ -537,6 +543,15 @@ def check(arguments):
         print(text)
         failures += bool(problems)
 
+    if "spare_flops" not in trace:
+        print("scan_shift: the trace does not count the spare flops")
+        failures += 1
+    elif trace["spare_flops_chained"]:
+        print(f"{len(trace['spare_flops_chained'])} spare flops are on a chain, e.g. "
+              + ", ".join(trace["spare_flops_chained"][:5]))
+        failures += 1
+    else:
+        print(f"{trace['spare_flops']} spare flops, none on a chain")
     if trace["unchained_count"]:
         print(f"{trace['unchained_count']} scan flops are on no chain, e.g. " + ", ".join(trace["unchained"][:5]))
         failures += 1

@@ -388,7 +388,20 @@ foreach object $touched {
 }
 filler_placement $::env(FILL_CELLS)
 check_placement
+
+# global_connect skips dont_touch cells, and the spare gates and the ID
+# tie cells stay dont_touch, so they are freed while it runs.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 

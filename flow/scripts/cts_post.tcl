@@ -17,6 +17,7 @@ proc sbd_step_report {step} {
 }
 sbd_step_report 0_builder
 
+
 # Clock arrival at a pin at each corner, midway between early and late, in
 # ps; empty where the clock does not reach
 proc sbd_arrivals {name clock} {
@@ -87,6 +88,102 @@ proc sbd_outside_macros {x y} {
   }
   return [lrange [lindex [lsort -integer -index 0 [lsort -real -index 1 $ranked]] 0] 2 3]
 }
+
+# Spare flops off port-register leaves
+# A spare flop on a leaf net that also clocks a port register loads that
+# leaf and moves the register against its port budget, which had 0.7 ps
+# to spare in release 1.1. The builder clusters sinks by place alone, so
+# such a flop moves to the nearest ungated leaf net of its clock that
+# clocks no port register.
+set data_ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] in {clk axi_clk rst_n axi_rst_n scan_en}} continue
+  lappend data_ports $port
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $data_ports -endpoints_only -flat] \
+    [get_fanin -to $data_ports -startpoints_only -flat]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && $iterm ne ""} {
+    dict set port_registers [[$iterm getInst] getName] 1
+  }
+}
+
+# Ungated leaf nets by clock port, with the places of their sinks and
+# whether they clock a port register
+proc sbd_free_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+set leaves {}
+foreach net [$::sbd_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set leaf 1
+  set ports 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [string match ICG* [[$inst getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    if {[dict exists $port_registers [$inst getName]]} { set ports 1 }
+    lappend sinks [lrange [$iterm getAvgXY] 1 2]
+  }
+  if {!$leaf} continue
+  set root [sbd_free_root $net]
+  if {$root eq ""} continue
+  lappend leaves [list $net $root $ports $sinks]
+}
+
+set spare_moves 0
+set spare_stuck {}
+foreach inst [$::sbd_block getInsts] {
+  if {![string match spare_g*_flop* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set root [sbd_free_root $net]
+  set on_port_leaf 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $port_registers [[$iterm getInst] getName]]} { set on_port_leaf 1 }
+  }
+  if {!$on_port_leaf} continue
+  lassign [sbd_centre [$inst getBBox]] fx fy
+  set best ""
+  foreach entry $leaves {
+    lassign $entry candidate candidate_root ports sinks
+    if {$ports || $candidate_root ne $root} continue
+    foreach sink $sinks {
+      set distance [sbd_distance $fx $fy {*}$sink]
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
+    }
+  }
+  if {$best eq ""} {
+    lappend spare_stuck [$inst getName]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 0]
+  incr spare_moves
+  puts [format "spare flop %s: leaf %s -> %s, whose nearest sink is %.1f um away" [$inst getName] [$net getName] \
+    [[lindex $best 0] getName] [lindex $best 1]]
+}
+if {[llength $spare_stuck]} {
+  utl::warn FLW 955 "No leaf without port registers for the spare flops [join $spare_stuck {, }]."
+}
+puts "spare flops: $spare_moves moved off leaves that clock port registers"
+estimate_parasitics -placement
 
 # Wide leaves
 # A gated clock with few registers spread along the strip gets leaf nets of
@@ -391,6 +488,29 @@ for {set round 0} {$round < 6 && $gap >= 12} {incr round} {
   estimate_parasitics -placement
   set gap [expr {$clk_mean - [mean_clock_arrival axi_clk slow]}]
   puts [format "axi_clk root: %d stages, clk arrives %.1f ps after axi_clk (%.1f before)" $stages $gap $start]
+}
+
+# One stage too many
+# The first stage is measured on its own and reads faster than the stages
+# after it, so the second round can add one stage too many. With the spare
+# cells in (14.8 ps for the first stage, 24 ps for each later one) the
+# chain ended 35 ps past its target. The stage nearest the port comes off
+# again while that brings the mean nearer its target.
+while {$stages > 1 && $gap < -0.5 * ($start - $gap) / $stages} {
+  set inst [$::sbd_block findInst sbd_axi_clk_delay_[expr {$stages - 1}]]
+  set output [[$inst findITerm Y] getNet]
+  [$inst findITerm A] disconnect
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr stages -1
+  estimate_parasitics -placement
+  set gap [expr {$clk_mean - [mean_clock_arrival axi_clk slow]}]
+  puts [format "axi_clk root: %d stages after taking one off, clk arrives %.1f ps after axi_clk" $stages $gap]
 }
 sbd_step_report 5_axi_clk
 

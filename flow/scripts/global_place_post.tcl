@@ -31,3 +31,6 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 utl::info FLW 917 "$moved port buffers moved to their pins."
+
+# Spare cells and the ID tie pairs
+source $::env(SBD_FLOW)/scripts/spare_cells.tcl
