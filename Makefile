@@ -163,7 +163,8 @@ power-sources:
 	openroad -no_splash -exit scripts/power_sources.tcl
 
 # Sign-off of A0 on its ECO database, the B0 ECO on that database and its
-# parasitics, sign-off of B0, and the own checks. Every part runs, and the
+# parasitics, sign-off of B0, B1's synthesis, the B1 ECO on B0's database
+# and its sign-off, and the own checks. Every part runs, and the
 # target fails at the end if any failed. B0's start is passed to its
 # configuration, so that it is the database that make b0 started from.
 signoff-a0:
@@ -177,5 +178,8 @@ signoff: eco
 	$(MAKE) signoff-a0 || status=1; \
 	$(MAKE) b0 || status=1; \
 	$(MAKE) signoff-b0 || status=1; \
+	$(MAKE) b1-synth || status=1; \
+	$(MAKE) b1 || status=1; \
+	$(MAKE) signoff-b1 || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -345,3 +345,193 @@ fault and the three minor ones in rows A1-a to A1-c.
        copy without the hold
      - covered by ``make retire-check``; sign-off's bench may not reach
        inside the design, so its mutant runs do not carry the check
+
+Release 1.1 plan: clock tree rebuilt, no clock edits after routing
+------------------------------------------------------------------
+
+The plan for release 1.1 was read against the requirements, the B0
+conditions, the specification's Clocking and ECO sections, the tree hook,
+both ECO scripts and the sign-off rules for frozen designs and port skew.
+Nothing was run for that reading. It showed five serious faults, each fixed
+in the plan before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - A stop at the tree stage on a 35 ps port-register bound judges an
+       estimate. A tree at 36 ps on placement parasitics would end the run
+       with nothing routed, and one at 34 ps can still exceed 50 ps at
+       sign-off.
+     - Serious
+     - The tree stage stops only on a macro clocked after its write
+       registers. The port-register bound is judged at global route and
+       at sign-off, and a tree that misses it is still routed.
+     - run record *Release 1.1* (port skew 39.3, 32.4 and 27.7 ps at SS,
+       TT and FF)
+     - covered
+   * - C2
+     - A0's ECO stage locks only unresized cells, so a setup repair that
+       upsizes a launching flop moves it and fails the frozen clock-tree
+       check.
+     - Serious
+     - Clock nets and tree buffers are dont_touch and sequential cells
+       dont_use in A0's ECO stage, as in B0's.
+     - A0's frozen check in every sign-off since release 1.1
+     - covered
+   * - C3
+     - A rule of no sink a stage deeper than its neighbours would remove
+       the far-load repeaters (66 and 72 ps of clock slew at TT without
+       them) and the SRAM drivers' lead.
+     - Serious
+     - Balance is judged in delay at each corner. SRAM drivers keep their
+       lead and are judged by the macro table of the clock report.
+     - the tree stage's clock report, run record *Clock tree balanced at
+       the tree stage*
+     - covered
+   * - C4
+     - Keeping ``placement`` in B0's frozen check fails on the first
+       resized or removed cell.
+     - Serious
+     - B0 keeps ``placement`` only while its repairs add buffers alone.
+     - B0's frozen check (6 of 6 in release 1.1)
+     - covered
+   * - C5
+     - A release that goes on with a missed margin contradicts
+       ``--release``, and margins written into sign-off would turn a
+       signed-off 1.0 into an open 1.1.
+     - Serious
+     - Margins are read from sign-off's figures and never written into
+       it. A release needs SIGNOFF PASS, ``--release`` and no margin worse
+       than the last release.
+     - run record *Release 1.1*
+     - covered
+
+Release 1.2 plan: spare cells, metal-programmable ID and revision B1
+--------------------------------------------------------------------
+
+The plan for release 1.2 was read against the requirements, the register
+block's RTL, the interface's Registers and Resets sections, the SDC's
+uncertainty terms, B0's ECO script, the sign-off tool's frozen, equivalence
+and ECO notes, and release 1.1's figures. Nothing was run for that reading.
+It showed five serious faults and six minor ones, each fixed in the plan
+before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - A patch copied from B1's synthesis as the changed registers' cones
+       takes 200 to 250 spares for two 32-bit saturating counters, and
+       cones of the D inputs alone miss the counters' clock-gate enables,
+       so a clear would act only in a cycle with an error event.
+     - Serious
+     - The patch is the smallest difference against B0's netlist, written
+       by hand: one reset-or-clear net per counter at its reset inputs and
+       its gate's enable, the decode and its register, one response term
+       and the ID re-tie. B1's synthesis is only equivalence's reference.
+     - B1's bench run ``clear`` (a clear with no error event; a copy without the gate term fails it); B1's equiv and rtl checks
+     - bench covered; equiv open until B1 signs off
+   * - D2
+     - B1's hold was stated as 10 ps, but the SDC adds 10 ps of port skew
+       between ``axi_clk`` and ``clk``, so the clear's crossing is held to
+       20 ps, and metal cannot add a hold buffer. A 33-load clear net on a
+       small spare would also fail 100 ps of slew.
+     - Serious
+     - B1's target is B0's SDC figures. Groups carry delay cells and
+       buffers of x4 and x6, and the mapping is tried on the new A0 before
+       the base is accepted.
+     - the trial ECO on A0 (run record *B1 metal-only ECO*: hold +77.6 ps at FF on the clear's crossing with 20 ps of uncertainty) and B1's sign-off
+     - partial
+   * - D3
+     - The ECO router redraws neighbours and clock wires (release 1.1's
+       ECO stage redrew one clock leaf), the frozen clock-tree check holds
+       cells and sinks but not wires, and a layer list chosen after the run
+       passes by construction.
+     - Serious
+     - The allowed layers are chosen from the mapping before the run and
+       the rest held in ``[frozen] layers``. The stage fails on a redrawn
+       clock net and lists every other redrawn net.
+     - B1's frozen check (16 of 16 on the trial) and the stage's own wire comparison
+     - partial
+   * - D4
+     - Clocked spare flops spread over the strip could join the split
+       leaves of the worst port registers, which sit 0.7 ps inside the
+       40 ps aim.
+     - Serious
+     - Spare flops are few, in control-logic groups only, away from the pin
+       bands and from the leaves of port registers.
+     - the tree stage's move of spare flops off port-register leaves; the new A0's port skew at sign-off (42.8 ps at SS, from a late branch that carries no spare flop)
+     - open
+   * - D5
+     - Spares sized for B1 would only prove that a fix known in advance
+       fits spares placed for it.
+     - Serious
+     - One general recipe on a regular pitch, not sized for B1. B1 draws
+       from the groups in reach, and its run record names the group of each
+       spare used. A plan that cannot carry B1 is revised as a whole.
+     - B1's mapping table in run record *B1 metal-only ECO*
+     - covered
+   * - D-a
+     - ``runs/signoff.csv`` has no B1 row, and A0's figures move with the
+       spares.
+     - Minor
+     - A ``--record`` run of each configuration lands before the release
+       run.
+     - ``runs/signoff.csv``
+     - planned
+   * - D-b
+     - B1's bench could exceed the bench's limits or leave the error events
+       undefined at the ports.
+     - Minor
+     - B1's bench keeps to twelve runs and 40 seconds, and the specification
+       defines the events at the ports (a bad beat's ``pred`` handshake, an
+       invalid record's ``mi`` handshake).
+     - B1's bench (12 runs, 3.2 s of simulation)
+     - covered
+   * - D-c
+     - The interface had no row for a read and a clear of one counter in one
+       cycle, or for an AXI reset after a clear's handshake.
+     - Minor
+     - Both rows are in the interface's Shared addresses and resources
+       section, and the bench runs both cases.
+     - B1's bench run ``clear``
+     - covered
+   * - D-d
+     - A spare check that compares only names and types passes a moved
+       spare, and the floorplan's tie repair replaces the ID tie cells with
+       one per load and deletes the unloaded ones.
+     - Minor
+     - The spare check compares places as well. The ID tie cells are held
+       dont_touch from the floorplan on, so each keeps its one load.
+     - the spare check after every stage; the floorplan hook's count of ID
+       tie cells
+     - covered
+   * - D-e
+     - The scan text and the own scan checks did not allow flops outside
+       the chains.
+     - Minor
+     - The specification's Test section and the scan checks name the spare
+       flops as the only non-scan flops besides the reset synchronisers.
+     - ``make scan-shift``
+     - covered
+   * - D-f
+     - An ID that also told A0 from B0 would need a metal change in B0.
+     - Minor
+     - The ID tells only B1 apart, since A0 and B0 share one RTL.
+     - the bench's ID check on each revision
+     - covered

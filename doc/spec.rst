@@ -665,9 +665,13 @@ insertion.
 
 Every flop is on a chain except the four flops of the two reset
 synchronisers that are set asynchronously by the raw reset (the first and the
-ready stage of each ``reset_sync``). The kit has no scan flop with an
-asynchronous set or reset, so these stay plain flops. The third stage of each
-synchroniser is a scan flop. No chain ends on a synchroniser's first stage.
+ready stage of each ``reset_sync``) and the 12 spare flops. The kit has no
+scan flop with an asynchronous set or reset, so the synchroniser flops stay
+plain flops. The spare flops are plain flops on purpose (section *Spare
+cells*), so the stitch, which takes only scan flops, leaves them out. The
+third stage of each synchroniser is a scan flop. No chain ends on a
+synchroniser's first stage. The scan shift simulation and the floorplan
+check count the spare flops and fail if one is on a chain.
 
 The chains are first stitched before the clock tree exists, so consecutive
 flops of a chain often hang on different branches of the tree, and those
@@ -892,6 +896,173 @@ The drop is analysed with all macros active at their stated power, which is
 2 mW), with the cells' power taken from the sustained workload's activity.
 The 3% is the block's share, measured from those feed points. The macros have
 a typical view only, so the drop at the macros is an estimate.
+
+Spare cells
+-----------
+
+A0's base layers carry spare cells from placement on, so that a fix found
+after the base masks are made can be done in metal. We do not know that
+fix, so the spares are one general plan and are not sized for any known
+change: groups of one recipe spread on a regular pitch over the whole
+standard-cell area, denser in the control logic, about 1% of the placed
+cells in all. A metal-only revision draws on the groups within reach of
+the logic that it changes.
+
+Recipe
+~~~~~~
+
+Every group has the cells below, all LVT. One tie cell ties every input of
+the group low, and every output is left open. A group can therefore make a
+small cone and its timing on its own: inverting and non-inverting gates of
+two to four inputs, a 2:1 mux (``AO22x1`` with one inverter on the select,
+since the kit has no mux cell), buffers of x4 and x6 for a wide net, and two
+delay cells for hold.
+
+==================== ===== ===============================================
+Cell                 Count Use
+==================== ===== ===============================================
+``TIELOx1``          1     ties every input of the group
+``INVx2``            2     inversion, mux select
+``NAND2x1``          1
+``NOR2x1``           1
+``AND2x2``           1
+``OR2x2``            1
+``NAND3x1``          1
+``NOR3x1``           1
+``NAND4xp75``        1
+``NOR4xp75``         1
+``AOI21x1``          1
+``OAI21x1``          1
+``AO22x1``           1     mux, with one ``INVx2`` on the select
+``XOR2x1``           1
+``BUFx4``            1     a wide net
+``BUFx6f``           1     a wide net
+``HB1xp67``          1     hold delay
+``HB3xp67``          1     hold delay
+``DFFHQNx1``         2     control-logic groups at mid-height only
+==================== ===== ===============================================
+
+A group is 19 cells and 2.17 um2, and 21 cells and 2.76 um2 with its two
+flops. Its cells are named ``spare_gNN_ROLE`` (for example
+``spare_g07_nand2``, ``spare_g02_flop0``), so scripts find them by query.
+
+Places and count
+~~~~~~~~~~~~~~~~
+
+The groups stand on a lattice. The core is cut across into three heights at
+1/6, 1/2 and 5/6 of the core height (15.9, 45.0 and 74.0 um). Along the
+strip, the two control ends get columns at most 20 um apart and the bank
+row at most 30 um apart. The west end (AXI registers, crossings, status and
+reset synchronisers) has three columns and the east end between the bank
+row and the record macros (queue, walker, cutter, sequencer, packer) has
+four. Along the bank row there are six columns, each with a group in the
+north band (return path) and one in the south band (drain), since the
+middle height lies on the banks. A lattice point on a macro or its 2 um
+halo is dropped (the bank row's middle points and one on the fragment
+queue), and the strip beside the record macros takes no cells.
+
+=========================== ======= ======= ====== =============
+Region                      Columns Heights Groups Spare flops
+=========================== ======= ======= ====== =============
+West end, control           3       3       9      2 on ``axi_clk``, 4 on ``clk``
+Bank row, datapath          6       2       12     none
+East end, control           4       3       11     6 on ``clk``
+Whole strip                                 32     12
+=========================== ======= ======= ====== =============
+
+This gives 32 groups, 620 cells (12 of them flops) and 73.0 um2. A0 places
+60,428 cells with the spares, so they are 1.03% of the placed cells and
+0.85% of the cell area (8,592 um2). Every row site outside the record macros' strip is
+at most 31.8 um from the centre of a group, measured along x plus y. The
+farthest such site is on the north edge of the core above the bank row,
+between two columns. Each group is packed into four rows, about 3.5 um wide, so a
+cone taken from one group stays within a few microns.
+
+Example: B1 needs a 10-input decode, one ``axi_clk`` flop, two reset-or-clear
+nets of 33 loads each, one AND term and hold delay on the ``axi_clk`` to
+``clk`` path. The nine west groups lie within 60 um of the register block
+and hold 9 of each gate, 18 wide buffers, 18 delay cells and the two
+``axi_clk`` flops, so B1 draws on a small part of what is within reach.
+
+Hot spots
+~~~~~~~~~
+
+A group must not add pins where the router already has trouble. The
+lattice is judged against the global placement in windows of 10 um. A
+window is hot when its cell area is over 55% of its free area, when it has
+more than 13 signal pins per um2, or when it is one of the windows listed
+in the flow's settings (``SBD_SPARE_ROUTER_HOT``). Those are the 19
+windows, of 239 on the 10 um grid from the core's lower left corner, that
+kept more than 17 violations (the top tenth) after the first two
+iterations of a trial route of A0's placement. Global placement spreads
+cells evenly (median 0.475 and 99th percentile 0.523 of cell area, median
+11.8 and 99th percentile 13.7 pins per um2), and the router's violations
+followed neither density closely (correlation 0.5 with either), so the
+trial route is the map that counts. Most of the listed windows lie in the
+column west of the first bank pair, where bank 0's pins meet the AXI and
+crossing logic, and in the south band along the bank row, which carries
+the drain bus. A group
+on a hot window, or within 2.5 um of a listed one, moves to the nearest
+point that is not hot, at most a third of its column pitch away. In A0 seven
+groups moved 3.7 to 8 um for this reason. The run record *Spare cells in
+A0* gives the trial route on the final placement.
+
+Flops
+~~~~~
+
+Spare flops are plain flops (``DFFHQNx1``, D tied low, QN open) in the
+control-logic groups at mid-height only, so they stay away from the north
+and south pin bands. Each group's pair is clocked from the port of the
+logic around it (the clock behind most of its 16 nearest scan flops), and
+the group nearest the centre of the ``axi_clk`` flops takes ``axi_clk``.
+The flops are not dont_touch, so the tree builder clocks them like any
+other register.
+
+A spare flop must not share a leaf net with a port register, because its
+load moves that register against the port budget, whose margin is small.
+A flop group therefore keeps 8 um from every ungated port register of its
+clock at placement (in A0 three flop groups moved 1 to 6.7 um for this). The tree builder clusters sinks over a wider area than
+that, so the tree stage, right after the builder, moves every spare flop
+that still lands on a leaf with a port register to the ungated leaf net of
+its clock whose nearest sink is closest, and the later leaf steps place
+that leaf's driver with the spare among its sinks. In A0 six flops moved
+this way, the two ``axi_clk`` flops to a leaf whose nearest sink is about
+10 um away and four ``clk`` flops to leaves whose nearest sink is 21 to
+32 um away.
+
+Protection
+~~~~~~~~~~
+
+Every spare cell is placed and fixed (FIRM) by the global-placement hook,
+on a legal site clear of taps, macros with their halos and blockages, so
+detailed placement, the tree stage, the repairs and the ECO legaliser never
+move one. The gates and tie cells are dont_touch, so no repair resizes or
+removes them. The tie nets are left free, because a metal-only change must
+connect pins to them and OpenDB refuses a connection to a dont_touch net.
+The flops are free, but no step changes them: on a trial placement the
+resizer's design repair, the tree builder and the tree stage's timing repair
+left every unloaded spare flop in place, unresized, so nothing is added
+after the tree is built. The ECO stages keep every sequential cell
+dont_use, which holds the flops' size there too.
+
+The unloaded ID tie cell of each revision bit is moved beside its loaded
+partner in the same row, and both are fixed, so that a revision finds each
+pair where the placement stage left it.
+
+The ID tie cells are dont_touch from the floorplan on, before the grid
+joins any cell, and ``global_connect`` skips dont_touch cells. The spare
+hook therefore frees the tie cells and the spare gates for its own
+``global_connect`` and sets dont_touch again afterwards, and A0's ECO stage
+does the same for every dont_touch cell before its last ``global_connect``.
+
+``make check-spares`` compares, for every spare cell and the 16 ID tie
+cells, the name, master, place, orientation and placement status in each
+database from ``3_place.odb`` to the final one, of the base flow, the ECO
+stage, B0 and B1, with ``3_place.odb``. It fails on any change, on a missing
+or added spare, when the placement stage's database is missing or no later
+one is found, and when an ID pair has other than one load between its two
+cells. It is one of the own checks that ``make signoff`` runs
+(``spare_cells`` in ``signoff/pending``).
 
 Revisions
 =========

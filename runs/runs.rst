@@ -92,4 +92,11 @@ ECO stage, two rounds        98acd88  ECO to GDS        +56.8    0     +4.2     
 ``signoff run --release``    9224fcb  full sign-off     +44.3    n/a   +9.2     n/a      0     n/a       *Release 1.1*
 ``make handoff``             9224fcb  hand-off views    +44.0    0     +9.2     n/a      n/a   n/a       *Release 1.1*
 ``.ci/run``, clean clone     565838d  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *Release 1.1*
+scratch spares, ``make cts`` see rec. clock tree        +51.5    n/a   +5.0     n/a      n/a   n/a       *Spare cells in A0*
+trial route, first spares    e441ae8  route, 2 passes   n/a      n/a   n/a      0        1,633 n/a       *Spare cells in A0*
+trial route, final spares    e441ae8  route, 2 passes   n/a      n/a   n/a      0        1,601 n/a       *Spare cells in A0*
+``make eco``, spares         e441ae8  global route      +50.4    n/a   +5.0     0        n/a   n/a       *Spare cells in A0*
+``make eco``, spares         e441ae8  ECO to GDS        -4.4     n/a   +5.0     n/a      0     17,380    *Spare cells in A0*
+``make signoff-a0``, spares  e441ae8  full sign-off     +64.3    n/a   +10.0    n/a      0     17,380    *Spare cells in A0*
+``make b0``, spares          e441ae8  B0 ECO (stopped)  -25.0    n/a   +5.0     n/a      0     n/a       *Spare cells in A0*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -127,6 +127,51 @@ hand-off views, whose constraints fix the reference register once for both
 corners, the path has +44.0 ps in both. Port skew at SS meets its aim with
 0.7 ps to spare.
 
+## After release 1.1: spares, revision ID and B1 (not released)
+
+Release 1.1 is still the release. Main's head adds the provision for a late
+fix and a third revision, and none of it is signed off yet:
+
+- A0's base layers carry 620 spare cells in 32 groups of one recipe
+  (73.0 um2, 1.03% of the placed cells, 12 of them flops), placed fixed
+  after global placement on a lattice that is denser at the control ends
+  (specification, *Spare cells*). `make check-spares` compares every spare
+  and ID tie cell with the placement stage after each stage.
+- ID's revision byte comes from one tie cell a bit, with a tie cell of the
+  other value beside each, so a revision can set its ID in metal. A0 and
+  B0 read 0x5342_4401.
+- B1 is a metal-only revision of B0 from spares alone: a write to
+  BAD_TAGS or RECORD_ERRORS clears that counter and answers OKAY, and ID
+  reads 0x5342_4402 (specification, *Registers* and *Revisions*). Its RTL
+  and bench changes are patches in `eco/`, and `make b1` maps the patch by
+  hand onto named spares and routes it with every other net held.
+
+A0 and B0 were built again in a work folder (run record *Spare cells in
+A0*), and B1 was made on that B0 (run record *B1 metal-only ECO*):
+
+| Figure | Aim | 1.1 | A0 now | B0 now | B1 |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS / PASS | FAIL, `record` only | FAIL, `record` only | see *B1 metal-only ECO* |
+| Setup at SS | +20 (A0), +15 ps | +44.3 / +47.1 | +64.3 | +63.8 | +61.5 on the stage's own extraction |
+| Hold at FF | at least 0 | +9.2 / +5.1 | +10.0 | +5.0 | +4.7 on the stage's own extraction |
+| Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | **42.8** / 33.0 / 27.0 | A0's tree | B0's tree |
+| Placed cells | reported | 59,032 / 59,035 | 60,428 | 60,436 | 60,436, none added, removed, moved or resized |
+| Hold buffers | reported | 2,270 / +1 | 2,690 | +3 | none |
+| Clock-tree buffers | reported | 1,605 | 1,647 | A0's | B0's |
+| Die | 1.1's outline | 359.316 x 89.91 um | 359.478 x 89.91 um | A0's | B0's |
+
+The record check fails in A0 and B0 only because `runs/signoff.csv`
+still holds release 1.1's figures. Two of 1.1's aims are missed: port skew
+at SS by 2.8 ps (the whole `u_pred_write.port_gate` branch is 33 ps later
+than in 1.1, and no spare flop is on it), and the outline, which is three
+sites wider because the floorplan hook sizes the core from the cell area
+and the new RTL synthesises to 196 more cells. `make b0` stopped on its
+own check at -25.0 ps on the path from `scan_en` to a clock gate's test
+enable, which only the flow's constraints time, and B0's figures come from
+its written database, finished by hand. B1's function passes its bench (12
+of 12 runs), mutants (28 of 30, 18 of 20) and coverage on the patched copy,
+and CI runs them.
+
 ## Release 1.0
 
 Release 1.0 is commit 163e4cb, tagged `1.0`; the tag is unchanged and
@@ -140,6 +185,22 @@ the two releases signed off A0 but failed B0 on data slew (run record
 
 ## What is open
 
+- Release 1.2 is not made. Main's head builds A0 with spares, B0 and B1,
+  but A0's port skew at SS (42.8 ps) misses the 40 ps aim, the outline is
+  not 1.1's, `make b0` stops on its own setup check on the `scan_en` path,
+  `runs/signoff.csv` has not been written again for the new figures or for
+  B1, and no `make signoff` has run from a clean checkout. The causes of
+  the late `u_pred_write.port_gate` branch and of the 420 more hold buffers
+  are not found (run record *Spare cells in A0*).
+- The base databases of the last A0 build still have the ID tie cells'
+  supply pins loose (the ECO stage joins them). The fixed spare hook was
+  tried on a scratch placement only.
+- B1's clear of a saturated counter is checked on the RTL only
+  (`make b1-saturation`), since a counter cannot be brought to saturation
+  from the ports in a bench run. B1's clear timing is specified and checked
+  on an idle block only.
+- The pin orders of the new A0 and B0 were not compared with 1.1's, and
+  the hand-off views were not written for them or for B1.
 - Port skew at SS is 39.3 ps against the release's aim of 40 ps, so the
   next change to the tree has little room there. The latest port registers
   are the three on split leaves (the worst is
@@ -208,7 +269,7 @@ the models only, rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: `make function`, the retire-order check, `make fourstate`, then the flow through placement with its checks (`flow-ci`), then `make early` |
+| `make ci` | the test command of CI: `make function`, the retire-order check, `make fourstate`, then the flow through placement with its checks (`flow-ci`) and `make early`, with B1's function checks (`b1-checks`) beside them (1,244 s in a clean clone of 80e2687 with HOME unset) |
 | `make function` | `signoff run signoff/sbd.toml --only lock,design,bench,mutants,coverage` |
 | `make bench`, `make coverage` | the testbench's eleven runs, or their coverage, only |
 | `make retire-check` | the bench runs with the bank writer's retire-order assertion bound in (Verilator) |
@@ -216,7 +277,11 @@ the models only, rumur.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage, in `build/flow` |
 | `make eco` | A0's ECO stage on the routed database (data slew, hold, and setup to 25 ps, with every clock cell and net frozen), into the flow variant `eco`, which A0's sign-off reads; the round runs again, at most four times, when the router stops on a pin without access; `ECO_NULL=1` makes the null round |
 | `make b0` | the B0 ECO on A0's signed-off database and A0's sign-off parasitics, into the flow variant `b0` |
-| `make signoff` | A0's flow and ECO to GDS, `signoff run` on A0, the B0 ECO, `signoff run` on B0 and the own checks (121 minutes with `FLOW_THREADS=12` and `SIGNOFF_THREADS=8` in release 1.1's run) |
+| `make b1-sources`, `make b1-function`, `make b1-saturation` | B1's patched copy of `rtl/` and `tb/` in `build/b1`, its bench, mutants and coverage, and the clear of a saturated counter on its RTL |
+| `make b1-synth` | B1's synthesis, the reference for its equivalence check |
+| `make b1`, `make signoff-b1` | the B1 metal-only ECO on B0's database into the flow variant `b1`, and its sign-off; `make b1-plan` prints the mapping and layer plan only, `make b1-trial` runs the patch on A0's database |
+| `make check-spares`, `make spare-picture` | the spare and ID tie cells of every stage's database against the placement stage's; a layout picture with the groups marked |
+| `make signoff` | A0's flow and ECO to GDS, `signoff run` on A0, the B0 ECO, `signoff run` on B0, B1's synthesis, the B1 ECO, `signoff run` on B1 and the own checks (release 1.1's A0 and B0 took 121 minutes with `FLOW_THREADS=12` and `SIGNOFF_THREADS=8`) |
 | `make own-checks` | scan shift through every chain, SLVT share, hold-buffer area, starting utilization and the four-state simulation, with their misses merged into `signoff/pending` |
 | `make handoff` | the hand-off views of both revisions (above) |
 | `make pin-order` | the neighbours' pin orders in `doc/` from A0's database, and B0's compared with them |
