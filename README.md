@@ -146,6 +146,12 @@ fix and a third revision, and none of it is signed off yet:
   and bench changes are patches in `eco/`, and `make b1` maps the patch by
   hand onto named spares and routes it with every other net held.
 
+![A0 with its spare groups, west on the left](doc/spare_map.png)
+
+The picture is the work-folder A0 below, drawn by `make spare-picture`:
+each red box is a spare group with its number, and the lattice is denser
+at the two control ends than along the bank row.
+
 A0 and B0 were built again in a work folder (run record *Spare cells in
 A0*), and B1 was made on that B0 (run record *B1 metal-only ECO*):
 
