@@ -102,4 +102,5 @@ trial route, final spares    e441ae8  route, 2 passes   n/a      n/a   n/a      
 ``make b1-trial`` on A0      80e2687  B1 ECO            +61.5    n/a   +4.5     n/a      0     n/a       *B1 metal-only ECO*
 ``make b1`` on B0            80e2687  B1 ECO            +61.5    n/a   +4.7     n/a      0     n/a       *B1 metal-only ECO*
 ``make signoff-b1``          80e2687  full sign-off     +64.6    n/a   +5.0     n/a      13    n/a       *B1 metal-only ECO*
+``make signoff-b1``, rerouted see rec. full sign-off     +64.0    n/a   +5.0     n/a      0     n/a       *B1 metal-only ECO*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

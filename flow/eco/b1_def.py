@@ -2,7 +2,8 @@
 """DEF wiring for the B1 route: the held DEF and the splice back.
 
 usage: b1_def.py hold PATCHED.def NETS.txt WIDTHS OUT.def
-       b1_def.py splice ROUTED.def NETS.txt OUT.tcl
+       b1_def.py merge PATCHED.def ROUTED.def NETS.txt OUT.def
+       b1_def.py splice ROUTED.def NETS.txt OUT.tcl PATCHED.def
 WIDTHS gives each routing layer's default width in DEF units (M1=18,...).
 """
 
@@ -213,10 +214,47 @@ def special_wires(name, layer, width, items, wires, rects):
                           previous[1] + item[3], previous[2] + item[4]))
 
 
+def net_routing(lines):
+    start, end = section(lines, "NETS")
+    result = {}
+    for statement in statements(lines[start + 1:end]):
+        name, connections, attributes, routing = split_net(statement)
+        result[name] = routing
+    return result
+
+
+# The patched DEF with the listed nets' statements taken from the routed
+# DEF, so that every net is regular wiring again for the router's check
+def merge(patched, routed, nets_file, out):
+    wanted = set(read_lines(nets_file)) - {""}
+    lines = read_lines(routed)
+    start, end = section(lines, "NETS")
+    new = {}
+    for statement in statements(lines[start + 1:end]):
+        name = statement.split()[1]
+        if name in wanted:
+            new[name] = statement
+    missing = wanted - set(new)
+    if missing:
+        sys.exit("b1_def: nets not in the routed DEF: %s" % " ".join(sorted(missing)))
+    lines = read_lines(patched)
+    start, end = section(lines, "NETS")
+    kept = []
+    for statement in statements(lines[start + 1:end]):
+        name = statement.split()[1]
+        kept.append(new.get(name, statement))
+    with open(out, "w") as handle:
+        handle.write("\n".join(lines[:start]) + "\n")
+        handle.write("NETS %d ;\n" % len(kept))
+        handle.write("\n".join(kept) + "\n")
+        handle.write("\n".join(lines[end:]))
+
+
 # The listed nets' wiring as calls of sbd_b1_path, which the ECO script
 # sources to rebuild the wires in its own database
-def splice(routed, nets_file, out):
+def splice(routed, nets_file, out, patched):
     wanted = set(read_lines(nets_file)) - {""}
+    before = net_routing(read_lines(patched))
     lines = read_lines(routed)
     net_start, net_end = section(lines, "NETS")
     found = set()
@@ -227,6 +265,11 @@ def splice(routed, nets_file, out):
             if name not in wanted:
                 continue
             found.add(name)
+            old = sorted(repr(path) for block in before.get(name, []) for path in paths(block))
+            new = sorted(repr(path) for block in routing for path in paths(block))
+            if routing and old == new:
+                handle.write("sbd_b1_same {%s}\n" % name)
+                continue
             handle.write("sbd_b1_begin {%s}\n" % name)
             for block in routing:
                 for layer, taper, items in paths(block):
@@ -250,7 +293,9 @@ def splice(routed, nets_file, out):
 if __name__ == "__main__":
     if len(sys.argv) == 6 and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
-    elif len(sys.argv) == 5 and sys.argv[1] == "splice":
+    elif len(sys.argv) == 6 and sys.argv[1] == "merge":
+        merge(*sys.argv[2:])
+    elif len(sys.argv) == 6 and sys.argv[1] == "splice":
         splice(*sys.argv[2:])
     else:
         sys.exit(__doc__)

@@ -625,47 +625,94 @@ set ::env(B1_ROUTED_DEF) $routed_def
 set ::env(B1_TOP_LAYER) $top_layer
 set ::env(B1_VIOLATIONS) $violations_file
 
-# A held net that the router leaves in a violation with a patch net is let
-# go in the next try. It keeps its wires as a routed net, so the router
-# redraws it only where it must, and it is listed with the nets outside the
-# patch. A clock net is never let go.
+# The router does not check corner spacing against special wiring, so its
+# own check then runs on the whole wiring, every net regular, over the area
+# of the patch nets and the nets let go, and 2 um around it. A held net
+# that is left in a violation with a patch net, by the route or by the
+# check, is let go in the next try. It keeps its wires as a routed net, the
+# router redraws it only where it must, and it is listed with the nets
+# outside the patch when it changes. A clock net is never let go.
 set released {}
+set merged_def $::env(OBJECTS_DIR)/b1_merged.def
+set check_report $::env(REPORTS_DIR)/b1_check_drc.rpt
+proc check_box {} {
+  set xs {}
+  set ys {}
+  foreach net [concat [dict values $::route_nets] [dict values $::released]] {
+    foreach iterm [$net getITerms] {
+      lassign [center [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set margin [expr {2 * $::dbu}]
+  return [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+set ::env(B1_MERGED_DEF) $merged_def
+set ::env(B1_CHECK_REPORT) $check_report
+# Held nets that share a violation with a patch net or a net let go
+proc violation_nets {path} {
+  set result {}
+  set channel [open $path]
+  foreach block [lrange [split [string map [list "violation type:" \x01] [read $channel]] \x01] 1 end] {
+    set ours 0
+    set held {}
+    foreach {all name} [regexp -all -inline {net:(\S+)} $block] {
+      if {[dict exists $::route_nets $name] || [dict exists $::released $name]} {
+        set ours 1
+      } else {
+        lappend held $name
+      }
+    }
+    if {$ours} {
+      foreach name $held { dict set result $name 1 }
+    }
+  }
+  close $channel
+  return $result
+}
 set route_start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   set channel [open $nets_file w]
   puts $channel [join [concat [dict keys $route_nets] [dict keys $released]] \n]
   close $channel
-  file delete $routed_def
+  file delete $routed_def $check_report
   exec python3 $eco_dir/b1_def.py hold $patched_def $nets_file [join $widths ,] $held_def >@ stdout 2>@ stderr
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
     $eco_dir/b1_route.tcl >@ stdout 2>@ stderr
   set violations [string trim [exec cat $violations_file]]
-  if {$violations == 0} break
-  set blocking {}
-  set channel [open $::env(REPORTS_DIR)/b1_route_drc.rpt]
-  foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-    if {[dict exists $route_nets $name] || [dict exists $released $name]} continue
-    dict set blocking $name 1
+  if {$violations > 0} {
+    set letting [violation_nets $::env(REPORTS_DIR)/b1_route_drc.rpt]
+  } else {
+    exec python3 $eco_dir/b1_def.py merge $patched_def $routed_def $nets_file $merged_def >@ stdout 2>@ stderr
+    set ::env(B1_CHECK_BOX) [check_box]
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+      $eco_dir/b1_check.tcl >@ stdout 2>@ stderr
+    set letting [violation_nets $check_report]
+    set violations [dict size $letting]
   }
-  close $channel
-  say [format "B1: route %d left %d violations with %d held nets: %s" \
-    $attempt $violations [dict size $blocking] [join [dict keys $blocking] {, }]]
-  if {$attempt == 3 || [dict size $blocking] == 0} {
+  set new {}
+  foreach name [dict keys $letting] {
+    if {[dict exists $route_nets $name] || [dict exists $released $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "B1: the route names $name, which is not a net" }
+    if {[$net getSigType] eq "CLOCK"} { error "B1: clock net $name stands in a violation with the patch" }
+    dict set new $name $net
+  }
+  say [format "B1: route %d: %d violations at the patch, %d held nets in them" \
+    $attempt $violations [dict size $new]]
+  if {$violations == 0} break
+  if {[dict size $new] == 0 || $attempt == 6} {
     error "B1: the patch route left $violations violations"
   }
-  foreach name [dict keys $blocking] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "B1: the route report names $name, which is not a net" }
-    if {[$net getSigType] eq "CLOCK"} { error "B1: clock net $name blocks the patch route" }
+  dict for {name net} $new {
+    dict set shapes_before $name [wire_shapes $net]
     dict set released $name $net
   }
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
-exec python3 $eco_dir/b1_def.py splice $routed_def $nets_file $splice >@ stdout 2>@ stderr
-dict for {name net} $released {
-  dict set shapes_before $name [wire_shapes $net]
-  odb::dbWire_destroy [$net getWire]
-}
+exec python3 $eco_dir/b1_def.py splice $routed_def $nets_file $splice $patched_def >@ stdout 2>@ stderr
 set route_nets [dict merge $route_nets $released]
 
 # Wiring back into this database
@@ -677,8 +724,16 @@ proc sbd_b1_begin {name} {
   if {$net eq "NULL" || ![dict exists $::route_nets $name]} {
     error "B1: the splice names $name, which is not a patch net"
   }
-  if {[$net getWire] ne "NULL"} { error "B1: $name is wired twice" }
+  if {[$net getWire] ne "NULL"} {
+    if {![dict exists $::released $name]} { error "B1: $name is wired twice" }
+    odb::dbWire_destroy [$net getWire]
+  }
   $::encoder begin [odb::dbWire_create $net]
+}
+proc sbd_b1_same {name} {
+  if {![dict exists $::released $name]} {
+    error "B1: the splice keeps $name, which was not let go"
+  }
 }
 proc sbd_b1_path {layer taper items} {
   if {$taper} { error "B1: tapered wiring on a patch net" }
@@ -751,6 +806,7 @@ proc segment_length {shape} {
 dict for {name net} $route_nets {
   set before [expr {[dict exists $shapes_before $name] ? [dict get $shapes_before $name] : {}}]
   set after [wire_shapes $net]
+  if {$after eq $before} continue
   foreach shape $before {
     if {[lindex $shape 1] eq "segment"} { incr length_before [segment_length $shape] }
     if {$shape ni $after} { dict incr removed [lindex $shape 0] }
@@ -771,7 +827,7 @@ foreach layer [$tech getLayers] {
   say [format "    %-4s %5d %5d" $name $minus $plus]
   if {$name ni $allowed} { lappend held_changed $name }
 }
-say [format "B1: patch nets' wire length %s um before, %s um after, %s um added" \
+say [format "B1: changed nets' wire length %s um before, %s um after, %s um added" \
   [um $length_before] [um $length_after] [um [expr {$length_after - $length_before}]]]
 say [format "B1: route %d s, stage %d s so far" $route_seconds [expr {[clock seconds] - $start_time}]]
 if {[llength $clock_changed]} {
@@ -817,9 +873,13 @@ set hold [sta::worst_slack -min]
 # Paths and slews of the patch
 # Only the patch nets' pins can change, so the stage is judged on the paths
 # through them and the slews at them. The whole design is reported beside.
+set judged [dict merge $patch_nets $freed]
+foreach name $outside {
+  dict set judged $name [$block findNet $name]
+}
 set patch_pins {}
 set escaped {}
-dict for {name net} $route_nets {
+dict for {name net} $judged {
   foreach iterm [$net getITerms] {
     dict set patch_pins [plain [pin_name $iterm]] 1
     lappend escaped [pin_name $iterm]

@@ -157,8 +157,8 @@ A0*), and B1 was made on that B0 (run record *B1 metal-only ECO*):
 
 | Figure | Aim | 1.1 | A0 now | B0 now | B1 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS / PASS | FAIL, `record` only | FAIL, `record` only | FAIL: `routing` and `drc` (13 corner-spacing faults at patch wires), `record`; 27 checks pass, frozen, equiv and rtl among them |
-| Setup at SS | +20 (A0), +15 ps | +44.3 / +47.1 | +64.3 | +63.8 | +64.6 |
+| Sign-off | SIGNOFF PASS | PASS / PASS | FAIL, `record` only | FAIL, `record` only | FAIL, `record` only; frozen, equiv, rtl, routing, DRC and the goals pass |
+| Setup at SS | +20 (A0), +15 ps | +44.3 / +47.1 | +64.3 | +63.8 | +64.0 |
 | Hold at FF | at least 0 | +9.2 / +5.1 | +10.0 | +5.0 | +5.0 |
 | Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | **42.8** / 33.0 / 27.0 | A0's tree | B0's tree |
 | Placed cells | reported | 59,032 / 59,035 | 60,428 | 60,436 | 60,436, none added, removed, moved or resized |
@@ -178,8 +178,9 @@ its written database, finished by hand. B1's function passes its bench (12
 of 12 runs), mutants (28 of 30, 18 of 20) and coverage on the patched copy,
 and CI runs them. B1's patch takes 19 spares from three west groups, adds
 no cell and changes only M1 to M5, and its sign-off proves it equivalent to
-B1's synthesis and RTL, but the wires spliced in from the router's scratch
-session break corner spacing at 13 places.
+B1's synthesis and RTL. Its
+sign-off fails only the record check, since `runs/signoff.csv` has no B1
+row yet.
 
 ## Release 1.0
 
@@ -208,9 +209,6 @@ the two releases signed off A0 but failed B0 on data slew (run record
   (`make b1-saturation`), since a counter cannot be brought to saturation
   from the ports in a bench run. B1's clear timing is specified and checked
   on an idle block only.
-- B1's spliced patch wires break corner spacing on M2 and M3 at 13 places
-  (sign-off's routing and DRC checks); the stage's own checks do not run a
-  DRC of the splice (run record *B1 metal-only ECO*).
 - The pin orders of the new A0 and B0 were not compared with 1.1's, and
   the hand-off views were not written for them or for B1.
 - Port skew at SS is 39.3 ps against the release's aim of 40 ps, so the
