@@ -6,7 +6,7 @@ CONFIG = signoff/sbd.toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all lint bench mutants function early ci clean picture fourstate \
-  coverage retire-check scan-shift check-layout pin-order clock-report power-sources signoff signoff-a0 signoff-b0 own-checks \
+  coverage retire-check scan-shift check-layout pin-order pin-order-doc clock-report power-sources signoff signoff-a0 signoff-b0 own-checks \
   worst-paths
 
 all: bench
@@ -108,17 +108,28 @@ own-checks:
 	mv $(OWN)/pending.new signoff/pending; \
 	exit $$status
 
-# Neighbour pin orders and sign-off feed points, from the layout
-# B0's pin orders are written apart and must equal A0's
+# Neighbour pin orders
+# The orders in doc/ were handed to the neighbours at release 1.0 and the
+# pins are frozen since, so each revision's order is written apart and must
+# equal them. pin-order-doc writes doc/ again from A0.
+PIN_ORDER_REVISIONS = a0:$(A0_RESULTS) b0:$(FLOW_WORK)/results/asap7/sbd/b0 b1:$(FLOW_WORK)/results/asap7/sbd/b1
+
 pin-order:
+	status=0; \
+	for pair in $(PIN_ORDER_REVISIONS); do \
+	  revision=$${pair%%:*}; results=$${pair#*:}; \
+	  mkdir -p build/pin-order-$$revision; \
+	  PIN_ORDER_ODB=$$results/6_final.odb PIN_ORDER_DIR=build/pin-order-$$revision \
+	    openroad -no_splash -exit scripts/pin_order.tcl || { status=1; continue; }; \
+	  for edge in north south west; do \
+	    if diff -I '^# Generated' doc/pin_order_$$edge.txt build/pin-order-$$revision/pin_order_$$edge.txt; then \
+	      echo "pin order: $$revision equals doc/pin_order_$$edge.txt"; \
+	    else echo "pin order: $$revision differs from doc/pin_order_$$edge.txt"; status=1; fi; \
+	  done; \
+	done; exit $$status
+
+pin-order-doc:
 	PIN_ORDER_ODB=$(A0_RESULTS)/6_final.odb openroad -no_splash -exit scripts/pin_order.tcl
-	mkdir -p build/pin-order-b0
-	PIN_ORDER_ODB=$(FLOW_WORK)/results/asap7/sbd/b0/6_final.odb PIN_ORDER_DIR=build/pin-order-b0 \
-	  openroad -no_splash -exit scripts/pin_order.tcl
-	for edge in north south west; do \
-	  diff -I '^# Generated' doc/pin_order_$$edge.txt build/pin-order-b0/pin_order_$$edge.txt || exit 1; \
-	done
-	@echo "pin orders: B0 equals A0 on the north, south and west edges"
 
 # Clock balance report of a routed database on extracted parasitics, at SS,
 # TT and FF, by default A0's signed-off database on sign-off's parasitics

@@ -1,13 +1,14 @@
-# Hand-off views of both revisions, each from the database it is signed off on
+# Hand-off views of every revision, each from the database it is signed off on
 
 HANDOFF = build/handoff
 HANDOFF_THREADS ?= 1
 
 # A0 takes the database that its sign-off configuration reads (the base
-# variant, or the ECO variant once sign-off reads that). B0 takes the
-# variant of its own ECO.
+# variant, or the ECO variant once sign-off reads that). B0 and B1 take
+# the variants of their own ECOs, and B1 is timed at B0's figures.
 HANDOFF_A0_RESULTS ?= $(patsubst %/,%,$(dir $(shell sed -n 's/^odb = "\(.*\)"$$/\1/p' signoff/sbd.toml)))
 HANDOFF_B0_RESULTS ?= $(FLOW_WORK)/results/asap7/sbd/b0
+HANDOFF_B1_RESULTS ?= $(FLOW_WORK)/results/asap7/sbd/b1
 
 # Sign-off figures that the SDCs take from the environment (ps)
 HANDOFF_A0_FIGURES = HOLD_UNCERTAINTY=5 MAX_DATA_TRANSITION=150
@@ -105,6 +106,7 @@ endef
 
 $(eval $(call handoff_revision,a0,$(HANDOFF_A0_RESULTS),$(HANDOFF_A0_FIGURES)))
 $(eval $(call handoff_revision,b0,$(HANDOFF_B0_RESULTS),$(HANDOFF_B0_FIGURES)))
+$(eval $(call handoff_revision,b1,$(HANDOFF_B1_RESULTS),$(HANDOFF_B0_FIGURES)))
 
-.PHONY: handoff handoff-a0 handoff-b0
-handoff: handoff-a0 handoff-b0
+.PHONY: handoff handoff-a0 handoff-b0 handoff-b1
+handoff: handoff-a0 handoff-b0 handoff-b1

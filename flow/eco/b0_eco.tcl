@@ -443,6 +443,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -violators
+
+# Setup as sign-off's func mode judges it
+# The flow leaves scan_en free, so that shift paths get hold repair, and
+# then also times scan_en to the clock gates' test enables within a core
+# cycle. In func scan_en is held low and in shift it has a 10 ns cycle, so
+# the check holds it low and the free figure above is only reported.
+set_case_analysis 0 [get_ports scan_en]
+puts "after B0, scan_en held low"
+report_worst_slack -max
 set setup_slack [sta::worst_slack -max]
 if {$setup_slack < 0} {
   error [format "B0: setup missed by %.2f ps" [expr {-$setup_slack}]]

@@ -56,6 +56,23 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set height [expr {round($height / $row_height) * $row_height}]
 set width [expr {round($width / $site_width) * $site_width}]
+
+# Frozen outline
+# The outline was fixed at RTL freeze and handed over with the pin orders,
+# so a later netlist keeps it while its utilization stays within a point of
+# the target. The size from the formula above is still reported beside it.
+if {[env_var_exists_and_non_empty SBD_CORE_SIZE]} {
+  lassign $::env(SBD_CORE_SIZE) frozen_width frozen_height
+  utl::info FLW 904 [format "Core from the cell area %.3f x %.3f um, frozen outline %.3f x %.3f um." \
+    $width $height $frozen_width $frozen_height]
+  set width $frozen_width
+  set height $frozen_height
+  set frozen_utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+  if {abs($frozen_utilization - $::env(CORE_UTILIZATION_TARGET)) > 1.0} {
+    utl::error FLW 905 [format "Utilization %.2f%% in the frozen outline is more than a point from %s%%." \
+      $frozen_utilization $::env(CORE_UTILIZATION_TARGET)]
+  }
+}
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 
