@@ -819,7 +819,11 @@ with the same 52% and 4:1.
 
 The frozen netlist with its scan flops has 7,368 um2 of cells, which gives a
 core of 356.62 by 87.21 um and a die of 359.32 by 89.91 um (32,306 um2, 4.00:1)
-with a 1.35 um margin on every side.
+with a 1.35 um margin on every side. That outline went to the neighbours with
+the pin orders, so it is a setting of the flow from then on. A later netlist
+keeps it as long as it fills the core to within a point of 52%, and the
+floorplan stops otherwise. The netlist with the spare plan's ID tie cells has
+7,385 um2 of cells and fills it to 52.0%.
 
 The two record macros stand upright (R0), side by side against the east edge
 of the core. The kit puts every pin of the macro on its west edge on M4, and

@@ -9,7 +9,7 @@ B1_SIGNOFF_THREADS ?= 6
 # Layers that the patch may use, chosen from make b1-plan before the run.
 # signoff/sbd_b1.toml holds every other layer in its frozen table, so the
 # two lists change together.
-B1_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5
+B1_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
 
 # Mapping and layer plan alone, on B0's database, and on A0's for the trial
 b1-plan:

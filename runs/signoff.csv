@@ -1,30 +1,30 @@
 name,figure,value
 sbd,bench_unit_cycles,768
-sbd,cell_area_um2,8458.44
+sbd,cell_area_um2,8540.86
 sbd,core_area_um2,31100.5
 sbd,die_area_um2,32306.1
 sbd,excepted_endpoints,16
 sbd,exceptions,6
-sbd,hold_slack_ns,0.009222
+sbd,hold_slack_ns,0.007625
 sbd,max_delays_ns,0.5
 sbd,period_ns,1
-sbd,power_mw,79.6463
-sbd,setup_slack_ns,0.044252
-sbd,synth_cells,50373
+sbd,power_mw,79.6504
+sbd,setup_slack_ns,0.049739
+sbd,synth_cells,50569
 sbd,timed_endpoints,43138
-sbd,wire_length_um,430163
-sbd_b0,b0_changed_pct,0.00508199
+sbd,wire_length_um,431042
+sbd_b0,b0_changed_pct,0.00166845
 sbd_b0,bench_unit_cycles,768
-sbd_b0,cell_area_um2,8458.66
+sbd_b0,cell_area_um2,8540.93
 sbd_b0,core_area_um2,31100.5
 sbd_b0,die_area_um2,32306.1
 sbd_b0,excepted_endpoints,16
 sbd_b0,exceptions,6
-sbd_b0,hold_slack_ns,0.005064
+sbd_b0,hold_slack_ns,0.002625
 sbd_b0,max_delays_ns,0.5
 sbd_b0,period_ns,1
-sbd_b0,power_mw,79.6465
-sbd_b0,setup_slack_ns,0.047054
-sbd_b0,synth_cells,50373
+sbd_b0,power_mw,79.6504
+sbd_b0,setup_slack_ns,0.049739
+sbd_b0,synth_cells,50569
 sbd_b0,timed_endpoints,43138
-sbd_b0,wire_length_um,430164
+sbd_b0,wire_length_um,431042

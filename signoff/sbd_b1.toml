@@ -25,13 +25,14 @@ vars = { HOLD_UNCERTAINTY = "10", MAX_DATA_TRANSITION = "100" }
 # B1 changes only metal on B0's database: the same cells in the same places,
 # fill included, the same clock tree, pins and outline. The logic is left
 # out because the function changes, and equiv and rtl hold it. The patch
-# may use M1 to M5 and the vias between them, the layers that flow/b1.mk
-# gives it (B1_LAYERS) from the plan of its mapping, so every other layer
-# is held here. The two lists change together.
+# may use M1 to M6 and the vias between them, the layers that flow/b1.mk
+# gives it (B1_LAYERS) from the plan of its mapping, because one reset net
+# that the patch takes over already runs on M6. Every other layer is held
+# here, and the two lists change together.
 [frozen]
 start = "build/flow/results/asap7/sbd/b0/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # B1 is made from spares alone.
 [[goal]]
