@@ -67,6 +67,8 @@ export DIE_ASPECT_RATIO = 4
 export CORE_MARGIN = 1.35
 # Core of the RTL freeze (release 1.0), kept by every later netlist
 export SBD_CORE_SIZE = 356.616 87.210
+# Pin places of the RTL freeze, from the pin orders handed over then
+export SBD_PIN_ORDER_DIR = $(SBD_ROOT)/doc
 export PRE_FLOORPLAN_TCL = $(SBD_FLOW)/scripts/floorplan.tcl
 export FOOTPRINT_TCL = $(SBD_FLOW)/scripts/io_placement.tcl
 export MACRO_PLACEMENT_TCL = $(SBD_FLOW)/scripts/macro_placement.tcl

@@ -103,4 +103,16 @@ trial route, final spares    e441ae8  route, 2 passes   n/a      n/a   n/a      
 ``make b1`` on B0            80e2687  B1 ECO            +61.5    n/a   +4.7     n/a      0     n/a       *B1 metal-only ECO*
 ``make signoff-b1``          80e2687  full sign-off     +64.6    n/a   +5.0     n/a      13    n/a       *B1 metal-only ECO*
 ``make signoff-b1``, rerouted see rec. full sign-off     +64.0    n/a   +5.0     n/a      0     n/a       *B1 metal-only ECO*
+scratch floorplan, 340 um    8009f13  floorplan (stop)  n/a      n/a   n/a      n/a      n/a   n/a       *A0, B0 and B1 at the frozen outline*
+``make eco``, frozen outline 8009f13  global route      +34.4    n/a   +5.0     0        n/a   n/a       *A0, B0 and B1 at the frozen outline*
+``make eco``, frozen outline 8009f13  ECO to GDS        +57.2    n/a   +5.0     n/a      0     17,329    *A0, B0 and B1 at the frozen outline*
+``signoff run --record`` A0  8009f13  full sign-off     +49.7    n/a   +7.6     n/a      0     17,329    *A0, B0 and B1 at the frozen outline*
+``make b0``                  8009f13  B0 ECO to GDS     +57.2    n/a   +5.0     n/a      0     n/a       *A0, B0 and B1 at the frozen outline*
+``signoff run --record`` B0  8009f13  full sign-off     +49.7    n/a   +2.6     n/a      0     n/a       *A0, B0 and B1 at the frozen outline*
+``make b1``, M1 to M5        8009f13  layer plan (stop) n/a      n/a   n/a      n/a      n/a   n/a       *A0, B0 and B1 at the frozen outline*
+``make b1``, M1 to M6        see rec. B1 route (stop)   n/a      n/a   n/a      n/a      10    n/a       *A0, B0 and B1 at the frozen outline*
+``make b1``, neighbours      see rec. B1 route (stop)   n/a      n/a   n/a      n/a      43    n/a       *A0, B0 and B1 at the frozen outline*
+``.ci/run``, clean clone     6ce2635  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *A0, B0 and B1 at the frozen outline*
+``make pin-order``, A0, B0   6ce2635  pin orders (miss) n/a      n/a   n/a      n/a      n/a   n/a       *A0, B0 and B1 at the frozen outline*
+scratch place, frozen pins   see rec. global place      n/a      n/a   n/a      n/a      n/a   n/a       *A0, B0 and B1 at the frozen outline*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -673,48 +673,6 @@ proc violation_nets {path} {
   return $result
 }
 
-# Held nets with a wire point within margin um of a violation that lies
-# between routed nets alone. The router cannot clear such a pair while
-# the held wiring around it stays, so the neighbours are let go as well.
-# Clock nets are never let go.
-proc violation_neighbours {path margin} {
-  set windows {}
-  set reach [expr {round($margin * $::dbu)}]
-  set channel [open $path]
-  foreach block [lrange [split [string map [list "violation type:" \x01] [read $channel]] \x01] 1 end] {
-    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $block all x0 y0 x1 y1]} continue
-    lappend windows [list [expr {round($x0 * $::dbu) - $reach}] [expr {round($y0 * $::dbu) - $reach}] \
-      [expr {round($x1 * $::dbu) + $reach}] [expr {round($y1 * $::dbu) + $reach}]]
-  }
-  close $channel
-  set result {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [$::block getNets] {
-    set name [$net getName]
-    if {[dict exists $::route_nets $name] || [dict exists $::released $name]} continue
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    set near 0
-    while {!$near} {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} break
-      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
-      lassign [$decoder getPoint] x y
-      foreach window $windows {
-        lassign $window left bottom right top
-        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
-          set near 1
-          break
-        }
-      }
-    }
-    if {$near} { dict set result $name 1 }
-  }
-  return $result
-}
-
 set route_start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   set channel [open $nets_file w]
@@ -735,27 +693,21 @@ for {set attempt 1} {1} {incr attempt} {
     set letting [violation_nets $check_report]
     set violations [dict size $letting]
   }
-  set violation_report $::env(REPORTS_DIR)/b1_route_drc.rpt
-  if {[file exists $check_report]} {
-    set violation_report $check_report
-  }
-  set neighbours 0
-  if {$violations > 0 && ![llength [dict keys $letting]]} {
-    set letting [violation_neighbours $violation_report 0.5]
-    set neighbours [dict size $letting]
-  }
   set new {}
   foreach name [dict keys $letting] {
     if {[dict exists $route_nets $name] || [dict exists $released $name]} continue
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "B1: the route names $name, which is not a net" }
     if {[$net getSigType] eq "CLOCK"} { error "B1: clock net $name stands in a violation with the patch" }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      error "B1: supply net $name stands in a violation with the patch"
+    }
     dict set new $name $net
   }
-  say [format "B1: route %d: %d violations at the patch, %d held nets in them, %d held nets beside them" \
-    $attempt $violations [expr {$neighbours ? 0 : [dict size $new]}] [expr {$neighbours ? [dict size $new] : 0}]]
+  say [format "B1: route %d: %d violations at the patch, %d held nets in them" \
+    $attempt $violations [dict size $new]]
   if {$violations == 0} break
-  if {[dict size $new] == 0 || $attempt == 8} {
+  if {[dict size $new] == 0 || $attempt == 6} {
     error "B1: the patch route left $violations violations"
   }
   dict for {name net} $new {

@@ -66,6 +66,24 @@ proc sbd_register_x {block names} {
   return [list [expr {$total / [llength $names] / $dbu}] [dict size $all]]
 }
 
+# Frozen pin places
+# The north and south pins went to the neighbours with release 1.0's pin
+# orders, so where SBD_PIN_ORDER_DIR names the folder of those files, every
+# pin goes to the x that they give. The register means are then reported
+# beside them only.
+set frozen_x {}
+if {[env_var_exists_and_non_empty SBD_PIN_ORDER_DIR]} {
+  foreach edge {north south} {
+    set channel [open [file join $::env(SBD_PIN_ORDER_DIR) pin_order_$edge.txt]]
+    foreach line [split [read $channel] \n] {
+      if {[llength $line] == 6 && [lindex $line 0] eq $edge} {
+        dict set frozen_x [lindex $line 2] [lindex $line 5]
+      }
+    }
+    close $channel
+  }
+}
+
 # Interfaces by edge
 set groups {
   north {mi_ {valid ready}} north {frag_ {valid ready}} north {pred_ {valid ready}}
@@ -106,8 +124,17 @@ foreach edge {north south} {
     lassign $span x width names prefix centre registers
     set position [expr {$x + $pitch / 2.0}]
     foreach name $names {
+      if {[llength $frozen_x]} {
+        if {![dict exists $frozen_x $name]} {
+          utl::error FLW 918 "Port $name has no place in the pin orders of $::env(SBD_PIN_ORDER_DIR)."
+        }
+        set position [dict get $frozen_x $name]
+      }
       place_pin -pin_name $name -layer M5 -location [list $position $y] -pin_size {0.024 0.192} -force_to_die_boundary
       set position [expr {$position + $pitch}]
+    }
+    if {[llength $frozen_x]} {
+      set x [expr {[dict get $frozen_x [lindex $names 0]] - $pitch / 2.0}]
     }
     utl::info FLW 916 [format "%-7s %s edge, %3d pins from x %.1f to %.1f um, over %d registers at x %.1f um" \
       $prefix $edge [llength $names] $x [expr {$x + $width}] $registers $centre]

@@ -130,7 +130,11 @@ corners, the path has +44.0 ps in both. Port skew at SS meets its aim with
 ## After release 1.1: spares, revision ID and B1 (not released)
 
 Release 1.1 is still the release. Main's head adds the provision for a late
-fix and a third revision, and none of it is signed off yet:
+fix and a third revision. All three revisions are signed off in a work
+folder except B1, whose route did not settle on the new B0. That build's
+north and south pins are not where release 1.0 handed them over, so it is
+to be built again, and release 1.2 waits for that, for B1 and for its
+release run from a clean checkout:
 
 - A0's base layers carry 620 spare cells in 32 groups of one recipe
   (73.0 um2, 1.03% of the placed cells, 12 of them flops), placed fixed
@@ -145,6 +149,9 @@ fix and a third revision, and none of it is signed off yet:
   reads 0x5342_4402 (specification, *Registers* and *Revisions*). Its RTL
   and bench changes are patches in `eco/`, and `make b1` maps the patch by
   hand onto named spares and routes it with every other net held.
+- The floorplan keeps the outline of the RTL freeze (core 356.616 by
+  87.210 um), which the new netlist fills to 52.0%, and the pin hook puts
+  the north and south pins where the pin orders in `doc/` place them.
 
 ![A0 with its spare groups, west on the left](doc/spare_map.png)
 
@@ -152,35 +159,41 @@ The picture is the work-folder A0 below, drawn by `make spare-picture`:
 each red box is a spare group with its number, and the lattice is denser
 at the two control ends than along the bank row.
 
-A0 and B0 were built again in a work folder (run record *Spare cells in
-A0*), and B1 was made on that B0 (run record *B1 metal-only ECO*):
+The work-folder build ran `make eco` and `make b0` with
+`FLOW_THREADS=12` at main's head, each followed by `signoff run --record`,
+which wrote A0's and B0's rows of `runs/signoff.csv`, and then `make b1`
+(run record *A0, B0 and B1 at the frozen outline*). B1's figures are from
+the spare build's B0 (run record *B1 metal-only ECO*):
 
-| Figure | Aim | 1.1 | A0 now | B0 now | B1 |
+| Figure | Aim | 1.1 A0 / B0 | A0 | B0 | B1 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS / PASS | FAIL, `record` only | FAIL, `record` only | FAIL, `record` only; frozen, equiv, rtl, routing, DRC and the goals pass |
-| Setup at SS | +20 (A0), +15 ps | +44.3 / +47.1 | +64.3 | +63.8 | +64.0 |
-| Hold at FF | at least 0 | +9.2 / +5.1 | +10.0 | +5.0 | +5.0 |
-| Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | **42.8** / 33.0 / 27.0 | A0's tree | B0's tree |
-| Placed cells | reported | 59,032 / 59,035 | 60,428 | 60,436 | 60,436, none added, removed, moved or resized |
-| Hold buffers | reported | 2,270 / +1 | 2,690 | +3 | none |
-| Clock-tree buffers | reported | 1,605 | 1,647 | A0's | B0's |
-| Die | 1.1's outline | 359.316 x 89.91 um | 359.478 x 89.91 um | A0's | B0's |
+| Sign-off | SIGNOFF PASS | PASS / PASS | PASS | PASS, frozen 6 of 6 | not made on this B0; on the spare build's B0 FAIL on `record` only |
+| Setup at SS | +20 (A0), +15 ps (B0, B1) | +44.3 / +47.1 | +49.7 | +49.7 | +64.0 (spare build) |
+| Hold at FF | at least 0 | +9.2 / +5.1 | +7.6 | +2.6 | +5.0 (spare build) |
+| Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | 19.2 / 18.0 / 17.1 | A0's tree | B0's tree |
+| `axi_clk` port skew, SS | reported | 2.9 | 2.2 | A0's tree | B0's tree |
+| Placed cells | reported | 59,032 / 59,035 | 59,936 (620 spares) | 59,937 | none added, removed, moved or resized |
+| Hold buffers | under 8% of cell area | 2,270 / +1 | 2,280 (1.95%) | +1 | none |
+| Clock-tree buffers, gates | reported | 1,605, 145 | 1,576, 145 | A0's | B0's |
+| Power, workload at SS | reported | 79.6 mW | 79.7 mW | 79.7 mW | not measured |
+| Die | 1.1's outline | 359.316 x 89.91 um | 359.316 x 89.91 um | A0's | B0's |
+| Pins | 1.1's pin orders | handed over | order kept, north and south pins 1.2 to 11.3 um west | A0's | B0's |
 
-The record check fails in A0 and B0 only because `runs/signoff.csv`
-still holds release 1.1's figures. Two of 1.1's aims are missed: port skew
-at SS by 2.8 ps (the whole `u_pred_write.port_gate` branch is 33 ps later
-than in 1.1, and no spare flop is on it), and the outline, which is three
-sites wider because the floorplan hook sizes the core from the cell area
-and the new RTL synthesises to 196 more cells. `make b0` stopped on its
-own check at -25.0 ps on the path from `scan_en` to a clock gate's test
-enable, which only the flow's constraints time, and B0's figures come from
-its written database, finished by hand. B1's function passes its bench (12
-of 12 runs), mutants (28 of 30, 18 of 20) and coverage on the patched copy,
-and CI runs them. B1's patch takes 19 spares from three west groups, adds
-no cell and changes only M1 to M5, and its sign-off proves it equivalent to
-B1's synthesis and RTL. Its
-sign-off fails only the record check, since `runs/signoff.csv` has no B1
-row yet.
+The margins are met in the work folder, but on pins that moved: the pin
+hook placed them over their registers' mean x in a placement that the new
+netlist had moved, and sign-off's frozen check compares each revision with
+its own base only. `make pin-order` now compares every revision with the
+orders in `doc/`, and the hook places the pins from them, so A0 and B0 are
+to be built again before their figures count. B0's
+ECO added one hold buffer (0.0017% of A0's cells). On this B0, B1's
+patch needs M6 as well, because a reset net that it takes over already
+runs there, so B1 may now use M1 to M6 and its frozen table holds V6 and
+up. Its route, with every other net held as special wiring, then left ten
+end-of-line faults on M2 between patch nets after five tries, and a try
+that also let go the held nets beside them made it worse. B1 is therefore
+not made on this B0 and has no row in `runs/signoff.csv`. B1's function
+passes its bench (12 of 12 runs), mutants (28 of 30, 18 of 20) and
+coverage on the patched copy, and CI runs them.
 
 ## Release 1.0
 
@@ -195,47 +208,52 @@ the two releases signed off A0 but failed B0 on data slew (run record
 
 ## What is open
 
-- Release 1.2 is not made. Main's head builds A0 with spares, B0 and B1,
-  but A0's port skew at SS (42.8 ps) misses the 40 ps aim, the outline is
-  not 1.1's, `make b0` stops on its own setup check on the `scan_en` path,
-  `runs/signoff.csv` has not been written again for the new figures or for
-  B1, and no `make signoff` has run from a clean checkout. The causes of
-  the late `u_pred_write.port_gate` branch and of the 420 more hold buffers
-  are not found (run record *Spare cells in A0*).
-- The base databases of the last A0 build still have the ID tie cells'
-  supply pins loose (the ECO stage joins them). The fixed spare hook was
-  tried on a scratch placement only.
+- Release 1.2 is not made. A0 and B0 pass sign-off in a work folder and
+  `runs/signoff.csv` holds their figures, but their north and south pins
+  are not release 1.0's (same order, 1.2 to 11.3 um west), so they must be
+  built again with the pin hook's fix, recorded again, and B1 made on the
+  new B0. No `make signoff` has run from a clean checkout of main's head,
+  no `--release` run has been made, and the tag `1.2` is not set. Until
+  then release 1.1 is the release.
+- Port skew came down from 42.8 to 19.2 ps at SS and the hold buffers from
+  2,690 to 2,280 between the spare build and this one, which differ in the
+  outline, the thread count (8 against 12) and the pins' places. These
+  were not run apart, so the cause of either change is not known, and the
+  figures hold for this placement only. The build with the pins put back
+  must show its own.
+- The trial ECO on A0 (`make b1-trial`) ran on the spare build's A0, not on
+  this one. B1 on this B0 (one hold buffer away from A0) is the test of the
+  spare plan.
 - B1's clear of a saturated counter is checked on the RTL only
   (`make b1-saturation`), since a counter cannot be brought to saturation
   from the ports in a bench run. B1's clear timing is specified and checked
   on an idle block only.
-- The pin orders of the new A0 and B0 were not compared with 1.1's, and
-  the hand-off views were not written for them or for B1.
-- Port skew at SS is 39.3 ps against the release's aim of 40 ps, so the
-  next change to the tree has little room there. The latest port registers
-  are the three on split leaves (the worst is
-  `u_drain.u_output_fifo.stored[3]`), 38.6 to 39.3 ps after the `clk` mean at
-  SS; the free tree and the gated trees keep their port registers within
-  31.6 ps (-23.1 to +31.6 ps) of it (`make clock-report`, integration notes).
-- The worst setup paths run from `rc_mi_ready` and `rc_px_ready` (400 ps
-  budgets) to the enables of the output FIFOs' clock gates, which are
-  clocked 68 to 125 ps before the `clk` mean (run record *Release 1.1*,
-  worst paths). A registered ready in the packer and the drain would take
-  these paths off the gates, but this release changes no RTL.
-- The ECO stage's router redrew the wires of one clock net
-  (`clknet_leaf_24_clk_regs`) beside a new wire. Its cells and sinks are
-  unchanged, which is what sign-off's frozen check holds, and sign-off
-  timed the redrawn net.
-- The tree stage's hold repair stops at -39.8 ps on one scan input
-  (RSZ-0064), which global route and the ECO stage then repair.
-- The placed cell count is 18% over the planned 50,000 (59,032 in
-  A0). Synthesis gives 50,373 cells with `SEQ_ENTRIES` at its default of 56
-  (the specification's section on the sequencer gives why 56 and not the
-  plan's 64), and the trees, repairs and hold buffers add 8,659.
+- `make b1` does not settle on this B0: the patch route leaves ten
+  end-of-line faults on M2 between patch nets at the west end (run record
+  *A0, B0 and B1 at the frozen outline*). Until it does, B1 is not signed
+  off and `make signoff` fails at `make b1`.
+- After the scan output of one chain (+49.7 ps), the worst setup paths of
+  main's head run from `frag_ready` and `rc_mi_ready` to the enables of
+  the queue's and the output FIFOs' clock gates (+68.8 to +81.9 ps), which
+  are clocked well before the `clk` mean (run record *A0, B0 and B1 at the
+  frozen outline*). A registered ready in the packer and the drain would
+  take these paths off the gates, but only ID's tie cells changed the RTL
+  since release 1.1.
+- A0's ECO stage redrew the wires of one clock net beside a new wire
+  (`clknet_4_0__leaf_u_record_store.wdata_clk` on main's head,
+  `clknet_leaf_24_clk_regs` in 1.1). Its cells and sinks are unchanged,
+  which is what sign-off's frozen check holds, and sign-off timed the
+  redrawn net.
+- The placed cell count is 20% over the planned 50,000 (59,936 in A0 on
+  main's head, 620 of them spares; 59,032 in 1.1). Synthesis gives 50,569
+  cells with `SEQ_ENTRIES` at its default of 56 (the specification's
+  section on the sequencer gives why 56 and not the plan's 64), and the
+  trees, repairs, hold buffers and spares add 9,367.
 - Release 1.0's clock-tree cells and clock power were not recorded and its
   databases were not kept, so they cannot be compared.
-- Sign-off's DRC deck runs on 65 of the die's 324 windows, and its 30,094
-  markers in rules that stock blocks break too are not judged. The kit has
+- Sign-off's DRC deck runs on 65 of the die's 324 windows, and its
+  markers in rules that stock blocks break too (29,906 in A0 on main's
+  head, 30,094 in 1.1) are not judged. The kit has
   no LVS deck, so LVS traces the GDS's metal to the cells' pins only.
 - The SRAM macros have typical-only views: every timing path through them
   carries a 10% derate, and power and IR drop are estimates.
@@ -252,8 +270,9 @@ the two releases signed off A0 but failed B0 on data slew (run record
 ## Hand-off views
 
 `make handoff` writes each revision's views from the database that it is
-signed off on, into `build/handoff/a0` and `build/handoff/b0`, and reads
-each back before it succeeds (none is committed):
+signed off on, into `build/handoff/a0`, `build/handoff/b0` and
+`build/handoff/b1`, and reads each back before it succeeds (none is
+committed). B1's views carry B0's figures:
 
 | View | File | Made by |
 |---|---|---|
@@ -293,8 +312,8 @@ the models only, rumur.
 | `make check-spares`, `make spare-picture` | the spare and ID tie cells of every stage's database against the placement stage's; a layout picture with the groups marked |
 | `make signoff` | A0's flow and ECO to GDS, `signoff run` on A0, the B0 ECO, `signoff run` on B0, B1's synthesis, the B1 ECO, `signoff run` on B1 and the own checks (release 1.1's A0 and B0 took 121 minutes with `FLOW_THREADS=12` and `SIGNOFF_THREADS=8`) |
 | `make own-checks` | scan shift through every chain, SLVT share, hold-buffer area, starting utilization and the four-state simulation, with their misses merged into `signoff/pending` |
-| `make handoff` | the hand-off views of both revisions (above) |
-| `make pin-order` | the neighbours' pin orders in `doc/` from A0's database, and B0's compared with them |
+| `make handoff` | the hand-off views of A0, B0 and B1 (above) |
+| `make pin-order` | the pin orders of A0, B0 and B1 written from their databases and compared with the ones in `doc/`, which went to the neighbours with release 1.0; `make pin-order-doc` writes `doc/` again from A0 |
 | `make clock-report` | the clock report (both clocks' mean insertion delay, register spread, port registers by branch, clock gates, SRAM table) of a routed database on extracted parasitics at SS, TT and FF, by default A0's signed-off one |
 | `make worst-paths` | the five worst setup paths at SS and hold paths at FF in `func`, with their launch and capture clock arrivals, re-timed from the inputs of a sign-off run (`WORST_PATHS_RUN`, by default A0's) |
 | `make power-sources` | sign-off's supply feed points, from the layout |
