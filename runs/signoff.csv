@@ -1,30 +1,30 @@
 name,figure,value
 sbd,bench_unit_cycles,768
-sbd,cell_area_um2,8540.86
+sbd,cell_area_um2,8554.03
 sbd,core_area_um2,31100.5
 sbd,die_area_um2,32306.1
 sbd,excepted_endpoints,16
 sbd,exceptions,6
-sbd,hold_slack_ns,0.007625
+sbd,hold_slack_ns,0.007536
 sbd,max_delays_ns,0.5
 sbd,period_ns,1
-sbd,power_mw,79.6504
-sbd,setup_slack_ns,0.049739
+sbd,power_mw,79.6136
+sbd,setup_slack_ns,0.050734
 sbd,synth_cells,50569
 sbd,timed_endpoints,43138
-sbd,wire_length_um,431042
-sbd_b0,b0_changed_pct,0.00166845
+sbd,wire_length_um,431126
+sbd_b0,b0_changed_pct,0.0649286
 sbd_b0,bench_unit_cycles,768
-sbd_b0,cell_area_um2,8540.93
+sbd_b0,cell_area_um2,8556.87
 sbd_b0,core_area_um2,31100.5
 sbd_b0,die_area_um2,32306.1
 sbd_b0,excepted_endpoints,16
 sbd_b0,exceptions,6
-sbd_b0,hold_slack_ns,0.002625
+sbd_b0,hold_slack_ns,0.002536
 sbd_b0,max_delays_ns,0.5
 sbd_b0,period_ns,1
-sbd_b0,power_mw,79.6504
-sbd_b0,setup_slack_ns,0.049739
+sbd_b0,power_mw,79.6179
+sbd_b0,setup_slack_ns,0.05075
 sbd_b0,synth_cells,50569
 sbd_b0,timed_endpoints,43138
-sbd_b0,wire_length_um,431042
+sbd_b0,wire_length_um,431153

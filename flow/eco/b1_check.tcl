@@ -5,5 +5,5 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(B1_MERGED_DEF)
+read_def $::env(B1_CHECK_DEF)
 drt::check_drc -box $::env(B1_CHECK_BOX) -output_file $::env(B1_CHECK_REPORT)

@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
 """DEF wiring for the B1 route: the held DEF and the splice back.
 
-usage: b1_def.py hold PATCHED.def NETS.txt WIDTHS OUT.def
+usage: b1_def.py hold PATCHED.def NETS.txt WIDTHS OUT.def [BLOCKAGES.txt]
+       b1_def.py release PATCHED.def BASE.guide PATCH.guide NETS.txt LAYERS MARGIN OUT.txt
+       b1_def.py guides BASE.guide PATCH.guide NETS.txt OUT.guide
        b1_def.py merge PATCHED.def ROUTED.def NETS.txt OUT.def
        b1_def.py splice ROUTED.def NETS.txt OUT.tcl PATCHED.def
-WIDTHS gives each routing layer's default width in DEF units (M1=18,...).
+WIDTHS gives each routing layer's default width in DEF units (M1=18,...),
+BLOCKAGES routing blockages as lines of LAYER X1 Y1 X2 Y2 in DEF units,
+LAYERS the metals that the patch may use (M1,M2,...), MARGIN a distance
+in DEF units.
 """
 
 import re
@@ -128,7 +133,7 @@ def paths(tokens):
 
 # Every net not listed moves to SPECIALNETS with its wires as special
 # wiring, so that the router takes it as fixed metal.
-def hold(patched, nets_file, widths_text, out):
+def hold(patched, nets_file, widths_text, out, blockages_file=None):
     wanted = set(read_lines(nets_file)) - {""}
     widths = dict((pair.split("=")[0], int(pair.split("=")[1]))
                   for pair in widths_text.split(","))
@@ -174,8 +179,31 @@ def hold(patched, nets_file, widths_text, out):
     if missing:
         sys.exit("b1_def: nets not in the DEF: %s" % " ".join(sorted(missing)))
     specials = list(statements(lines[special_start + 1:special_end]))
+    blockages = []
+    if blockages_file:
+        for line in read_lines(blockages_file):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 5:
+                sys.exit("b1_def: unreadable blockage: %s" % line)
+            blockages.append("    - LAYER %s RECT ( %d %d ) ( %d %d ) ;" % (
+                fields[0], int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4])))
+    if blockages:
+        try:
+            block_start, block_end = section(lines, "BLOCKAGES")
+        except SystemExit:
+            block_start = block_end = None
+        if block_start is None:
+            head = lines[:special_start] + ["BLOCKAGES %d ;" % len(blockages)] + blockages + ["END BLOCKAGES"]
+        else:
+            count = int(lines[block_start].split()[1])
+            head = (lines[:block_start] + ["BLOCKAGES %d ;" % (count + len(blockages))]
+                    + lines[block_start + 1:block_end] + blockages + lines[block_end:special_start])
+    else:
+        head = lines[:special_start]
     with open(out, "w") as handle:
-        handle.write("\n".join(lines[:special_start]) + "\n")
+        handle.write("\n".join(head) + "\n")
         handle.write("SPECIALNETS %d ;\n" % (len(specials) + len(held)))
         handle.write("\n".join(specials + held) + "\n")
         handle.write("END SPECIALNETS\n")
@@ -212,6 +240,129 @@ def special_wires(name, layer, width, items, wires, rects):
         else:
             rects.append((current, previous[1] + item[1], previous[2] + item[2],
                           previous[1] + item[3], previous[2] + item[4]))
+
+
+def read_guides(path):
+    """Route guides as written by write_guides: a net's name, then its
+    boxes (x1 y1 x2 y2 layer) between lines '(' and ')'."""
+    guides = {}
+    lines = [line.strip() for line in read_lines(path)]
+    index = 0
+    while index < len(lines):
+        if not lines[index]:
+            index += 1
+            continue
+        name = lines[index]
+        if index + 1 >= len(lines) or lines[index + 1] != "(":
+            sys.exit("b1_def: %s: no box list after net %s" % (path, name))
+        try:
+            end = lines.index(")", index + 2)
+        except ValueError:
+            sys.exit("b1_def: %s: box list of net %s is not closed" % (path, name))
+        boxes = []
+        for line in lines[index + 2:end]:
+            fields = line.split()
+            if len(fields) != 5:
+                sys.exit("b1_def: %s: net %s: unreadable box %s" % (path, name, line))
+            boxes.append((int(fields[0]), int(fields[1]), int(fields[2]), int(fields[3]), fields[4]))
+        guides[name] = boxes
+        index = end + 1
+    return guides
+
+
+def write_guides(handle, name, boxes):
+    handle.write("%s\n(\n" % name)
+    for box in boxes:
+        handle.write("%d %d %d %d %s\n" % box)
+    handle.write(")\n")
+
+
+# Nets that pass through the patch's global cells, or within MARGIN of
+# them, are let go from the start, so that the router can move them as it
+# would in a full route. Clock nets stay held, and so does a net with wires
+# or guides on a layer that the patch may not use.
+def release(patched, base_guides, patch_guides, nets_file, layers_text, margin_text, out):
+    patch = set(read_lines(nets_file)) - {""}
+    allowed = set(layers_text.split(","))
+    margin = int(margin_text)
+    bin_size = 2000
+    bins = {}
+    for name, boxes in read_guides(patch_guides).items():
+        for x1, y1, x2, y2, layer in boxes:
+            box = (x1 - margin, y1 - margin, x2 + margin, y2 + margin)
+            for bx in range(box[0] // bin_size, box[2] // bin_size + 1):
+                for by in range(box[1] // bin_size, box[3] // bin_size + 1):
+                    bins.setdefault((bx, by), []).append(box)
+    if not bins:
+        sys.exit("b1_def: %s holds no guides" % patch_guides)
+    lines = read_lines(patched)
+    start, end = section(lines, "NETS")
+    held_back = {}
+    for statement in statements(lines[start + 1:end]):
+        name, connections, attributes, routing = split_net(statement)
+        if any(attribute[1:3] == ["USE", "CLOCK"] for attribute in attributes):
+            held_back[name] = "clock"
+            continue
+        for block in routing:
+            for layer, taper, items in paths(block):
+                metals = [layer]
+                for item in items:
+                    if item[0] == "via":
+                        match = re.match(r"^VIA(\d)(\d)", item[1])
+                        if match is None:
+                            sys.exit("b1_def: net %s: via %s is not named by its metals" % (name, item[1]))
+                        metals += ["M" + match.group(1), "M" + match.group(2)]
+                if any(metal not in allowed for metal in metals):
+                    held_back[name] = "layer"
+    chosen = []
+    clocks = 0
+    for name, boxes in read_guides(base_guides).items():
+        if name in patch:
+            continue
+        near = False
+        for x1, y1, x2, y2, layer in boxes:
+            for bx in range(x1 // bin_size, x2 // bin_size + 1):
+                for by in range(y1 // bin_size, y2 // bin_size + 1):
+                    for px1, py1, px2, py2 in bins.get((bx, by), ()):
+                        if x1 < px2 and px1 < x2 and y1 < py2 and py1 < y2:
+                            near = True
+                            break
+                    if near:
+                        break
+                if near:
+                    break
+            if near:
+                break
+        if not near:
+            continue
+        if held_back.get(name) == "clock":
+            clocks += 1
+            continue
+        if held_back.get(name) == "layer" or any(box[4] not in allowed for box in boxes):
+            continue
+        chosen.append(name)
+    with open(out, "w") as handle:
+        handle.write("\n".join(sorted(chosen)) + "\n")
+    print("b1_def: %d nets beside the patch let go, %d clock nets beside it held" % (len(chosen), clocks))
+
+
+# Guides of one route: the patch nets' own, and the base guides of every
+# other listed net, which its present wires were routed in
+def guides(base_guides, patch_guides, nets_file, out):
+    wanted = set(read_lines(nets_file)) - {""}
+    patch = read_guides(patch_guides)
+    base = read_guides(base_guides)
+    missing = []
+    with open(out, "w") as handle:
+        for name in sorted(wanted):
+            if name in patch:
+                write_guides(handle, name, patch[name])
+            elif name in base:
+                write_guides(handle, name, base[name])
+            else:
+                missing.append(name)
+    if missing:
+        sys.exit("b1_def: nets without guides: %s" % " ".join(missing))
 
 
 def net_routing(lines):
@@ -291,8 +442,12 @@ def splice(routed, nets_file, out, patched):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 6 and sys.argv[1] == "hold":
+    if len(sys.argv) in (6, 7) and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
+    elif len(sys.argv) == 9 and sys.argv[1] == "release":
+        release(*sys.argv[2:])
+    elif len(sys.argv) == 6 and sys.argv[1] == "guides":
+        guides(*sys.argv[2:])
     elif len(sys.argv) == 6 and sys.argv[1] == "merge":
         merge(*sys.argv[2:])
     elif len(sys.argv) == 6 and sys.argv[1] == "splice":

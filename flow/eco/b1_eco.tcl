@@ -501,6 +501,9 @@ foreach net [$block getNets] {
   dict set digests_before [$net getName] [wire_digest $net]
 }
 
+set base_def $::env(OBJECTS_DIR)/b1_b0.def
+write_def $base_def
+
 # Edit
 proc move_pin {iterm net} {
   set inst [$iterm getInst]
@@ -599,13 +602,28 @@ say "B1: the patch may use $allowed (routing up to $top_layer)"
 
 set route_nets [dict merge $patch_nets $freed]
 
-# Route of the patch nets
-# The router is run in a session of its own on a DEF in which every other
-# net is special wiring, so that it takes their wires as fixed metal and
-# cannot move them. The incremental route in this database redraws
-# neighbours and clock wires. The patch nets' wiring is then copied back
-# into this database.
+# A net left with one pin, such as a tie cell's output whose load moved to
+# the other tie, keeps no wire and is not routed.
 dict for {name net} $route_nets {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    dict unset route_nets $name
+    say "B1: $name is left with one pin and no wire"
+  }
+}
+
+# Route of the patch nets
+# The router runs in sessions of its own on a DEF in which every net that
+# it may not move is special wiring, so that it takes their wires as fixed
+# metal. The incremental route in this database redraws neighbours and
+# clock wires. The patch nets' guides come from a global route with every
+# other net held. The nets that share the patch's global cells are then let
+# go with B0's guides, clock nets and nets above the patch's layers
+# excepted, since on this B0 a patch routed between held nets alone left
+# end-of-line faults that the router could not clear. The wiring that the
+# route changes is then copied back into this database.
+set base_guides $::env(OBJECTS_DIR)/b1_b0.guide
+write_guides $base_guides
+dict for {name net} [dict merge $patch_nets $freed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
@@ -614,27 +632,65 @@ set held_def $::env(OBJECTS_DIR)/b1_held.def
 set routed_def $::env(OBJECTS_DIR)/b1_routed.def
 set splice $::env(OBJECTS_DIR)/b1_splice.tcl
 set nets_file $::env(OBJECTS_DIR)/b1_nets.txt
+set released_file $::env(OBJECTS_DIR)/b1_released.txt
+set patch_guides $::env(OBJECTS_DIR)/b1_patch.guide
+set route_guides $::env(OBJECTS_DIR)/b1_route.guide
 set violations_file $::env(OBJECTS_DIR)/b1_violations.txt
 write_def $patched_def
 set widths {}
+set metals {}
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} { lappend widths [$layer getName]=[$layer getWidth] }
+  if {[$layer getType] eq "ROUTING"} {
+    lappend widths [$layer getName]=[$layer getWidth]
+    if {[$layer getName] in $allowed} { lappend metals [$layer getName] }
+  }
 }
 set ::env(B1_HELD_DEF) $held_def
 set ::env(B1_ROUTED_DEF) $routed_def
 set ::env(B1_TOP_LAYER) $top_layer
 set ::env(B1_VIOLATIONS) $violations_file
+set ::env(B1_PATCH_GUIDES) $patch_guides
+set ::env(B1_GUIDES) $route_guides
+
+set route_start [clock seconds]
+set channel [open $nets_file w]
+puts $channel [join [dict keys $route_nets] \n]
+close $channel
+exec python3 $eco_dir/b1_def.py hold $patched_def $nets_file [join $widths ,] $held_def >@ stdout 2>@ stderr
+set ::env(B1_ROUTE_STEP) guides
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  $eco_dir/b1_route.tcl >@ stdout 2>@ stderr
+set ::env(B1_ROUTE_STEP) detail
+# One global cell around the patch's guides
+set margin [expr {round(0.6 * $dbu)}]
+set patch_file $::env(OBJECTS_DIR)/b1_patch_nets.txt
+set channel [open $patch_file w]
+puts $channel [join [dict keys [dict merge $patch_nets $freed]] \n]
+close $channel
+exec python3 $eco_dir/b1_def.py release $patched_def $base_guides $patch_guides $patch_file \
+  [join $metals ,] $margin $released_file >@ stdout 2>@ stderr
+set released {}
+foreach name [split [string trim [exec cat $released_file]] \n] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "B1: net $name to let go is not in the database" }
+  dict set released $name $net
+  dict set shapes_before $name [wire_shapes $net]
+}
+say [format "B1: %d nets beside the patch let go for its route" [dict size $released]]
 
 # The router does not check corner spacing against special wiring, so its
 # own check then runs on the whole wiring, every net regular, over the area
-# of the patch nets and the nets let go, and 2 um around it. A held net
-# that is left in a violation with a patch net, by the route or by the
-# check, is let go in the next try. It keeps its wires as a routed net, the
-# router redraws it only where it must, and it is listed with the nets
-# outside the patch when it changes. A clock net is never let go.
-set released {}
+# of the patch nets and the nets let go, and 2 um around it. The same check
+# of B0's wiring over the same area gives the markers that B0 already has
+# there, and only markers that B0 lacks count. A held net that is left in
+# a violation with a patch net, by the route or by the check, is let go in
+# the next try. It keeps its wires as a routed net, the router redraws it
+# only where it must, and it is listed with the nets outside the patch when
+# it changes. A clock net is never let go.
 set merged_def $::env(OBJECTS_DIR)/b1_merged.def
 set check_report $::env(REPORTS_DIR)/b1_check_drc.rpt
+set base_report $::env(REPORTS_DIR)/b1_check_b0_drc.rpt
 proc check_box {} {
   set xs {}
   set ys {}
@@ -649,70 +705,129 @@ proc check_box {} {
   return [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
     [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 }
-set ::env(B1_MERGED_DEF) $merged_def
-set ::env(B1_CHECK_REPORT) $check_report
-# Held nets that share a violation with a patch net or a net let go
-proc violation_nets {path} {
-  set result {}
+proc markers {path} {
   set channel [open $path]
-  foreach block [lrange [split [string map [list "violation type:" \x01] [read $channel]] \x01] 1 end] {
-    set ours 0
+  set text [read $channel]
+  close $channel
+  set result {}
+  foreach block [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    lappend result [string trim $block]
+  }
+  return $result
+}
+# Markers of a route or a check that B0 lacks and that touch the patch or a
+# net let go. A held signal net in one is let go in the next try. Where
+# the other side is a clock or supply net, which is never let go, a net
+# with wires above the patch's layers, or a net held again, or where only
+# patch nets meet, the next try gets a routing blockage over the marker and
+# 40 nm around it, on its layer, so that the router must leave the spot.
+# Blockages go into the held DEF only. A marker between nets let go alone,
+# with no patch net in it, is the router's own: their wiring in B0 was
+# clean, so they are held again with it and never let go after that. On
+# this B0 the router left a short between two such nets at the pins of one
+# cell through every try.
+set pinned {}
+proc judge {path {base ""}} {
+  set known {}
+  if {$base ne ""} {
+    foreach block [markers $base] { dict set known $block 1 }
+  }
+  set count 0
+  set release {}
+  set keepouts {}
+  set restore {}
+  foreach block [markers $path] {
+    if {[dict exists $known $block]} continue
+    set patch 0
+    set let_go {}
     set held {}
     foreach {all name} [regexp -all -inline {net:(\S+)} $block] {
-      if {[dict exists $::route_nets $name] || [dict exists $::released $name]} {
-        set ours 1
+      if {[dict exists $::route_nets $name]} {
+        set patch 1
+      } elseif {[dict exists $::released $name]} {
+        lappend let_go $name
       } else {
         lappend held $name
       }
     }
-    if {$ours} {
-      foreach name $held { dict set result $name 1 }
+    if {!$patch && ![llength $let_go]} continue
+    incr count
+    if {!$patch && ![llength $held]} {
+      foreach name $let_go { dict set restore $name 1 }
+      continue
+    }
+    set fixed [expr {[llength $held] == 0}]
+    foreach name $held {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} { error "B1: the route names $name, which is not a net" }
+      set above 0
+      foreach shape [wire_shapes $net] {
+        if {[lindex $shape 0] ni $::allowed} { set above 1 }
+      }
+      if {$above || [dict exists $::pinned $name] || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+        set fixed 1
+      } else {
+        dict set release $name $net
+      }
+    }
+    if {$fixed} {
+      if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+          $block all x1 y1 x2 y2 layer]} {
+        error "B1: unreadable marker: $block"
+      }
+      set grow 0.04
+      lappend keepouts [list $layer \
+        [expr {round(($x1 - $grow) * $::dbu)}] [expr {round(($y1 - $grow) * $::dbu)}] \
+        [expr {round(($x2 + $grow) * $::dbu)}] [expr {round(($y2 + $grow) * $::dbu)}]]
     }
   }
-  close $channel
-  return $result
+  return [list $count $release $keepouts $restore]
 }
 
-set route_start [clock seconds]
+set keepouts {}
+set keepout_file $::env(OBJECTS_DIR)/b1_keepouts.txt
 for {set attempt 1} {1} {incr attempt} {
   set channel [open $nets_file w]
   puts $channel [join [concat [dict keys $route_nets] [dict keys $released]] \n]
   close $channel
+  set channel [open $keepout_file w]
+  foreach keepout $keepouts { puts $channel $keepout }
+  close $channel
   file delete $routed_def $check_report
-  exec python3 $eco_dir/b1_def.py hold $patched_def $nets_file [join $widths ,] $held_def >@ stdout 2>@ stderr
+  exec python3 $eco_dir/b1_def.py hold $patched_def $nets_file [join $widths ,] $held_def $keepout_file >@ stdout 2>@ stderr
+  exec python3 $eco_dir/b1_def.py guides $base_guides $patch_guides $nets_file $route_guides >@ stdout 2>@ stderr
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
     $eco_dir/b1_route.tcl >@ stdout 2>@ stderr
-  set violations [string trim [exec cat $violations_file]]
-  if {$violations > 0} {
-    set letting [violation_nets $::env(REPORTS_DIR)/b1_route_drc.rpt]
+  if {[string trim [exec cat $violations_file]] > 0} {
+    lassign [judge $::env(REPORTS_DIR)/b1_route_drc.rpt] violations release new_keepouts restore
+    set violations [string trim [exec cat $violations_file]]
   } else {
     exec python3 $eco_dir/b1_def.py merge $patched_def $routed_def $nets_file $merged_def >@ stdout 2>@ stderr
     set ::env(B1_CHECK_BOX) [check_box]
-    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-      $eco_dir/b1_check.tcl >@ stdout 2>@ stderr
-    set letting [violation_nets $check_report]
-    set violations [dict size $letting]
-  }
-  set new {}
-  foreach name [dict keys $letting] {
-    if {[dict exists $route_nets $name] || [dict exists $released $name]} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "B1: the route names $name, which is not a net" }
-    if {[$net getSigType] eq "CLOCK"} { error "B1: clock net $name stands in a violation with the patch" }
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      error "B1: supply net $name stands in a violation with the patch"
+    foreach {def report_path} [list $base_def $base_report $merged_def $check_report] {
+      set ::env(B1_CHECK_DEF) $def
+      set ::env(B1_CHECK_REPORT) $report_path
+      exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+        $eco_dir/b1_check.tcl >@ stdout 2>@ stderr
     }
-    dict set new $name $net
+    lassign [judge $check_report $base_report] violations release new_keepouts restore
+    say [format "B1: route %d: the check finds %d markers that B0 has over the same area" \
+      $attempt [llength [markers $base_report]]]
   }
-  say [format "B1: route %d: %d violations at the patch, %d held nets in them" \
-    $attempt $violations [dict size $new]]
+  say [format "B1: route %d: %d violations at the patch, %d held nets in them, %d blockages added, %d nets held again" \
+    $attempt $violations [dict size $release] [llength $new_keepouts] [dict size $restore]]
   if {$violations == 0} break
-  if {[dict size $new] == 0 || $attempt == 6} {
+  if {$attempt == 6} {
     error "B1: the patch route left $violations violations"
   }
-  dict for {name net} $new {
+  dict for {name net} $release {
     dict set shapes_before $name [wire_shapes $net]
     dict set released $name $net
+  }
+  set keepouts [concat $keepouts $new_keepouts]
+  foreach name [dict keys $restore] {
+    dict unset released $name
+    dict set pinned $name 1
   }
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
