@@ -455,8 +455,8 @@ before the work started.
      - B1's target is B0's SDC figures. Groups carry delay cells and
        buffers of x4 and x6, and the mapping is tried on the new A0 before
        the base is accepted.
-     - the trial ECO on the spare build's A0 (run record *B1 metal-only ECO*: hold +77.6 ps at FF on the clear's crossing with 20 ps of uncertainty) and B1's sign-off, not made on the B0 at the frozen outline, whose patch route did not settle (run record *A0, B0 and B1 at the frozen outline*)
-     - partial: B1 not made on this B0
+     - the trial ECO on the spare build's A0 (run record *B1 metal-only ECO*: hold +77.6 ps at FF on the clear's crossing with 20 ps of uncertainty); B1's stage on main's head's B0 (run record *A0, B0 and B1 with the pins put back*: hold +4.5 ps, but the clear flop's net at up to 130.1 ps and one counter's 33 reset pins on one BUFx6f at up to 122.5 ps against 100)
+     - open: the mapping needs a buffer after the clear flop and two buffers for each reset net
    * - D3
      - The ECO router redraws neighbours and clock wires (release 1.1's
        ECO stage redrew one clock leaf), the frozen clock-tree check holds
@@ -466,8 +466,8 @@ before the work started.
      - The allowed layers are chosen from the mapping before the run and
        the rest held in ``[frozen] layers``. The stage fails on a redrawn
        clock net and lists every other redrawn net.
-     - B1's frozen check and the stage's own wire comparison (run record *A0, B0 and B1 at the frozen outline*; the plan's check stopped a run whose patch needed M6 before it routed)
-     - partial: B1 not made on this B0
+     - the stage's own wire comparison on main's head's B0 (run record *A0, B0 and B1 with the pins put back*: no clock net redrawn, 151 other nets listed, no shape above M6) and B1's frozen check, not run there since the stage stops on slew
+     - partial: no B1 sign-off
    * - D4
      - Clocked spare flops spread over the strip could join the split
        leaves of the worst port registers, which sit 0.7 ps inside the
@@ -475,7 +475,7 @@ before the work started.
      - Serious
      - Spare flops are few, in control-logic groups only, away from the pin
        bands and from the leaves of port registers.
-     - the tree stage's move of spare flops off port-register leaves (six flops moved in the build at the frozen outline); A0's port skew at sign-off, 19.2 / 18.0 / 17.1 ps at SS / TT / FF (run record *A0, B0 and B1 at the frozen outline*)
+     - the tree stage's move of spare flops off port-register leaves (four flops moved on main's head); A0's port skew at sign-off, 37.2 / 32.5 / 30.5 ps at SS / TT / FF (run record *A0, B0 and B1 with the pins put back*)
      - covered
    * - D5
      - Spares sized for B1 would only prove that a fix known in advance
@@ -484,7 +484,7 @@ before the work started.
      - One general recipe on a regular pitch, not sized for B1. B1 draws
        from the groups in reach, and its run record names the group of each
        spare used. A plan that cannot carry B1 is revised as a whole.
-     - B1's mapping table in run record *B1 metal-only ECO*
+     - B1's mapping tables in run records *B1 metal-only ECO* and *A0, B0 and B1 with the pins put back*
      - covered
    * - D-a
      - ``runs/signoff.csv`` has no B1 row, and A0's figures move with the
@@ -492,7 +492,7 @@ before the work started.
      - Minor
      - A ``--record`` run of each configuration lands before the release
        run.
-     - ``runs/signoff.csv``, written by ``signoff run --record`` of A0 and B0 in the work folder (run record *A0, B0 and B1 at the frozen outline*)
+     - ``runs/signoff.csv``, written by ``signoff run --record`` of A0 and B0 in the work folder (run record *A0, B0 and B1 with the pins put back*)
      - partial: A0 and B0 written, no B1 row
    * - D-b
      - B1's bench could exceed the bench's limits or leave the error events

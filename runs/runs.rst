@@ -115,4 +115,10 @@ scratch floorplan, 340 um    8009f13  floorplan (stop)  n/a      n/a   n/a      
 ``.ci/run``, clean clone     6ce2635  detailed place    n/a      n/a   n/a      n/a      n/a   n/a       *A0, B0 and B1 at the frozen outline*
 ``make pin-order``, A0, B0   6ce2635  pin orders (miss) n/a      n/a   n/a      n/a      n/a   n/a       *A0, B0 and B1 at the frozen outline*
 scratch place, frozen pins   see rec. global place      n/a      n/a   n/a      n/a      n/a   n/a       *A0, B0 and B1 at the frozen outline*
+``make eco``, pins restored  b1d79b7  ECO to GDS        +50.8    n/a   +2.6     n/a      0     17,342    *A0, B0 and B1 with the pins put back*
+``signoff run --record`` A0  b1d79b7  full sign-off     +50.7    n/a   +7.5     n/a      0     17,342    *A0, B0 and B1 with the pins put back*
+``make b0``, pins restored   b1d79b7  B0 ECO to GDS     +50.8    n/a   +4.5     n/a      0     n/a       *A0, B0 and B1 with the pins put back*
+``signoff run --record`` B0  b1d79b7  full sign-off     +50.8    n/a   +2.5     n/a      0     n/a       *A0, B0 and B1 with the pins put back*
+``make b1``, old B0, trial   see rec. B1 route (stop)   n/a      n/a   n/a      n/a      41    n/a       *A0, B0 and B1 with the pins put back*
+``make b1``, pins restored   8cfc97e  B1 timing (stop)  +50.8    n/a   +4.5     n/a      0     n/a       *A0, B0 and B1 with the pins put back*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -130,10 +130,10 @@ corners, the path has +44.0 ps in both. Port skew at SS meets its aim with
 ## After release 1.1: spares, revision ID and B1 (not released)
 
 Release 1.1 is still the release. Main's head adds the provision for a late
-fix and a third revision. All three revisions are signed off in a work
-folder except B1, whose route did not settle on the new B0. That build's
-north and south pins are not where release 1.0 handed them over, so it is
-to be built again, and release 1.2 waits for that, for B1 and for its
+fix and a third revision. A0 and B0, built again with the north and south
+pins at the handed-over orders, are signed off in a work folder. B1's
+route now settles on that B0, but its stage stops on data slew at the
+patch, so B1 is not signed off, and release 1.2 waits for B1 and for its
 release run from a clean checkout:
 
 - A0's base layers carry 620 spare cells in 32 groups of one recipe
@@ -155,45 +155,40 @@ release run from a clean checkout:
 
 ![A0 with its spare groups, west on the left](doc/spare_map.png)
 
-The picture is the work-folder A0 below, drawn by `make spare-picture`:
-each red box is a spare group with its number, and the lattice is denser
-at the two control ends than along the bank row.
+The picture is an earlier work-folder A0 with the same spare plan, drawn
+by `make spare-picture`: each red box is a spare group with its number,
+and the lattice is denser at the two control ends than along the bank
+row.
 
 The work-folder build ran `make eco` and `make b0` with
-`FLOW_THREADS=12` at main's head, each followed by `signoff run --record`,
-which wrote A0's and B0's rows of `runs/signoff.csv`, and then `make b1`
-(run record *A0, B0 and B1 at the frozen outline*). B1's figures are from
-the spare build's B0 (run record *B1 metal-only ECO*):
+`FLOW_THREADS=12` at b1d79b7's flow, each followed by
+`signoff run --record`, which wrote A0's and B0's rows of
+`runs/signoff.csv`, and then `make b1` at 8cfc97e (run record *A0, B0 and
+B1 with the pins put back*):
 
 | Figure | Aim | 1.1 A0 / B0 | A0 | B0 | B1 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS / PASS | PASS | PASS, frozen 6 of 6 | not made on this B0; on the spare build's B0 FAIL on `record` only |
-| Setup at SS | +20 (A0), +15 ps (B0, B1) | +44.3 / +47.1 | +49.7 | +49.7 | +64.0 (spare build) |
-| Hold at FF | at least 0 | +9.2 / +5.1 | +7.6 | +2.6 | +5.0 (spare build) |
-| Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | 19.2 / 18.0 / 17.1 | A0's tree | B0's tree |
-| `axi_clk` port skew, SS | reported | 2.9 | 2.2 | A0's tree | B0's tree |
-| Placed cells | reported | 59,032 / 59,035 | 59,936 (620 spares) | 59,937 | none added, removed, moved or resized |
-| Hold buffers | under 8% of cell area | 2,270 / +1 | 2,280 (1.95%) | +1 | none |
-| Clock-tree buffers, gates | reported | 1,605, 145 | 1,576, 145 | A0's | B0's |
-| Power, workload at SS | reported | 79.6 mW | 79.7 mW | 79.7 mW | not measured |
+| Sign-off | SIGNOFF PASS | PASS / PASS | PASS | PASS, frozen 6 of 6 | not run: the stage stops on data slew |
+| Setup at SS | +20 (A0), +15 ps (B0, B1) | +44.3 / +47.1 | +50.7 | +50.8 | +50.8 (stage's extraction) |
+| Hold at FF | at least 0 | +9.2 / +5.1 | +7.5 | +2.5 | +4.5 (stage's extraction) |
+| Data slew | 150 (A0), 100 ps (B0, B1) | met | met | met | 41 pins over, up to 130.1 ps |
+| Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | 37.2 / 32.5 / 30.5 | 37.7 at SS | B0's tree |
+| `axi_clk` port skew, SS | reported | 2.9 | 8.4 | A0's tree | B0's tree |
+| Placed cells | reported | 59,032 / 59,035 | 60,066 (620 spares) | 60,105 | none added, removed, moved or resized |
+| Hold buffers | under 8% of cell area | 2,270 / +1 | 2,425 (2.07%) | +39 | none |
+| Clock-tree buffers, gates | reported | 1,605, 145 | 1,590, 145 | A0's | B0's |
+| Power, workload at SS | reported | 79.6 mW | 79.6 mW | 79.6 mW | not measured |
 | Die | 1.1's outline | 359.316 x 89.91 um | 359.316 x 89.91 um | A0's | B0's |
-| Pins | 1.1's pin orders | handed over | order kept, north and south pins 1.2 to 11.3 um west | A0's | B0's |
+| Pins | 1.1's pin orders | handed over | equal on all edges | equal on all edges | B0's |
 
-The margins are met in the work folder, but on pins that moved: the pin
-hook placed them over their registers' mean x in a placement that the new
-netlist had moved, and sign-off's frozen check compares each revision with
-its own base only. `make pin-order` now compares every revision with the
-orders in `doc/`, and the hook places the pins from them, so A0 and B0 are
-to be built again before their figures count. B0's
-ECO added one hold buffer (0.0017% of A0's cells). On this B0, B1's
-patch needs M6 as well, because a reset net that it takes over already
-runs there, so B1 may now use M1 to M6 and its frozen table holds V6 and
-up. Its route, with every other net held as special wiring, then left ten
-end-of-line faults on M2 between patch nets after five tries, and a try
-that also let go the held nets beside them made it worse. B1 is therefore
-not made on this B0 and has no row in `runs/signoff.csv`. B1's function
-passes its bench (12 of 12 runs), mutants (28 of 30, 18 of 20) and
-coverage on the patched copy, and CI runs them.
+A0 and B0 meet 1.1's margin aims, with port skew at SS 2.8 ps under its
+aim against 0.7 in 1.1. B0's ECO added 39 hold buffers (0.065% of A0's
+cells). B1's patch routes in six tries with 2,922 nets beside it let go
+on B0's guides, no clock net redrawn and 151 other nets changed, but the
+clear flop drives its net alone and each counter's reset net hangs on one
+buffer 13 to 27 um from its loads, which breaks the 100 ps slew limit.
+B1's function passes its bench (12 of 12 runs), mutants (28 of 30, 18 of
+20) and coverage on the patched copy, and CI runs them.
 
 ## Release 1.0
 
@@ -209,50 +204,48 @@ the two releases signed off A0 but failed B0 on data slew (run record
 ## What is open
 
 - Release 1.2 is not made. A0 and B0 pass sign-off in a work folder and
-  `runs/signoff.csv` holds their figures, but their north and south pins
-  are not release 1.0's (same order, 1.2 to 11.3 um west), so they must be
-  built again with the pin hook's fix, recorded again, and B1 made on the
-  new B0. No `make signoff` has run from a clean checkout of main's head,
-  no `--release` run has been made, and the tag `1.2` is not set. Until
-  then release 1.1 is the release.
-- Port skew came down from 42.8 to 19.2 ps at SS and the hold buffers from
-  2,690 to 2,280 between the spare build and this one, which differ in the
-  outline, the thread count (8 against 12) and the pins' places. These
-  were not run apart, so the cause of either change is not known, and the
-  figures hold for this placement only. The build with the pins put back
-  must show its own.
+  `runs/signoff.csv` holds their figures, but B1 has no sign-off run and
+  no row there. No `make signoff` has run from a clean checkout of main's
+  head, no `--release` run has been made, and the tag `1.2` is not set.
+  Until then release 1.1 is the release.
+- `make b1` stops on B0 at its own slew check: the clear flop's output
+  and the AO22 inputs it drives (127 to 130 ps), the 33 reset pins of
+  BAD_TAGS on one BUFx6f (up to 122.5 ps) and a few moved nets (101 to 104
+  ps) are over the 100 ps limit (run record *A0, B0 and B1 with the pins
+  put back*). The mapping needs a buffer after the clear flop and two
+  buffers for each reset net. The stage's list of pins through the patch
+  also misses pins with bracketed names, so its patch-path slack leaves
+  some moved nets out.
+- B1's route may use M1 to M6 (`B1_LAYERS`), chosen on the previous B0,
+  where a reset net that the patch takes over ran on M6. On this B0 the
+  patch needs M1 to M4, and the route changed M5 and M6 on nets let go.
+  The frozen table holds V6 and up.
 - The trial ECO on A0 (`make b1-trial`) ran on the spare build's A0, not on
-  this one. B1 on this B0 (one hold buffer away from A0) is the test of the
-  spare plan.
+  this one.
 - B1's clear of a saturated counter is checked on the RTL only
   (`make b1-saturation`), since a counter cannot be brought to saturation
   from the ports in a bench run. B1's clear timing is specified and checked
   on an idle block only.
-- `make b1` does not settle on this B0: the patch route leaves ten
-  end-of-line faults on M2 between patch nets at the west end (run record
-  *A0, B0 and B1 at the frozen outline*). Until it does, B1 is not signed
-  off and `make signoff` fails at `make b1`.
-- After the scan output of one chain (+49.7 ps), the worst setup paths of
-  main's head run from `frag_ready` and `rc_mi_ready` to the enables of
-  the queue's and the output FIFOs' clock gates (+68.8 to +81.9 ps), which
-  are clocked well before the `clk` mean (run record *A0, B0 and B1 at the
-  frozen outline*). A registered ready in the packer and the drain would
+- The worst setup paths of A0 run from `rc_mi_ready` and `rc_px_ready` to
+  the enables of the output FIFOs' clock gates (+50.7 to +58.7 ps), which
+  are clocked well before the `clk` mean (run record *A0, B0 and B1 with
+  the pins put back*). A registered ready in the packer and the drain would
   take these paths off the gates, but only ID's tie cells changed the RTL
   since release 1.1.
-- A0's ECO stage redrew the wires of one clock net beside a new wire
-  (`clknet_4_0__leaf_u_record_store.wdata_clk` on main's head,
-  `clknet_leaf_24_clk_regs` in 1.1). Its cells and sinks are unchanged,
+- A0's ECO stage redrew the wires of four clock nets beside new wires, and
+  B0's stage one (run record *A0, B0 and B1 with the pins put back*;
+  `clknet_leaf_24_clk_regs` in 1.1). Their cells and sinks are unchanged,
   which is what sign-off's frozen check holds, and sign-off timed the
-  redrawn net.
-- The placed cell count is 20% over the planned 50,000 (59,936 in A0 on
+  redrawn nets.
+- The placed cell count is 20% over the planned 50,000 (60,066 in A0 on
   main's head, 620 of them spares; 59,032 in 1.1). Synthesis gives 50,569
   cells with `SEQ_ENTRIES` at its default of 56 (the specification's
   section on the sequencer gives why 56 and not the plan's 64), and the
-  trees, repairs, hold buffers and spares add 9,367.
+  trees, repairs, hold buffers and spares add 9,497.
 - Release 1.0's clock-tree cells and clock power were not recorded and its
   databases were not kept, so they cannot be compared.
 - Sign-off's DRC deck runs on 65 of the die's 324 windows, and its
-  markers in rules that stock blocks break too (29,906 in A0 on main's
+  markers in rules that stock blocks break too (30,223 in A0 on main's
   head, 30,094 in 1.1) are not judged. The kit has
   no LVS deck, so LVS traces the GDS's metal to the cells' pins only.
 - The SRAM macros have typical-only views: every timing path through them
