@@ -455,8 +455,8 @@ before the work started.
      - B1's target is B0's SDC figures. Groups carry delay cells and
        buffers of x4 and x6, and the mapping is tried on the new A0 before
        the base is accepted.
-     - the trial ECO on the spare build's A0 (run record *B1 metal-only ECO*: hold +77.6 ps at FF on the clear's crossing with 20 ps of uncertainty); B1's stage on main's head's B0 (run record *A0, B0 and B1 with the pins put back*: hold +4.5 ps, but the clear flop's net at up to 130.1 ps and one counter's 33 reset pins on one BUFx6f at up to 122.5 ps against 100)
-     - open: the mapping needs a buffer after the clear flop and two buffers for each reset net
+     - the trial ECO on the spare build's A0 (run record *B1 metal-only ECO*: hold +77.6 ps at FF on the clear's crossing with 20 ps of uncertainty); B1's stage on main's head's B0 (run record *A0, B0 and B1 with the pins put back*: hold +4.5 ps, but the clear flop's net at up to 130.1 ps and one counter's 33 reset pins on one BUFx6f at up to 122.5 ps against 100; with a BUFx4 after the flop and two BUFx6f a counter, those are met and each delay cell's output driving two buffers reads up to 224.8 ps)
+     - open: the delay cells' outputs need a buffer each
    * - D3
      - The ECO router redraws neighbours and clock wires (release 1.1's
        ECO stage redrew one clock leaf), the frozen clock-tree check holds

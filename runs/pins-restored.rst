@@ -8,7 +8,8 @@ hook now places those pins from the handed-over orders (b1d79b7), so A0
 and B0 were built again in the work folder from the synthesis and
 floorplan that had not changed: ``make eco``, ``signoff run --record`` of
 A0, ``make b0``, ``signoff run --record`` of B0, then ``make b1``, all with
-``FLOW_THREADS=12`` at commit b1d79b7's flow (B1's route at 8cfc97e).
+``FLOW_THREADS=12`` at commit b1d79b7's flow (B1's route at 8cfc97e, and
+its second mapping at the commit that lands this record).
 
 A0
 --
@@ -149,11 +150,40 @@ group g03, 13.1 um from the pins' mean (up to 122.5 ps against 100). On
 B0 the flow's own BUFx6f drives those 33 pins from their middle. A few
 nets that the route moved are just over 100 ps as well (101.2 to 104.1
 ps at scan and logic pins). This is a finding about the mapping: the
-spare plan has 32 BUFx4 and 30 free BUFx6f, but the patch drives the
+spare plan has 32 BUFx4 and 30 free BUFx6f, but the patch drove the
 clear net from the flop alone and each reset net from one buffer. The
-next change puts a buffer on the clear flop's output and splits each
-reset net between two buffers near its loads, and the run is made again.
-The stage's list of pins through the patch also missed the pins of
+stage's list of pins through the patch also missed the pins of
 bracketed register names (183 STA-0363 warnings), so its patch-path
-figures leave some moved nets out. B1 therefore has no sign-off run and
-no row in ``runs/signoff.csv``.
+figures leave some moved nets out.
+
+Buffers in the mapping
+----------------------
+
+The patch then took a BUFx4 after the clear flop and split each counter's
+active-low reset pins by x between two BUFx6f (17 and 16 pins for
+BAD_TAGS, 16 and 16 for RECORD_ERRORS), 23 spares in all. With four
+BUFx6f in use, RECORD_ERRORS's buffers came from groups g04 and g06, 30.6
+and 36.4 um from their loads' means. More nets shared the patch's global
+cells, and the route took five tries, 32 minutes::
+
+    b1_def: 4626 nets beside the patch let go, 309 clock nets beside it held
+    B1: route 1: 4 violations at the patch, 1 held nets in them, 0 blockages added, 0 nets held again
+    B1: route 2: 68 violations at the patch, 42 held nets in them, 14 blockages added, 4 nets held again
+    B1: route 3: 12 violations at the patch, 5 held nets in them, 1 blockages added, 1 nets held again
+    B1: route 4: 1 violations at the patch, 1 held nets in them, 0 blockages added, 0 nets held again
+    B1: route 5: 0 violations at the patch, 0 held nets in them, 0 blockages added, 0 nets held again
+    B1: 263 nets outside the patch have new wires (0 routed again after a stop, 4670 let go), 0 clock nets
+    B1: changed nets' wire length 9242.2 um before, 9729.9 um after, 487.7 um added
+    B1 timing on this stage's extraction: setup +50.8 ps, hold +4.4 ps in the design
+    B1 paths through the patch: setup +193.0 ps, hold +11.3 ps; 11 slew or load misses at its pins
+
+The clear net and the 66 reset pins are now within 100 ps. The misses
+moved to the delay cells' outputs, which now drive two buffers each: the
+HB3xp67 of RECORD_ERRORS in g04 reaches the buffer in g06 at 222.2 and
+224.8 ps, and that of BAD_TAGS 119.3 and 119.5 ps. Bit 0 of the write
+word, which now runs to AO22s in g00 and g03, reads 103.7 and 104.2 ps,
+and three moved nets 103.4 to 103.5 ps, as in the run before. The next
+mapping puts a BUFx4 after each delay cell ahead of the two BUFx6f, and
+gives the word bit a buffer of its own. Whether the moved nets were
+already over 100 ps on this stage's extraction of B0 was not checked.
+B1 therefore has no sign-off run and no row in ``runs/signoff.csv``.

@@ -121,4 +121,5 @@ scratch place, frozen pins   see rec. global place      n/a      n/a   n/a      
 ``signoff run --record`` B0  b1d79b7  full sign-off     +50.8    n/a   +2.5     n/a      0     n/a       *A0, B0 and B1 with the pins put back*
 ``make b1``, old B0, trial   see rec. B1 route (stop)   n/a      n/a   n/a      n/a      41    n/a       *A0, B0 and B1 with the pins put back*
 ``make b1``, pins restored   8cfc97e  B1 timing (stop)  +50.8    n/a   +4.5     n/a      0     n/a       *A0, B0 and B1 with the pins put back*
+``make b1``, two buffers     see rec. B1 timing (stop)  +50.8    n/a   +4.4     n/a      0     n/a       *A0, B0 and B1 with the pins put back*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

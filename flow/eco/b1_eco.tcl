@@ -213,6 +213,14 @@ foreach counter {bad_tags record_errors} {
     dict lappend reset_pins [expr {$value ? "reset_high" : "reset"}]:$counter $iterm
     say [format "    %-40s on %-12s %s" $name [[$iterm getNet] getName] [expr {$value ? "active high" : ""}]]
   }
+
+  # The west and east halves of the active-low pins, by x, for two drivers
+  set ordered [lsort -integer -index 0 [lmap iterm [dict get $reset_pins reset:$counter] {
+    list [lindex [center [$iterm getInst]] 0] $iterm
+  }]]
+  set half [expr {([llength $ordered] + 1) / 2}]
+  dict set reset_pins reset_west:$counter [lmap entry [lrange $ordered 0 $half-1] { lindex $entry 1 }]
+  dict set reset_pins reset_east:$counter [lmap entry [lrange $ordered $half end] { lindex $entry 1 }]
 }
 
 # ID revision byte

@@ -22,6 +22,11 @@
 # cleared whenever counter_clear will be set. The AXI reset already holds
 # that next state low.
 #
+# The spare flop's QN is weak and the nearest one stands some 30 um from
+# the counters, so the clear goes out through a BUFx4. Each counter's 33
+# active-low reset pins are split by x between two BUFx6f, since one spare
+# buffer off their middle broke the 100 ps slew limit on B0.
+#
 # Every register output that the patch reads feeds one spare only, because
 # the SDFHx1's QN is weak and the spares stand some way off. For the same
 # reason bit 0 is inverted twice rather than read twice (the first inverter
@@ -40,16 +45,19 @@ set b1_patch {
   word_miss      INVx2     {A word_hit}                                       word_miss             {}
   clear_decode   NOR2x1    {A word_miss B pending_n}                          counter_clear_d       {}
   clear_invert   INVx2     {A counter_clear_d}                                counter_clear_d_n     {}
-  counter_clear  DFFHQNx1  {D counter_clear_d}                                counter_clear_n       {}
+  counter_clear  DFFHQNx1  {D counter_clear_d}                                counter_clear_q       {}
+  clear_buf      BUFx4     {A counter_clear_q}                                counter_clear_n       {}
   response       AND2x2    {A write_bresp_d B counter_clear_d_n}              write_bresp_next      response
   word0_invert   INVx2     {A word_n0}                                        word0                 {}
   word0_again    INVx2     {A word0}                                          word0_n               {}
-  bad_tags_buf   BUFx6f    {A bad_tags_late}                                  bad_tags_reset_n      reset:bad_tags
+  bad_tags_west  BUFx6f    {A bad_tags_late}                                  bad_tags_reset_n      reset_west:bad_tags
+  bad_tags_east  BUFx6f    {A bad_tags_late}                                  bad_tags_reset_e_n    reset_east:bad_tags
   bad_tags_high  INVx2     {A bad_tags_reset_n}                               bad_tags_reset        reset_high:bad_tags
   bad_tags_hold  HB3xp67   {A bad_tags_slow}                                  bad_tags_late         {}
   bad_tags_delay HB1xp67   {A bad_tags_keep}                                  bad_tags_slow         {}
   bad_tags_or    AO22x1    {A1 rst_n A2 counter_clear_n B1 rst_n B2 word0}    bad_tags_keep         {}
-  record_buf     BUFx6f    {A record_errors_late}                             record_errors_reset_n reset:record_errors
+  record_west    BUFx6f    {A record_errors_late}                             record_errors_reset_n reset_west:record_errors
+  record_east    BUFx6f    {A record_errors_late}                             record_errors_reset_e_n reset_east:record_errors
   record_high    INVx2     {A record_errors_reset_n}                          record_errors_reset   reset_high:record_errors
   record_hold    HB3xp67   {A record_errors_slow}                             record_errors_late    {}
   record_delay   HB1xp67   {A record_errors_keep}                             record_errors_slow    {}

@@ -170,8 +170,8 @@ B1 with the pins put back*):
 |---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS / PASS | PASS | PASS, frozen 6 of 6 | not run: the stage stops on data slew |
 | Setup at SS | +20 (A0), +15 ps (B0, B1) | +44.3 / +47.1 | +50.7 | +50.8 | +50.8 (stage's extraction) |
-| Hold at FF | at least 0 | +9.2 / +5.1 | +7.5 | +2.5 | +4.5 (stage's extraction) |
-| Data slew | 150 (A0), 100 ps (B0, B1) | met | met | met | 41 pins over, up to 130.1 ps |
+| Hold at FF | at least 0 | +9.2 / +5.1 | +7.5 | +2.5 | +4.4 (stage's extraction) |
+| Data slew | 150 (A0), 100 ps (B0, B1) | met | met | met | 11 pins over, up to 224.8 ps |
 | Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | 37.2 / 32.5 / 30.5 | 37.7 at SS | B0's tree |
 | `axi_clk` port skew, SS | reported | 2.9 | 8.4 | A0's tree | B0's tree |
 | Placed cells | reported | 59,032 / 59,035 | 60,066 (620 spares) | 60,105 | none added, removed, moved or resized |
@@ -183,10 +183,10 @@ B1 with the pins put back*):
 
 A0 and B0 meet 1.1's margin aims, with port skew at SS 2.8 ps under its
 aim against 0.7 in 1.1. B0's ECO added 39 hold buffers (0.065% of A0's
-cells). B1's patch routes in six tries with 2,922 nets beside it let go
-on B0's guides, no clock net redrawn and 151 other nets changed, but the
-clear flop drives its net alone and each counter's reset net hangs on one
-buffer 13 to 27 um from its loads, which breaks the 100 ps slew limit.
+cells). B1's patch routes in five tries with 4,626 nets beside it let go
+on B0's guides, no clock net redrawn and 263 other nets changed, but its
+delay cells each drive two buffers up to 36 um apart, which breaks the
+100 ps slew limit.
 B1's function passes its bench (12 of 12 runs), mutants (28 of 30, 18 of
 20) and coverage on the patched copy, and CI runs them.
 
@@ -208,14 +208,15 @@ the two releases signed off A0 but failed B0 on data slew (run record
   no row there. No `make signoff` has run from a clean checkout of main's
   head, no `--release` run has been made, and the tag `1.2` is not set.
   Until then release 1.1 is the release.
-- `make b1` stops on B0 at its own slew check: the clear flop's output
-  and the AO22 inputs it drives (127 to 130 ps), the 33 reset pins of
-  BAD_TAGS on one BUFx6f (up to 122.5 ps) and a few moved nets (101 to 104
-  ps) are over the 100 ps limit (run record *A0, B0 and B1 with the pins
-  put back*). The mapping needs a buffer after the clear flop and two
-  buffers for each reset net. The stage's list of pins through the patch
-  also misses pins with bracketed names, so its patch-path slack leaves
-  some moved nets out.
+- `make b1` stops on B0 at its own slew check (run record *A0, B0 and B1
+  with the pins put back*). With a buffer after the clear flop and each
+  counter's reset pins split between two BUFx6f, the clear net and the
+  reset pins are within 100 ps, but each delay cell now drives two
+  buffers (up to 224.8 ps), bit 0 of the write word reads 104.2 ps and
+  three nets that the route moved 103.5 ps. The next mapping buffers the
+  delay cells' outputs and the word bit. The stage's list of pins through
+  the patch also misses pins with bracketed names, so its patch-path
+  slack leaves some moved nets out.
 - B1's route may use M1 to M6 (`B1_LAYERS`), chosen on the previous B0,
   where a reset net that the patch takes over ran on M6. On this B0 the
   patch needs M1 to M4, and the route changed M5 and M6 on nets let go.
