@@ -214,7 +214,8 @@ the two releases signed off A0 but failed B0 on data slew (run record
   reset pins are within 100 ps, but each delay cell now drives two
   buffers (up to 224.8 ps), bit 0 of the write word reads 104.2 ps and
   three nets that the route moved 103.5 ps. The next mapping buffers the
-  delay cells' outputs and the word bit. The stage's list of pins through
+  delay cells' outputs and the word bit. Until then `make signoff` fails
+  at `make b1`. The stage's list of pins through
   the patch also misses pins with bracketed names, so its patch-path
   slack leaves some moved nets out.
 - B1's route may use M1 to M6 (`B1_LAYERS`), chosen on the previous B0,
