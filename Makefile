@@ -71,40 +71,63 @@ fourstate:
 	scripts/fourstate.sh
 
 # Own checks of the layout
-# Scan shift through every chain of the final netlist; SLVT share,
-# hold-buffer area and starting utilization; spare cells and ID tie cells
-# where the placement stage put them. Each writes its misses, under
-# keys without a colon, to build/own/, and own-checks merges them into
-# signoff/pending.
+# Scan shift through every chain, SLVT share and hold-buffer area on the
+# final database of each revision, the starting utilization of the
+# floorplan that every revision shares, spare cells and ID tie cells where
+# the placement stage put them, and the four-state simulation. Each writes its misses, under keys
+# without a colon, to build/own/, and own-checks merges them into
+# signoff/pending. A revision's keys carry its prefix (b0_, b1_), and A0's
+# none. Every revision's scan shift is checked against the chains that A0's
+# placement stitched, since an ECO must leave them as they are.
 OWN = build/own
-OWN_KEYS = scan_shift|fourstate|slvt_share|hold_buffer_area|floorplan_utilization|layout_checks|spare_cells
+OWN_REVISIONS ?= a0 b0 b1
+OWN_KEYS = (b0_|b1_)?(scan_shift|slvt_share|hold_buffer_area|floorplan_utilization|layout_checks)|fourstate|spare_cells
+REVISION_RESULTS_a0 = $(A0_RESULTS)
+REVISION_RESULTS_b0 = $(FLOW_WORK)/results/asap7/sbd/b0
+REVISION_RESULTS_b1 = $(FLOW_WORK)/results/asap7/sbd/b1
+REVISION_PREFIX_a0 =
+REVISION_PREFIX_b0 = b0_
+REVISION_PREFIX_b1 = b1_
 
-scan-shift:
+scan-shift-%:
 	mkdir -p $(OWN)
-	echo "scan_shift  the scan shift simulation stopped before its verdict" > $(OWN)/scan_shift.txt
-	scripts/scan_shift.sh $(A0_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.txt > $(OWN)/scan_shift.log 2>&1; \
-	  status=$$?; tail -15 $(OWN)/scan_shift.log; \
-	  if [ $$status -eq 0 ]; then : > $(OWN)/scan_shift.txt; \
-	  else echo "scan_shift  $$(grep 'scan_shift:' $(OWN)/scan_shift.log | tail -1)" > $(OWN)/scan_shift.txt; fi; \
+	echo "$(REVISION_PREFIX_$*)scan_shift  the scan shift simulation of $* stopped before its verdict" > $(OWN)/scan_shift_$*.txt
+	SCAN_BUILD=$(CURDIR)/build/scan/$* \
+	  scripts/scan_shift.sh $(REVISION_RESULTS_$*)/6_final.odb $(FLOW_RESULTS)/scan_chains.txt > $(OWN)/scan_shift_$*.log 2>&1; \
+	  status=$$?; tail -15 $(OWN)/scan_shift_$*.log; \
+	  if [ $$status -eq 0 ]; then : > $(OWN)/scan_shift_$*.txt; \
+	  else echo "$(REVISION_PREFIX_$*)scan_shift  $*: $$(grep 'scan_shift:' $(OWN)/scan_shift_$*.log | tail -1)" > $(OWN)/scan_shift_$*.txt; fi; \
 	  exit $$status
 
-check-layout:
-	CHECK_FINAL_ODB=$(A0_RESULTS)/6_final.odb \
+check-layout-%:
+	mkdir -p $(OWN)
+	echo "$(REVISION_PREFIX_$*)layout_checks  scripts/check_layout.tcl did not start on $*" > $(OWN)/layout_$*.txt
+	CHECK_FINAL_ODB=$(REVISION_RESULTS_$*)/6_final.odb \
 	CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
-	CHECK_MISSES=$(OWN)/layout.txt \
+	CHECK_KEY_PREFIX=$(REVISION_PREFIX_$*) \
+	CHECK_MISSES=$(OWN)/layout_$*.txt \
 	openroad -no_splash -exit scripts/check_layout.tcl
+
+scan-shift: $(addprefix scan-shift-,$(OWN_REVISIONS))
+
+check-layout: $(addprefix check-layout-,$(OWN_REVISIONS))
 
 own-checks:
 	mkdir -p $(OWN)
 	status=0; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) check-layout || status=1; \
+	for revision in $(OWN_REVISIONS); do \
+	  $(MAKE) scan-shift-$$revision || status=1; \
+	  $(MAKE) check-layout-$$revision || status=1; \
+	done; \
 	$(MAKE) check-spares || status=1; \
 	if $(MAKE) fourstate; then : > $(OWN)/fourstate.txt; \
 	else echo "fourstate  a control output is unknown after reset (build/fourstate/run.log)" > $(OWN)/fourstate.txt; status=1; fi; \
 	touch signoff/pending; \
 	grep -v -E '^($(OWN_KEYS))  ' signoff/pending > $(OWN)/pending.new || true; \
-	cat $(OWN)/scan_shift.txt $(OWN)/layout.txt $(OWN)/spares.txt $(OWN)/fourstate.txt >> $(OWN)/pending.new; \
+	for revision in $(OWN_REVISIONS); do \
+	  cat $(OWN)/scan_shift_$$revision.txt $(OWN)/layout_$$revision.txt >> $(OWN)/pending.new; \
+	done; \
+	cat $(OWN)/spares.txt $(OWN)/fourstate.txt >> $(OWN)/pending.new; \
 	mv $(OWN)/pending.new signoff/pending; \
 	exit $$status
 

@@ -690,8 +690,10 @@ Timing budgets
 The paths below set the clock and are planned in the RTL from the start. The
 figures are at SS, 0.63 V and 100 C, and are estimates until the first placed
 timing. Wires use the kit's M5 RC (about 19 ohm/um and 0.17 fF/um). Any
-figure that includes an SRAM rests on the macros' typical-only view with a 10%
-derate and stays an estimate after sign-off.
+figure that includes an SRAM rests on the macros' typical-only view and stays
+an estimate after sign-off. The 10% derate covers both the macros' arcs
+(clock to ``rd_out``) and their own setup and hold checks at the inputs, so
+the view's 50 ps hold at ``wd_in`` and ``addr_in`` is met as 55 ps.
 
 ============== ============================================= ======== ========
 Path           Contents                                      Needed   Allowed

@@ -19,12 +19,12 @@ module cutter
   input  logic [2:0] part_ref_frame,
   input  logic [15:0] part_mv_row,
   input  logic [15:0] part_mv_col,
-  input  logic [10:0] part_frame_x,
-  input  logic [10:0] part_frame_y,
+  input  logic [11:0] part_frame_x,
+  input  logic [11:0] part_frame_y,
   input  logic [5:0] part_block_w4,
   input  logic [5:0] part_block_h4,
-  input  logic [10:0] part_block_x4,
-  input  logic [10:0] part_block_y4,
+  input  logic [11:0] part_block_x4,
+  input  logic [11:0] part_block_y4,
 
   output logic upd_valid,
   input  logic upd_ready,
@@ -49,8 +49,8 @@ module cutter
     logic [2:0] ref_frame;
     logic [15:0] mv_row;
     logic [15:0] mv_col;
-    logic [10:0] frame_x;
-    logic [10:0] frame_y;
+    logic [11:0] frame_x;
+    logic [11:0] frame_y;
     logic [5:0] block_w4;
     logic [5:0] block_h4;
     logic block_x4_odd;
@@ -80,7 +80,7 @@ module cutter
   // The block origin is needed only for its lowest bits
   logic unused_origin;
 
-  assign unused_origin = ^{part_block_x4[10:1], part_block_y4[10:1]};
+  assign unused_origin = ^{part_block_x4[11:1], part_block_y4[11:1]};
 
   skid_buffer #(
     .WIDTH($bits(cut_t))
@@ -124,8 +124,8 @@ module cutter
   logic [17:0] ref_x;
   logic [17:0] ref_y;
 
-  assign ref_x = {2'b00, part.frame_x, 5'd0} + {{2{part.mv_col[15]}}, part.mv_col};
-  assign ref_y = {2'b00, part.frame_y, 5'd0} + {{2{part.mv_row[15]}}, part.mv_row};
+  assign ref_x = {1'b0, part.frame_x, 5'd0} + {{2{part.mv_col[15]}}, part.mv_col};
+  assign ref_y = {1'b0, part.frame_y, 5'd0} + {{2{part.mv_row[15]}}, part.mv_row};
 
   // Update and push leave together
   logic need_update;

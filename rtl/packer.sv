@@ -25,6 +25,7 @@ module packer
   output logic [UNIT_W-1:0] pk_unit,
   output logic [8:0] pk_index,
   output logic pk_done,
+  output logic unit_sent,
 
   output logic rc_mi_valid,
   input  logic rc_mi_ready,
@@ -212,6 +213,15 @@ module packer
       pk_done <= 1'b0;
     end else begin
       pk_done <= unit_end;
+    end
+  end
+
+  // A unit's records are sent at the handshake of its last one
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_sent <= 1'b0;
+    end else begin
+      unit_sent <= rc_mi_valid & rc_mi_ready & rc_mi_last;
     end
   end
 

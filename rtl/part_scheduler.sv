@@ -14,8 +14,8 @@ module part_scheduler
   input  logic block_valid,
   output logic block_busy,
   input  logic [RECORD_W-1:20] block_record,
-  input  logic [10:0] block_x4,
-  input  logic [10:0] block_y4,
+  input  logic [11:0] block_x4,
+  input  logic [11:0] block_y4,
   input  logic [5:0] block_w4,
   input  logic [5:0] block_h4,
   input  logic [3:0] block_units,
@@ -45,12 +45,12 @@ module part_scheduler
   output logic [2:0] part_ref_frame,
   output logic [15:0] part_mv_row,
   output logic [15:0] part_mv_col,
-  output logic [10:0] part_frame_x,
-  output logic [10:0] part_frame_y,
+  output logic [11:0] part_frame_x,
+  output logic [11:0] part_frame_y,
   output logic [5:0] part_block_w4,
   output logic [5:0] part_block_h4,
-  output logic [10:0] part_block_x4,
-  output logic [10:0] part_block_y4
+  output logic [11:0] part_block_x4,
+  output logic [11:0] part_block_y4
 );
 
   typedef struct packed {
@@ -64,10 +64,10 @@ module part_scheduler
     logic [3:0] w_m1;
     logic [3:0] y0;
     logic [3:0] x0;
-    logic [10:0] frame_x;
-    logic [10:0] frame_y;
-    logic [10:0] block_x4;
-    logic [10:0] block_y4;
+    logic [11:0] frame_x;
+    logic [11:0] frame_y;
+    logic [11:0] block_x4;
+    logic [11:0] block_y4;
     logic [5:0] block_w4;
     logic [5:0] block_h4;
   } part_t;
@@ -75,8 +75,8 @@ module part_scheduler
   // Block register
   logic held_valid;
   logic [RECORD_W-1:20] held_record;
-  logic [10:0] held_x4;
-  logic [10:0] held_y4;
+  logic [11:0] held_x4;
+  logic [11:0] held_y4;
   logic [5:0] held_w4;
   logic [5:0] held_h4;
   logic [3:0] held_units;
@@ -139,7 +139,7 @@ module part_scheduler
     if (held_w4[5]) begin
       candidate.x0 = 4'd0;
       candidate.w_m1 = 4'd15;
-      candidate.frame_x = held_x4 | {6'd0, quad[0], 4'd0};
+      candidate.frame_x = held_x4 | {7'd0, quad[0], 4'd0};
     end else begin
       candidate.x0 = held_x4[3:0];
       candidate.w_m1 = 4'(held_w4 - 6'd1);
@@ -148,7 +148,7 @@ module part_scheduler
     if (held_h4[5]) begin
       candidate.y0 = 4'd0;
       candidate.h_m1 = 4'd15;
-      candidate.frame_y = held_y4 | {6'd0, quad[1], 4'd0};
+      candidate.frame_y = held_y4 | {7'd0, quad[1], 4'd0};
     end else begin
       candidate.y0 = held_y4[3:0];
       candidate.h_m1 = 4'(held_h4 - 6'd1);

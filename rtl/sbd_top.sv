@@ -97,6 +97,7 @@ module sbd_top
   logic        err_tag;
   logic        unit_done;
   logic        pk_done;
+  logic        unit_sent;
 
   // Mode info to walker
   logic                rec_valid;
@@ -127,12 +128,12 @@ module sbd_top
   logic [2:0]        part_ref_frame;
   logic [15:0]       part_mv_row;
   logic [15:0]       part_mv_col;
-  logic [10:0]       part_frame_x;
-  logic [10:0]       part_frame_y;
+  logic [11:0]       part_frame_x;
+  logic [11:0]       part_frame_y;
   logic [5:0]        part_block_w4;
   logic [5:0]        part_block_h4;
-  logic [10:0]       part_block_x4;
-  logic [10:0]       part_block_y4;
+  logic [11:0]       part_block_x4;
+  logic [11:0]       part_block_y4;
 
   // Cutter to sequencer and fragment queue
   logic              upd_valid;
@@ -299,8 +300,10 @@ module sbd_top
     .lk_hit      (lk_hit),
     .lk_unit     (lk_unit),
     .lk_geom     (lk_geom),
+    .unit_open   (rec_wr_valid & rec_wr_ready & (rec_wr_index == 8'd0)),
     .drain_done  (unit_done),
     .pack_done   (pk_done),
+    .unit_sent   (unit_sent),
     .rel_valid   (rel_valid),
     .rel_unit    (rel_unit),
     .rel_records (rel_records),
@@ -399,6 +402,7 @@ module sbd_top
     .pk_unit     (pk_unit),
     .pk_index    (pk_index),
     .pk_done     (pk_done),
+    .unit_sent   (unit_sent),
     .rc_mi_valid (rc_mi_valid),
     .rc_mi_ready (rc_mi_ready),
     .rc_mi_data  (rc_mi_data),

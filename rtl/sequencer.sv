@@ -31,8 +31,10 @@ module sequencer
   output logic [UNIT_W-1:0] lk_unit,
   output geom_t             lk_geom,
 
+  input  logic              unit_open,
   input  logic              drain_done,
   input  logic              pack_done,
+  input  logic              unit_sent,
 
   output logic              rel_valid,
   output logic [UNIT_W-1:0] rel_unit,
@@ -268,22 +270,24 @@ module sequencer
   end
 
   // Busy
-  logic any_count;
-
-  always_comb begin
-    any_count = 1'b0;
-    for (int u = 0; u < UNITS; u++) begin
-      any_count = any_count | (count[u] != 9'd0);
-    end
-  end
+  // A unit is live from its first record copy until its last beat and its
+  // last record have both been sent. The channels finish units in order
+  // but can be several units apart while records are read ahead, so each
+  // has its own count.
+  logic [3:0] px_live;
+  logic [3:0] mi_live;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      seq_busy <= 1'b0;
+      px_live <= '0;
+      mi_live <= '0;
     end else begin
-      seq_busy <= any_count || closed != '0 || rel_valid;
+      px_live <= px_live + 4'(unit_open) - 4'(drain_done);
+      mi_live <= mi_live + 4'(unit_open) - 4'(unit_sent);
     end
   end
+
+  assign seq_busy = px_live != 4'd0 || mi_live != 4'd0;
 
   // Tag lookup
   logic              lookup_found;

@@ -43,12 +43,12 @@ module walker
   output logic [2:0] part_ref_frame,
   output logic [15:0] part_mv_row,
   output logic [15:0] part_mv_col,
-  output logic [10:0] part_frame_x,
-  output logic [10:0] part_frame_y,
+  output logic [11:0] part_frame_x,
+  output logic [11:0] part_frame_y,
   output logic [5:0] part_block_w4,
   output logic [5:0] part_block_h4,
-  output logic [10:0] part_block_x4,
-  output logic [10:0] part_block_y4
+  output logic [11:0] part_block_x4,
+  output logic [11:0] part_block_y4
 );
 
   localparam int LEVELS = 5;
@@ -522,8 +522,8 @@ module walker
     .block_valid(advance_go),
     .block_busy(block_busy),
     .block_record(rec_data[RECORD_W-1:20]),
-    .block_x4(11'(sb_x4 | {7'd0, block_x})),
-    .block_y4(11'(sb_y4 | {7'd0, block_y})),
+    .block_x4(sb_x4 | {7'd0, block_x}),
+    .block_y4(sb_y4 | {7'd0, block_y}),
     .block_w4(block_w4),
     .block_h4(block_h4),
     .block_units(unit_mask),

@@ -1077,6 +1077,10 @@ module sbd_tb;
     mi_gap_pct = 5;
     generate_frame(64, 48, 1);
     generate_frame(32, 24, 0);
+
+    // One unit column 8,320 samples tall, all inter: reference origins at y = 8192 and beyond are exact
+    stim.inter_pct = 100;
+    generate_frame(1, 1040, 1);
     wait_traffic();
     check_counters(0);
     check_coverage(1);
@@ -1116,6 +1120,10 @@ module sbd_tb;
     stim.root_codes.delete();
     stim.use_cycle[1] = 0;
     generate_frame(5, 6, 0);
+
+    // One unit row 8,320 samples wide, all inter: reference origins at x = 8192 and beyond are exact
+    stim.inter_pct = 100;
+    generate_frame(1040, 1, 0);
     wait_traffic();
     check_counters(0);
     if (model.record_errors == 0) fail("coverage: no invalid partition code in the edge frames");
@@ -1927,6 +1935,42 @@ module sbd_tb;
     check_counters(0);
   endtask
 
+  // STATUS.busy through the life of one unit of four intra 32x32 blocks: while it fills with the
+  // walker idle between records, once released with both output channels held, and while only its
+  // records are left
+  task automatic check_status_busy();
+    int first_unit;
+    int first_record;
+    first_unit = model.units.size();
+    first_record = next_record();
+    stim.root_codes = '{SPLIT};
+    stim.use_cycle[2] = 1;
+    stim.cycle_codes[2] = '{NONE};
+    stim.inter_force = '{0, 0, 0, 0};
+    mi_gap_pct = 0;
+    rc_px_ready_pct = 0;
+    rc_mi_ready_pct = 0;
+    generate_frame(8, 8, 0);
+    for (int i = 1; i < 4; i++) tx_gap[first_record + i] = 400;
+    wait_records("STATUS filling", first_record + 1, 4000);
+    repeat (100) @(posedge clk);
+    read_check(A_STATUS, 32'h1, 32'h1, 2'b00);
+    wait_records("STATUS filling", first_record + 4, 4000);
+    while (rc_px_valid !== 1'b1 || rc_mi_valid !== 1'b1) @(posedge clk);
+    repeat (20) @(posedge clk);
+    read_check(A_STATUS, 32'h1, 32'h1, 2'b00);
+    rc_px_ready_pct = 100;
+    while (rcp_unit <= first_unit) @(posedge clk);
+    repeat (20) @(posedge clk);
+    read_check(A_STATUS, 32'h1, 32'h1, 2'b00);
+    rc_mi_ready_pct = 100;
+    wait_traffic();
+    check_counters(0);
+    stim.root_codes.delete();
+    stim.use_cycle[2] = 0;
+    stim.inter_force.delete();
+  endtask
+
   task automatic test_intra();
     mixed_weights();
     mi_gap_pct = 10;
@@ -1940,6 +1984,8 @@ module sbd_tb;
     generate_frame(16, 16, 1);
     wait_traffic();
     check_counters(0);
+    stim.unit_modes.delete();
+    check_status_busy();
   endtask
 
   initial begin

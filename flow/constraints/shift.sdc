@@ -32,13 +32,18 @@ set_max_transition 100 -clock_path [all_clocks]
 set_max_transition $max_data_transition -data_path [all_clocks]
 
 # Variation
-# The SRAM macros have a typical view only, so they carry a wider derate.
+# The SRAM macros have a typical view only, so they carry a wider derate on
+# their arcs and on their own setup and hold checks. OpenSTA applies the
+# late check factor in setup analysis and the early one in hold analysis,
+# so both check factors are 1.10 to make each requirement 10% larger.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
 
 # Port electrical environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -251,7 +251,8 @@ the two releases signed off A0 but failed B0 on data slew (run record
   head, 30,094 in 1.1) are not judged. The kit has
   no LVS deck, so LVS traces the GDS's metal to the cells' pins only.
 - The SRAM macros have typical-only views: every timing path through them
-  carries a 10% derate, and power and IR drop are estimates.
+  carries a 10% derate on the macros' arcs and on their own setup and hold
+  checks, and power and IR drop are estimates.
 - The four flops of the reset synchronisers that are set asynchronously
   are not scanned, because the kit has no scan flop with an asynchronous
   set.
