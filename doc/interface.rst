@@ -61,7 +61,10 @@ Once raised, a valid is held with stable data until its transfer. The block
 keeps this rule on its outputs and relies on it at its inputs. A unit starts
 with the first transfer after reset or after a transfer with ``_last`` set, on
 each output channel. ``rc_mi`` and ``rc_px`` are independent, and
-reconstruction may take either ahead of the other.
+reconstruction may take either ahead of the other. Either channel can run two
+units ahead of the other, and ``rc_px`` further while records are read ahead
+(see the release rule under Output records). A reconstruction that needs more
+on one channel before it takes the other stops the block.
 
 Mode-info records
 =================
@@ -265,6 +268,7 @@ descriptor example fills region 9 and returns output beats 432 to 479.
 
 MC fetch's first beat comes within 90 cycles of the descriptor's acceptance
 while ``pred_ready`` is high, and the beats then follow at up to one a cycle.
+A later first beat is allowed and only lowers the unit rate.
 
 Output records
 ==============
@@ -289,7 +293,7 @@ Bits   Field         Meaning
 sent only once the unit is released. Unit u is released when all its
 fragments have returned, all units before it have been released, the last
 beat of unit u-2 has been sent and the last record of unit u-2 has been read
-for sending.
+for sending (records are read for sending at most six ahead of ``rc_mi``).
 
 Registers
 =========
@@ -305,8 +309,24 @@ Offset Name          Access Reset        Fields
                                          8-sample units (240 x 135)
 0x008  STATUS        RO     0            [0] busy (a unit is live or a record
                                          is in the walker), [1] frame_open
+                                         (from the walker's opening of a
+                                         frame's first record until it has
+                                         placed the frame's last block). A read
+                                         returns both as they stand just after
+                                         its own handshake edge. The busy bit
+                                         rises at the edge at which a record is
+                                         taken and falls one cycle after the
+                                         last beat and the last record of the
+                                         last live unit have both been taken.
+                                         The frame_open bit rises one cycle
+                                         after a frame's first record is taken
+                                         and falls two cycles after its last
+                                         record is taken, when the walker holds
+                                         no earlier record.
 0x00C  UNITS_OUT     RO     0            Units whose last beat has been
-                                         sent, wrapping at 32 bits
+                                         sent, wrapping at 32 bits. A read
+                                         handshaken after the edge of a unit's
+                                         last beat counts it.
 0x010  BAD_TAGS      RO     0            Beats dropped for a bad or stale tag,
                                          saturating at 0xFFFF_FFFF
 0x014  RECORD_ERRORS RO     0            Invalid partition codes, saturating
@@ -326,12 +346,23 @@ Offset Name          In B1
 CTRL and FRAME_SIZE are reset by ``axi_rst_n``. STATUS and the counters live
 in the ``clk`` domain and are cleared by ``rst_n``, and in B1 each counter
 also by a write to it. A FRAME_SIZE field of 0 reads back as 0 and is taken
-as 1. Address bits [1:0] are ignored.
+as 1. Address bits [1:0] are ignored. Other bits of CTRL and FRAME_SIZE read
+as 0, and writes to them are ignored.
 
 The core takes its copy of CTRL and FRAME_SIZE while no frame is open and
 holds it from a frame's first record to the frame's end, so a write during a
-frame takes effect at the next frame. While the copy of enable is 0 no frame
-is opened and ``mi_ready`` stays low.
+frame takes effect at the next frame. A write handshaken 4 or more cycles
+before a frame's first record applies to that frame, and a later one applies
+to it or to the next. An AXI reset edge 2 or more cycles before that record
+makes the frame wait for enable, and a later one may or may not. The frame
+mixes the two configurations, with an unspecified outcome, after a write
+handshaken exactly 4 cycles, or an AXI reset edge exactly 2 cycles, before the
+edge at which the walker opens the frame. That is the edge after the record's
+handshake when the walker holds no earlier record. While the copy of enable is
+0 no frame is opened and ``mi_ready`` stays low. Up to two records that follow
+a frame's last record can still be taken, the second up to one cycle after
+frame_open falls. They wait, and their frame opens with the registers as they
+stand once enable is 1.
 
 AW and W are taken together. ``awready`` and ``wready`` rise in the same cycle
 once both valids are high and no write response is pending, and B is held
@@ -358,9 +389,13 @@ honoured and reconstruction always ready, the block sends one unit every 768
 cycles in steady state.
 
 An inter record's first descriptor appears on ``frag_valid`` within 8 cycles
-of its ``mi`` handshake if, at the handshake, all descriptors of the earlier
-records have been accepted, ``frag_ready`` stays high and the record's first
-part lies in an admitted unit. Unit u is admitted once unit u-2 has been
+of its ``mi`` handshake if, at the handshake, the walker holds no earlier
+record (the record before it was taken at least 4 cycles earlier), all
+descriptors of the earlier records have been accepted and fewer than
+SEQ_ENTRIES of them belong to units whose output has not started, the
+record's first part lies in an admitted unit u before which every unit has had
+its last record taken, every record of unit u-2 has been sent on ``rc_mi``,
+and ``frag_ready`` stays high. Unit u is admitted once unit u-2 has been
 released. This is not seen at the ports directly, but it has certainly
 happened once the first beat or record of unit u-2 has been sent. A record
 that waits for admission is back-pressure, and ``mi_ready`` falls once the
@@ -369,15 +404,18 @@ walker can hold no more.
 Errors
 ======
 
-A beat whose tag is SEQ_ENTRIES or more, or names an entry with no fragment
-outstanding, is dropped and counted in BAD_TAGS. Nothing else is disturbed.
-If such a beat falls between two beats of a good fragment, the good fragment
-goes on with its next beat. Invalid partition codes are handled as given in
-Frames and edges above. Other breaches of the return order by MC fetch are
-protocol errors with an unspecified outcome. These are beats of a fragment
-that are not contiguous, fragments out of acceptance order, and extra beats,
-including a late beat whose tag has meanwhile been given to a new fragment,
-which the block cannot detect.
+A beat whose tag is SEQ_ENTRIES or more is a bad beat. A beat whose tag is
+below SEQ_ENTRIES is a bad beat if, at its handshake, every descriptor of the
+records taken has been accepted and every fragment that carried that tag lies
+in a unit whose output has started. At any other time a beat that no accepted
+fragment is waiting for is an extra beat. A bad beat is dropped and counted in
+BAD_TAGS. Nothing else is disturbed. If such a beat falls between two beats of
+a good fragment, the good fragment goes on with its next beat. Invalid
+partition codes are handled as given in Frames and edges above. Other breaches
+of the return order by MC fetch are protocol errors with an unspecified
+outcome. These are beats of a fragment that are not contiguous, fragments out
+of acceptance order, and extra beats, including a late beat whose tag has
+meanwhile been given to a new fragment, which the block cannot detect.
 
 Resets
 ======
@@ -392,8 +430,12 @@ Core reset (``rst_n`` alone)
    reset until it ends. All units, entries, queues and hand-off state, the
    walker position, STATUS and the counters are cleared. Unit numbering
    restarts, and the next record opens a frame. The core's copies of CTRL
-   and FRAME_SIZE are cleared and retaken from the registers, so
-   ``mi_ready`` rises once the reset has ended and the copy of enable is 1.
+   and FRAME_SIZE are cleared and retaken from the registers. Counting the
+   first ``clk`` edge after ``rst_n`` rises as edge 1, ``pred_ready`` rises
+   at edge 4 and, with the copy of enable 1, ``mi_ready`` at edge 5, so the
+   first record can be taken at edge 6. On an idle block with enable 1 both
+   readies are high and ``frag_valid``, ``rc_mi_valid`` and ``rc_px_valid``
+   are low.
    The AXI registers keep their values, and AXI transactions go on, with
    STATUS and the counters reading 0.
 

@@ -75,12 +75,17 @@ one beat every cycle with no slack, so neither may lose a cycle at a unit
 boundary, and the walker and cutter must sustain one block every three
 cycles. The bench run ``test=workload`` measures 768.0 cycles a unit.
 
-A record whose unit is admitted must reach ``frag_valid`` within 8 cycles,
-with the queue empty and ``frag_ready`` high. We allocate one cycle to the
+An inter record must reach ``frag_valid`` within 8 cycles of its handshake
+when the walker holds no earlier record (the record before it was taken at
+least 4 cycles earlier), the queue is empty, a tracking entry is free, the
+record store has room for its copy, its first part lies in an admitted unit
+whose earlier units have all had their last record taken, and ``frag_ready``
+is high. These conditions are stated at the ports in *kemnay-sbd ports and
+registers* (section Throughput and latency). We allocate one cycle to the
 ``mi`` port register, two to the walker, two to the cutter and one each to the
-queue head and the ``frag_valid`` register, seven in all (to be confirmed by
-the RTL). A record whose unit is not admitted waits for store space, which is
-back-pressure.
+queue head and the ``frag_valid`` register, seven in all, and the RTL takes
+five on an idle block. A record whose unit is not admitted waits for store
+space, which is back-pressure.
 
 Walker and parking
 ==================
