@@ -226,14 +226,14 @@ clock gate. Both clocks run at 100 MHz during shift. Chain 0 passes from the
 is open while ``axi_clk`` is low. The kit's scan flop has only an inverting
 output, so a chain with an odd number of flops inverts.
 
-The chains hold 10,076 scan flops (``make scan-shift`` on A0's release
-database):
+The chains hold 10,098 scan flops (``make scan-shift-a0`` on A0's database
+built from commit 23f73fb):
 
 =========== ========== ===========
 Chains      Length     Inverting
 =========== ========== ===========
-0 to 7      840        no
-8 to 11     839        yes
+0 to 5      842        no
+6 to 11     841        yes
 =========== ========== ===========
 
 Scan insertion lists each chain's order in ``scan_chains.txt`` beside the

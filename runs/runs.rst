@@ -102,7 +102,7 @@ trial route, final spares    e441ae8  route, 2 passes   n/a      n/a   n/a      
 ``make b1-trial`` on A0      80e2687  B1 ECO            +61.5    n/a   +4.5     n/a      0     n/a       *B1 metal-only ECO*
 ``make b1`` on B0            80e2687  B1 ECO            +61.5    n/a   +4.7     n/a      0     n/a       *B1 metal-only ECO*
 ``make signoff-b1``          80e2687  full sign-off     +64.6    n/a   +5.0     n/a      13    n/a       *B1 metal-only ECO*
-``make signoff-b1``, rerouted see rec. full sign-off     +64.0    n/a   +5.0     n/a      0     n/a       *B1 metal-only ECO*
+``signoff-b1``, rerouted     see rec. full sign-off     +64.0    n/a   +5.0     n/a      0     n/a       *B1 metal-only ECO*
 scratch floorplan, 340 um    8009f13  floorplan (stop)  n/a      n/a   n/a      n/a      n/a   n/a       *A0, B0 and B1 at the frozen outline*
 ``make eco``, frozen outline 8009f13  global route      +34.4    n/a   +5.0     0        n/a   n/a       *A0, B0 and B1 at the frozen outline*
 ``make eco``, frozen outline 8009f13  ECO to GDS        +57.2    n/a   +5.0     n/a      0     17,329    *A0, B0 and B1 at the frozen outline*
@@ -122,4 +122,7 @@ scratch place, frozen pins   see rec. global place      n/a      n/a   n/a      
 ``make b1``, old B0, trial   see rec. B1 route (stop)   n/a      n/a   n/a      n/a      41    n/a       *A0, B0 and B1 with the pins put back*
 ``make b1``, pins restored   8cfc97e  B1 timing (stop)  +50.8    n/a   +4.5     n/a      0     n/a       *A0, B0 and B1 with the pins put back*
 ``make b1``, two buffers     see rec. B1 timing (stop)  +50.8    n/a   +4.4     n/a      0     n/a       *A0, B0 and B1 with the pins put back*
+``make bench``, mended RTL   23f73fb  RTL simulation    n/a      n/a   n/a      n/a      n/a   n/a       *Reference origins, STATUS.busy and the SRAM check derate*
+``make eco``, mended RTL     23f73fb  ECO to GDS        +67.3    n/a   +1.8     n/a      0     17,398    *Reference origins, STATUS.busy and the SRAM check derate*
+``signoff run --record`` A0  23f73fb  full sign-off     +54.9    n/a   +8.2     n/a      0     17,398    *Reference origins, STATUS.busy and the SRAM check derate*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -127,17 +127,29 @@ hand-off views, whose constraints fix the reference register once for both
 corners, the path has +44.0 ps in both. Port skew at SS meets its aim with
 0.7 ps to spare.
 
-## After release 1.1: spares, revision ID and B1 (not released)
+## After release 1.1: mends, spares, revision ID and B1 (not released)
 
-Release 1.1 is still the release. Main's head adds the provision for a late
-fix and a third revision. A0 and B0, built again with the north and south
-pins at the handed-over orders, are signed off in a work folder. B1's
-route now settles on that B0, but its stage stops on data slew at the
-patch, so B1 is not signed off, and release 1.2 waits for B1 and for its
-release run from a clean checkout:
+Release 1.1 is still the release, and it carries two RTL defects that
+main's head mends (run record *Reference origins, STATUS.busy and the SRAM
+check derate*): reference origins lose 8192 samples from x or y = 8192 on,
+and STATUS.busy reads 0 while a unit is live. Main's head also adds the
+provision for a late fix and a third revision. A0 and B0, laid out again
+from the mended RTL, are signed off in a work folder. B1 is not made on
+them, and release 1.2 waits for B1 and for its release run from a clean
+checkout:
 
+- The 4-sample block position keeps all 12 bits from the walker to the
+  reference origin in x and in y, and STATUS.busy is high from a unit's
+  first record until its last beat and its last record have been sent,
+  or while the walker holds a record.
+- The SRAM macros' own setup and hold checks carry the 10% derate of
+  their typical-only view, as their arcs do, in both modes, so the 50 ps
+  hold at their inputs is met as 55 ps.
+- The scan shift, SLVT share and hold-buffer area are checked on the
+  final database of each revision (`make own-checks`), each revision's
+  misses under its own keys.
 - A0's base layers carry 620 spare cells in 32 groups of one recipe
-  (73.0 um2, 1.03% of the placed cells, 12 of them flops), placed fixed
+  (73.0 um2, 1.0% of the placed cells, 12 of them flops), placed fixed
   after global placement on a lattice that is denser at the control ends
   (specification, *Spare cells*). `make check-spares` compares every spare
   and ID tie cell with the placement stage after each stage.
@@ -150,7 +162,7 @@ release run from a clean checkout:
   and bench changes are patches in `eco/`, and `make b1` maps the patch by
   hand onto named spares and routes it with every other net held.
 - The floorplan keeps the outline of the RTL freeze (core 356.616 by
-  87.210 um), which the new netlist fills to 52.0%, and the pin hook puts
+  87.210 um), which the netlist fills to 52.0%, and the pin hook puts
   the north and south pins where the pin orders in `doc/` place them.
 
 ![A0 with its spare groups, west on the left](doc/spare_map.png)
@@ -160,35 +172,33 @@ by `make spare-picture`: each red box is a spare group with its number,
 and the lattice is denser at the two control ends than along the bank
 row.
 
-The work-folder build ran `make eco` and `make b0` with
-`FLOW_THREADS=12` at b1d79b7's flow, each followed by
-`signoff run --record`, which wrote A0's and B0's rows of
-`runs/signoff.csv`, and then `make b1` at 8cfc97e (run record *A0, B0 and
-B1 with the pins put back*):
+The work-folder build ran `make eco` with `FLOW_THREADS=12` at 23f73fb,
+then `signoff run --record` with 14 jobs, which wrote A0's row of
+`runs/signoff.csv`, and A0's own checks (run record *Reference origins,
+STATUS.busy and the SRAM check derate*):
 
-| Figure | Aim | 1.1 A0 / B0 | A0 | B0 | B1 |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS / PASS | PASS | PASS, frozen 6 of 6 | not run: the stage stops on data slew |
-| Setup at SS | +20 (A0), +15 ps (B0, B1) | +44.3 / +47.1 | +50.7 | +50.8 | +50.8 (stage's extraction) |
-| Hold at FF | at least 0 | +9.2 / +5.1 | +7.5 | +2.5 | +4.4 (stage's extraction) |
-| Data slew | 150 (A0), 100 ps (B0, B1) | met | met | met | 11 pins over, up to 224.8 ps |
-| Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | 37.2 / 32.5 / 30.5 | 37.7 at SS | B0's tree |
-| `axi_clk` port skew, SS | reported | 2.9 | 8.4 | A0's tree | B0's tree |
-| Placed cells | reported | 59,032 / 59,035 | 60,066 (620 spares) | 60,105 | none added, removed, moved or resized |
-| Hold buffers | under 8% of cell area | 2,270 / +1 | 2,425 (2.07%) | +39 | none |
-| Clock-tree buffers, gates | reported | 1,605, 145 | 1,590, 145 | A0's | B0's |
-| Power, workload at SS | reported | 79.6 mW | 79.6 mW | 79.6 mW | not measured |
-| Die | 1.1's outline | 359.316 x 89.91 um | 359.316 x 89.91 um | A0's | B0's |
-| Pins | 1.1's pin orders | handed over | equal on all edges | equal on all edges | B0's |
+| Figure | Aim | 1.1 A0 / B0 | A0 | B0 |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS / PASS | PASS, 29 groups | not yet signed off on the mended RTL |
+| Bench on the RTL | every run passes | 11 of 11 runs | sign-off's bench group 15 of 15 items, with the lock's checks of origins from 8192 samples and of STATUS.busy | same RTL |
+| Setup at SS | +20 (A0), +15 ps (B0) | +44.3 / +47.1 | +54.9 | not measured |
+| Hold at FF, SRAM checks derated | at least 0 | +9.2 / +5.1, checks not derated | +8.2 | not measured |
+| Data slew | 150 (A0), 100 ps (B0) | met | met | not measured |
+| Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | 18.6 / 16.0 / 14.3 | A0's tree |
+| `axi_clk` port skew, SS | reported | 2.9 | 2.7 | A0's tree |
+| Placed cells | reported | 59,032 / 59,035 | 60,721 (620 spares) | not measured |
+| Hold buffers | under 8% of cell area | 2,270 / +1 | 2,996 (2.54%) | not measured |
+| SLVT share | at most 28% of cells | 3.29% | 7.63% | not measured |
+| Power, workload at SS | reported | 79.6 mW | 79.8 mW | not measured |
+| Static IR drop | 3% per rail | 1.37% | 1.37% | not measured |
+| Scan | 12 chains within 10%, shifted through | 12 chains of 839 and 840 | 12 chains of 842 and 841, each shifted through in simulation | not measured |
+| Pins | 1.1's pin orders | handed over | equal on all edges | not measured |
 
-A0 and B0 meet 1.1's margin aims, with port skew at SS 2.8 ps under its
-aim against 0.7 in 1.1. B0's ECO added 39 hold buffers (0.065% of A0's
-cells). B1's patch routes in five tries with 4,626 nets beside it let go
-on B0's guides, no clock net redrawn and 263 other nets changed, but its
-delay cells each drive two buffers up to 36 um apart, which breaks the
-100 ps slew limit.
-B1's function passes its bench (12 of 12 runs), mutants (28 of 30, 18 of
-20) and coverage on the patched copy, and CI runs them.
+A0 meets 1.1's margin aims: port skew at SS is 21.4 ps under its aim,
+and setup +54.9 ps. `make b0` on this A0 added 3 slew buffers and 32 hold
+buffers, and its sign-off had not finished when this table was written.
+B1's function passes its bench, mutants and coverage on the patched copy
+of the mended RTL (`make b1-checks`), and CI runs them.
 
 ## Release 1.0
 
@@ -203,11 +213,21 @@ the two releases signed off A0 but failed B0 on data slew (run record
 
 ## What is open
 
-- Release 1.2 is not made. A0 and B0 pass sign-off in a work folder and
-  `runs/signoff.csv` holds their figures, but B1 has no sign-off run and
-  no row there. No `make signoff` has run from a clean checkout of main's
-  head, no `--release` run has been made, and the tag `1.2` is not set.
-  Until then release 1.1 is the release.
+- Release 1.2 is not made. A0 and B0 with the mends pass sign-off in a
+  work folder and `runs/signoff.csv` holds their figures, but B1 has no
+  sign-off run and no row there. No `make signoff` has run from a clean
+  checkout of main's head, no `--release` run has been made, and the tag
+  `1.2` is not set. Until then release 1.1, with the two RTL defects that
+  main's head mends, is the release.
+- A frame can mix two configurations. The walker takes its copies of CTRL
+  and FRAME_SIZE again at the edge at which it opens a frame's first
+  record, so a write handshaken exactly 4 cycles, or an AXI reset edge
+  exactly 2 cycles, before that edge opens the frame on the old
+  configuration and walks it on the new (interface, *Registers*). A
+  directed simulation outside the repository showed it after this round's
+  layout had started. No bench run checks it, and the RTL is unchanged.
+- B1 has not been made on the mended B0, and its stage's last run was on
+  the previous B0.
 - `make b1` stops on B0 at its own slew check (run record *A0, B0 and B1
   with the pins put back*). With a buffer after the clear flop and each
   counter's reset pins split between two BUFx6f, the clear net and the
@@ -223,31 +243,28 @@ the two releases signed off A0 but failed B0 on data slew (run record
   patch needs M1 to M4, and the route changed M5 and M6 on nets let go.
   The frozen table holds V6 and up.
 - The trial ECO on A0 (`make b1-trial`) ran on the spare build's A0, not on
-  this one.
+  the current one.
 - B1's clear of a saturated counter is checked on the RTL only
   (`make b1-saturation`), since a counter cannot be brought to saturation
   from the ports in a bench run. B1's clear timing is specified and checked
   on an idle block only.
-- The worst setup paths of A0 run from `rc_mi_ready` and `rc_px_ready` to
-  the enables of the output FIFOs' clock gates (+50.7 to +58.7 ps), which
-  are clocked well before the `clk` mean (run record *A0, B0 and B1 with
-  the pins put back*). A registered ready in the packer and the drain would
-  take these paths off the gates, but only ID's tie cells changed the RTL
-  since release 1.1.
-- A0's ECO stage redrew the wires of four clock nets beside new wires, and
-  B0's stage one (run record *A0, B0 and B1 with the pins put back*;
-  `clknet_leaf_24_clk_regs` in 1.1). Their cells and sinks are unchanged,
+- The worst setup paths of A0 run from `rc_px_ready` and `rc_mi_ready` to
+  the output FIFOs' data registers (+54.9 to +58.2 ps, run record
+  *Reference origins, STATUS.busy and the SRAM check derate*).
+- A0's ECO stage redrew the wires of two clock nets beside new wires, and
+  B0's previous stage one (run record *Reference origins, STATUS.busy and
+  the SRAM check derate*; `clknet_leaf_24_clk_regs` in 1.1). Their cells and sinks are unchanged,
   which is what sign-off's frozen check holds, and sign-off timed the
   redrawn nets.
-- The placed cell count is 20% over the planned 50,000 (60,066 in A0 on
-  main's head, 620 of them spares; 59,032 in 1.1). Synthesis gives 50,569
+- The placed cell count is 21% over the planned 50,000 (60,721 in A0 on
+  main's head, 620 of them spares; 59,032 in 1.1). Synthesis gives 50,687
   cells with `SEQ_ENTRIES` at its default of 56 (the specification's
   section on the sequencer gives why 56 and not the plan's 64), and the
-  trees, repairs, hold buffers and spares add 9,497.
+  trees, repairs, hold buffers and spares add 10,034.
 - Release 1.0's clock-tree cells and clock power were not recorded and its
   databases were not kept, so they cannot be compared.
 - Sign-off's DRC deck runs on 65 of the die's 324 windows, and its
-  markers in rules that stock blocks break too (30,223 in A0 on main's
+  markers in rules that stock blocks break too (30,395 in A0 on main's
   head, 30,094 in 1.1) are not judged. The kit has
   no LVS deck, so LVS traces the GDS's metal to the cells' pins only.
 - The SRAM macros have typical-only views: every timing path through them
@@ -307,7 +324,7 @@ the models only, rumur.
 | `make b1`, `make signoff-b1` | the B1 metal-only ECO on B0's database into the flow variant `b1`, and its sign-off; `make b1-plan` prints the mapping and layer plan only, `make b1-trial` runs the patch on A0's database |
 | `make check-spares`, `make spare-picture` | the spare and ID tie cells of every stage's database against the placement stage's; a layout picture with the groups marked |
 | `make signoff` | A0's flow and ECO to GDS, `signoff run` on A0, the B0 ECO, `signoff run` on B0, B1's synthesis, the B1 ECO, `signoff run` on B1 and the own checks (release 1.1's A0 and B0 took 121 minutes with `FLOW_THREADS=12` and `SIGNOFF_THREADS=8`) |
-| `make own-checks` | scan shift through every chain, SLVT share, hold-buffer area, starting utilization and the four-state simulation, with their misses merged into `signoff/pending` |
+| `make own-checks` | scan shift through every chain, SLVT share and hold-buffer area on each revision's final database (`OWN_REVISIONS`, by default `a0 b0 b1`; keys of B0 and B1 carry `b0_` and `b1_`), starting utilization, the spare check and the four-state simulation, with their misses merged into `signoff/pending`; `make scan-shift-a0` or `check-layout-b0` runs one |
 | `make handoff` | the hand-off views of A0, B0 and B1 (above) |
 | `make pin-order` | the pin orders of A0, B0 and B1 written from their databases and compared with the ones in `doc/`, which went to the neighbours with release 1.0; `make pin-order-doc` writes `doc/` again from A0 |
 | `make clock-report` | the clock report (both clocks' mean insertion delay, register spread, port registers by branch, clock gates, SRAM table) of a routed database on extracted parasitics at SS, TT and FF, by default A0's signed-off one |
