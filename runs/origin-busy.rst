@@ -91,8 +91,28 @@ B0
 --
 
 ``make b0`` on this A0, with A0's sign-off parasitics, added 3 slew
-buffers and 32 hold buffers and routed 69 nets again. Its sign-off had
-not finished when this record was written.
+buffers and 32 hold buffers (35 cells, 0.058% of A0's) and routed 74 nets
+again with 0 violations, one of them a clock net (``u_pred_write.port_clk``).
+``signoff run signoff/sbd_b0.toml --record`` (14 jobs, 18 minutes) ended::
+
+    FAIL  electrical   9 of 13 items passed, 304 s
+            fail slew/func/SS: 2 pins over; worst clkbuf_leaf_11_clk/A 0.1109 ns (at most 0.1), sbd_leaf_split_19/A 0.1033 ns (at most 0.1)
+            fail slew/func/TT: 1 pins over; worst clkbuf_leaf_11_clk/A 0.102 ns (at most 0.1)
+    PASS  frozen       6 of 6 items passed, 315 s
+    SIGNOFF FAIL sbd_b0 (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +55.1 ps and hold +4.7 ps (``s_axi_rready`` to
+``u_axi_regs.s_axi_rvalid``). The two pins are inputs of A0's clock-tree
+buffers. A0's sign-off reported the same 110.9 ps as its worst slew and
+passed it at 150 ps::
+
+    slew/func/SS  0 pins over; worst clkbuf_leaf_11_clk/A 0.1109 ns (at most 0.15)
+
+The specification's limit for clock nets is 100 ps in both revisions, so
+A0 misses it as well, and B0 cannot mend it because its tree is frozen.
+The mend belongs in A0's tree stage, which must hold every clock net,
+not only the register clock pins, to 100 ps at SS. The previous build's
+tree met it, and this round had no time left for another A0.
 
 Own checks
 ----------
@@ -105,7 +125,10 @@ each. ``make check-layout-a0``::
     hold_buffer_area           2.54% (2996 buffers, 218.4 of 8609.7 um2)    under 8% of cell area      PASS
     floorplan_utilization      52.04% (16185.2 of 31100.5 um2)              52% +/- 1 point            PASS
 
-The pin orders written from this A0 equal ``doc/`` on all three edges.
+``make scan-shift-b0`` shifted through the same 12 chains on B0's
+database, and ``make check-layout-b0`` gave SLVT 7.62% (4,632 of 60,756
+cells) and hold buffers 2.56% (3,028). The pin orders written from A0 and
+from B0 equal ``doc/`` on all three edges.
 
 Before and after
 ----------------
@@ -122,6 +145,7 @@ Hold buffers             2,425 (2.07%)                 2,996 (2.54%)
 SLVT share               3.41%                         7.63%
 Detailed route           75.7 min                      140.9 min
 A0 ECO stage             301 added, 4 clock nets       188 added, 2 clock nets
+B0 sign-off              PASS, hold +2.5 ps, 39 added  FAIL on 2 clock-tree pins, hold +4.7 ps, 35 added
 Power, IR drop           79.6 mW, 1.37%                79.8 mW, 1.37%
 DRC markers (65 windows) 30,223                        30,395
 ======================== ============================= =========================
@@ -142,4 +166,6 @@ Open
   on the new (a CTRL write of sb128 from 0 to 1 gave 5 units where the
   new configuration gives 6). The interface states the hazard. No bench run
   checks it, and the RTL is not changed in this round.
+- B0 is not signed off, and A0 misses the clock-net slew limit, on the
+  two clock-tree nets above.
 - No ``make signoff`` from a clean checkout ran on this RTL.

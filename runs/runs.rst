@@ -125,4 +125,6 @@ scratch place, frozen pins   see rec. global place      n/a      n/a   n/a      
 ``make bench``, mended RTL   23f73fb  RTL simulation    n/a      n/a   n/a      n/a      n/a   n/a       *Reference origins, STATUS.busy and the SRAM check derate*
 ``make eco``, mended RTL     23f73fb  ECO to GDS        +67.3    n/a   +1.8     n/a      0     17,398    *Reference origins, STATUS.busy and the SRAM check derate*
 ``signoff run --record`` A0  23f73fb  full sign-off     +54.9    n/a   +8.2     n/a      0     17,398    *Reference origins, STATUS.busy and the SRAM check derate*
+``make b0``, mended RTL      23f73fb  B0 ECO to GDS     +68.5    n/a   +5.0     n/a      0     17,400    *Reference origins, STATUS.busy and the SRAM check derate*
+``signoff run --record`` B0  23f73fb  full sign-off     +55.1    n/a   +4.7     n/a      0     17,400    *Reference origins, STATUS.busy and the SRAM check derate*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

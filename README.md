@@ -172,31 +172,36 @@ by `make spare-picture`: each red box is a spare group with its number,
 and the lattice is denser at the two control ends than along the bank
 row.
 
-The work-folder build ran `make eco` with `FLOW_THREADS=12` at 23f73fb,
-then `signoff run --record` with 14 jobs, which wrote A0's row of
-`runs/signoff.csv`, and A0's own checks (run record *Reference origins,
-STATUS.busy and the SRAM check derate*):
+The work-folder build ran `make eco` and `make b0` with `FLOW_THREADS=12`
+at 23f73fb, each followed by `signoff run --record` with 14 jobs, which
+wrote A0's and B0's rows of `runs/signoff.csv`, and the own checks of both
+(run record *Reference origins, STATUS.busy and the SRAM check derate*).
+**B0 is not signed off**: two nets of A0's clock tree, which B0 keeps
+frozen, reach 110.9 ps of slew at SS against B0's 100 ps:
 
 | Figure | Aim | 1.1 A0 / B0 | A0 | B0 |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS / PASS | PASS, 29 groups | not yet signed off on the mended RTL |
+| Sign-off | SIGNOFF PASS | PASS / PASS | PASS, 29 groups | FAIL on electrical alone, 28 groups passed, frozen 6 of 6 |
 | Bench on the RTL | every run passes | 11 of 11 runs | sign-off's bench group 15 of 15 items, with the lock's checks of origins from 8192 samples and of STATUS.busy | same RTL |
-| Setup at SS | +20 (A0), +15 ps (B0) | +44.3 / +47.1 | +54.9 | not measured |
-| Hold at FF, SRAM checks derated | at least 0 | +9.2 / +5.1, checks not derated | +8.2 | not measured |
-| Data slew | 150 (A0), 100 ps (B0) | met | met | not measured |
+| Setup at SS | +20 (A0), +15 ps (B0) | +44.3 / +47.1 | +54.9 | +55.1 |
+| Hold at FF, SRAM checks derated | at least 0 | +9.2 / +5.1, checks not derated | +8.2 | +4.7 |
+| Data slew | 150 (A0), 100 ps (B0) | met | met (110.9 ps worst, at `clkbuf_leaf_11_clk/A`) | 2 pins over: `clkbuf_leaf_11_clk/A` 110.9 ps and `sbd_leaf_split_19/A` 103.3 ps at SS, nets of A0's clock tree |
 | Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | 18.6 / 16.0 / 14.3 | A0's tree |
 | `axi_clk` port skew, SS | reported | 2.9 | 2.7 | A0's tree |
-| Placed cells | reported | 59,032 / 59,035 | 60,721 (620 spares) | not measured |
-| Hold buffers | under 8% of cell area | 2,270 / +1 | 2,996 (2.54%) | not measured |
-| SLVT share | at most 28% of cells | 3.29% | 7.63% | not measured |
-| Power, workload at SS | reported | 79.6 mW | 79.8 mW | not measured |
-| Static IR drop | 3% per rail | 1.37% | 1.37% | not measured |
-| Scan | 12 chains within 10%, shifted through | 12 chains of 839 and 840 | 12 chains of 842 and 841, each shifted through in simulation | not measured |
-| Pins | 1.1's pin orders | handed over | equal on all edges | not measured |
+| Placed cells | reported | 59,032 / 59,035 | 60,721 (620 spares) | 60,756 (35 added, 0.058%) |
+| Hold buffers | under 8% of cell area | 2,270 / +1 | 2,996 (2.54%) | 3,028 (2.56%) |
+| SLVT share | at most 28% of cells | 3.29% | 7.63% | 7.62% |
+| Power, workload at SS | reported | 79.6 mW | 79.8 mW | 79.8 mW |
+| Static IR drop | 3% per rail | 1.37% | 1.37% | 1.37% |
+| Scan | 12 chains within 10%, shifted through | 12 chains of 839 and 840 | 12 chains of 842 and 841, each shifted through in simulation | the same 12 chains, each shifted through in simulation on B0's database |
+| Pins | 1.1's pin orders | handed over | equal on all edges | equal on all edges |
 
 A0 meets 1.1's margin aims: port skew at SS is 21.4 ps under its aim,
 and setup +54.9 ps. `make b0` on this A0 added 3 slew buffers and 32 hold
-buffers, and its sign-off had not finished when this table was written.
+buffers and meets every B0 target but the slew of two clock-tree nets.
+Those nets are A0's, and A0's sign-off judged them at its 150 ps, but the
+specification's clock-net limit is 100 ps for both revisions, so A0
+misses it too and the mend is in A0's tree stage.
 B1's function passes its bench, mutants and coverage on the patched copy
 of the mended RTL (`make b1-checks`), and CI runs them.
 
@@ -226,6 +231,12 @@ the two releases signed off A0 but failed B0 on data slew (run record
   configuration and walks it on the new (interface, *Registers*). A
   directed simulation outside the repository showed it after this round's
   layout had started. No bench run checks it, and the RTL is unchanged.
+- B0 is not signed off, and A0 misses the clock-net slew limit: the net
+  into `clkbuf_leaf_11_clk` reaches 110.9 ps at SS (102.0 at TT) and the
+  net into `sbd_leaf_split_19` 103.3 ps, against 100 ps. A0's sign-off
+  judged these clock-tree buffer inputs at the 150 ps data limit and
+  passed. B0 keeps the tree frozen, so both rows in `signoff/pending` wait
+  for a tree stage that holds 100 ps on every clock net of A0.
 - B1 has not been made on the mended B0, and its stage's last run was on
   the previous B0.
 - `make b1` stops on B0 at its own slew check (run record *A0, B0 and B1
@@ -252,7 +263,7 @@ the two releases signed off A0 but failed B0 on data slew (run record
   the output FIFOs' data registers (+54.9 to +58.2 ps, run record
   *Reference origins, STATUS.busy and the SRAM check derate*).
 - A0's ECO stage redrew the wires of two clock nets beside new wires, and
-  B0's previous stage one (run record *Reference origins, STATUS.busy and
+  B0's stage one, `u_pred_write.port_clk` (run record *Reference origins, STATUS.busy and
   the SRAM check derate*; `clknet_leaf_24_clk_regs` in 1.1). Their cells and sinks are unchanged,
   which is what sign-off's frozen check holds, and sign-off timed the
   redrawn nets.
