@@ -71,8 +71,8 @@ fourstate:
 	scripts/fourstate.sh
 
 # Own checks of the layout
-# Scan shift through every chain, SLVT share and hold-buffer area on the
-# final database of each revision, the starting utilization of the
+# Scan shift through every chain, SLVT share, hold-buffer area and clock-net
+# slew on the final database of each revision, the starting utilization of the
 # floorplan that every revision shares, spare cells and ID tie cells where
 # the placement stage put them, and the four-state simulation. Each writes its misses, under keys
 # without a colon, to build/own/, and own-checks merges them into
@@ -81,13 +81,16 @@ fourstate:
 # placement stitched, since an ECO must leave them as they are.
 OWN = build/own
 OWN_REVISIONS ?= a0 b0 b1
-OWN_KEYS = (b0_|b1_)?(scan_shift|slvt_share|hold_buffer_area|floorplan_utilization|layout_checks)|fourstate|spare_cells
+OWN_KEYS = (b0_|b1_)?(scan_shift|slvt_share|hold_buffer_area|floorplan_utilization|layout_checks|clock_net_slew)|fourstate|spare_cells
 REVISION_RESULTS_a0 = $(A0_RESULTS)
 REVISION_RESULTS_b0 = $(FLOW_WORK)/results/asap7/sbd/b0
 REVISION_RESULTS_b1 = $(FLOW_WORK)/results/asap7/sbd/b1
 REVISION_PREFIX_a0 =
 REVISION_PREFIX_b0 = b0_
 REVISION_PREFIX_b1 = b1_
+REVISION_SIGNOFF_a0 = build/signoff/sbd
+REVISION_SIGNOFF_b0 = build/signoff/sbd_b0
+REVISION_SIGNOFF_b1 = build/signoff/sbd_b1
 
 scan-shift-%:
 	mkdir -p $(OWN)
@@ -108,6 +111,29 @@ check-layout-%:
 	CHECK_MISSES=$(OWN)/layout_$*.txt \
 	openroad -no_splash -exit scripts/check_layout.tcl
 
+# Clock nets against the specification's 100 ps at SS, on the parasitics
+# that the revision's sign-off extracted. A0's sign-off judges every net at
+# its 150 ps data limit, so this is the only check of A0's clock nets.
+clock-slew-%:
+	mkdir -p $(OWN)/slew-$*
+	echo "$(REVISION_PREFIX_$*)clock_net_slew  the clock slew report of $* was not made (build/own/clock_slew_$*.log)" > $(OWN)/clock_slew_$*.txt
+	rm -f $(OWN)/clock_slew_$*.rpt
+	ln -sfn $(abspath $(REVISION_RESULTS_$*))/6_final.odb $(OWN)/slew-$*/final.odb
+	ln -sfn $(abspath $(REVISION_RESULTS_$*))/6_1_fill.sdc $(OWN)/slew-$*/final.sdc
+	ln -sfn $(abspath $(REVISION_SIGNOFF_$*))/parasitics/SS.spef $(OWN)/slew-$*/final_slow.spef
+	SBD_SLEW_INPUT=$(abspath $(OWN))/slew-$*/final SBD_SLEW_OUTPUT=$(abspath $(OWN))/clock_slew_$*.rpt \
+	SBD_SLEW_STAGE=6_final SBD_SLEW_PARASITICS=sign-off \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_slew.tcl RUN_LOG_NAME_STEM=clock_slew_$* \
+	  > $(OWN)/clock_slew_$*.log 2>&1 || exit 1
+	row=$$(grep -E '^slow +100 ' $(OWN)/clock_slew_$*.rpt) || exit 1; \
+	set -- $$row; \
+	if [ "$$4" = 0 ]; then \
+	  : > $(OWN)/clock_slew_$*.txt; echo "clock nets of $*: worst $$3 ps at SS at $$5, none over 100 ps"; \
+	else \
+	  echo "$(REVISION_PREFIX_$*)clock_net_slew  $*: $$4 clock pins over 100 ps at SS on sign-off's parasitics, worst $$3 ps at $$5" > $(OWN)/clock_slew_$*.txt; \
+	  cat $(OWN)/clock_slew_$*.txt; exit 1; \
+	fi
+
 scan-shift: $(addprefix scan-shift-,$(OWN_REVISIONS))
 
 check-layout: $(addprefix check-layout-,$(OWN_REVISIONS))
@@ -118,6 +144,7 @@ own-checks:
 	for revision in $(OWN_REVISIONS); do \
 	  $(MAKE) scan-shift-$$revision || status=1; \
 	  $(MAKE) check-layout-$$revision || status=1; \
+	  $(MAKE) clock-slew-$$revision || status=1; \
 	done; \
 	$(MAKE) check-spares || status=1; \
 	if $(MAKE) fourstate; then : > $(OWN)/fourstate.txt; \
@@ -125,7 +152,7 @@ own-checks:
 	touch signoff/pending; \
 	grep -v -E '^($(OWN_KEYS))  ' signoff/pending > $(OWN)/pending.new || true; \
 	for revision in $(OWN_REVISIONS); do \
-	  cat $(OWN)/scan_shift_$$revision.txt $(OWN)/layout_$$revision.txt >> $(OWN)/pending.new; \
+	  cat $(OWN)/scan_shift_$$revision.txt $(OWN)/layout_$$revision.txt $(OWN)/clock_slew_$$revision.txt >> $(OWN)/pending.new; \
 	done; \
 	cat $(OWN)/spares.txt $(OWN)/fourstate.txt >> $(OWN)/pending.new; \
 	mv $(OWN)/pending.new signoff/pending; \

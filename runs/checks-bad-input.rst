@@ -49,3 +49,22 @@ the repository). It failed with exit status 2::
 
 An unconstrained endpoint is caught by the same ``check_setup`` lines that
 fired on the older SDC above.
+
+The clock-net slew check (``make clock-slew-a0`` and ``clock-slew-b0``,
+part of ``make own-checks``) was run on the A0 and B0 databases of commit
+7d15606, whose two far-load clock nets missed 100 ps, with the parasitics
+that their sign-off runs had extracted (``REVISION_RESULTS_*`` and
+``REVISION_SIGNOFF_*`` set to saved copies). Both failed, with the figure
+that sign-off had reported::
+
+    clock_net_slew  a0: 2 clock pins over 100 ps at SS on sign-off's parasitics, worst 110.9 ps at clkbuf_leaf_11_clk/A
+    b0_clock_net_slew  b0: 2 clock pins over 100 ps at SS on sign-off's parasitics, worst 110.9 ps at clkbuf_leaf_11_clk/A
+
+The global-route stage's clock slew stop (the end of
+``flow/scripts/grt_post.tcl``) was run in tclsh, with ``utl::error``
+replaced by a print and an exit, on that build's global-route slew report,
+on a copy whose slow row reads no pin over and on a copy without the slow
+row. The first and the last failed and the second passed::
+
+    ERROR FLW-973 2 clock pins exceed 100 ps at SS on global-route parasitics, up to 107.8 ps at clkbuf_leaf_11_clk/A.
+    ERROR FLW-972 The slew report has no clock row for the slow corner.

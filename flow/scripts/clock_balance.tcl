@@ -6,7 +6,8 @@
 # branch already on that net (seven of the drain's gates went onto one
 # repeater's net and came out 60 to 100 ps later instead of earlier).
 # A late group loses a buffer of a single-load chain above it (the tree
-# builder's delay buffers), and an early clock gate or leaf buffer gets
+# builder's delay buffers) or, below a far-load repeater, the stage above
+# the repeater, and an early clock gate or leaf buffer gets
 # BUFx2 delay buffers at its clock input. Groups are judged against the
 # mean of every register on clk at the start of the step, within
 # SBD_BRANCH_BOUND ps, and each round is measured again on placement
@@ -72,6 +73,19 @@ proc sbd_single_load {inst} {
   return [expr {[llength $loads] == 1 && [sbd_is_clock_cell [[lindex $loads 0] getInst]]}]
 }
 
+# The far-load step's test: a load more than 80 um from the driver of a net
+# of four or more loads. loads is the net's load count with this one.
+proc sbd_far_load {net iterm loads} {
+  if {$loads < 4} { return 0 }
+  lassign [[$net getFirstOutput] getAvgXY] ok dx dy
+  lassign [$iterm getAvgXY] ok x y
+  return [expr {[sbd_distance $dx $dy $x $y] > 80.0}]
+}
+
+proc sbd_load_count {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+
 proc sbd_balance_round {bound step_delay reference} {
   lassign [sbd_groups] mean below
   if {$reference eq ""} { set reference $mean }
@@ -92,9 +106,36 @@ proc sbd_balance_round {bound step_delay reference} {
     set input [[sbd_clock_input $inst] getNet]
     set output [[sbd_clock_output $inst] getNet]
     if {[dict exists $done [$input getName]] || [dict exists $done [$output getName]]} continue
+    set load [lindex [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    if {[$input getFirstOutput] eq "NULL"} continue
+    set driver [[$input getFirstOutput] getInst]
+
+    # A far-load repeater stays, because its load would hang on the long
+    # wire again (clkbuf_leaf_11_clk, 110 um from its driver, read 110.9 ps
+    # at SS at sign-off). The repeater moves up instead, onto the net that
+    # feeds its driver, so that the driver's stage comes off the group.
+    if {[string match sbd_far_load_* [$inst getName]]} {
+      if {![string match BUF* [[$driver getMaster] getName]]} continue
+      set above [[sbd_clock_input $driver] getNet]
+      if {[$above getFirstOutput] eq "NULL" || [dict exists $done [$above getName]]} continue
+      if {[sbd_far_load $above [sbd_clock_input $inst] [expr {[sbd_load_count $above] + 1}]]} continue
+      set stage [expr {[sbd_slow_arrival [[sbd_clock_output $driver] getName]] - [sbd_slow_arrival [[sbd_clock_input $driver] getName]]}]
+      if {$off - $stage < -$bound} continue
+      [sbd_clock_input $inst] disconnect
+      [sbd_clock_input $inst] connect $above
+      foreach net [list $input $output $above] {
+        dict set done [$net getName] 1
+      }
+      incr shortened
+      puts [format "clock group below %s (%d registers) %+.1f ps off the mean: its far-load repeater moves above %s (%.1f ps)" \
+        [$load getName] [lindex $entry 0] $off [$driver getName] $stage]
+      continue
+    }
+
+    # No bypass makes a far load that the far-load step would repeat.
+    if {[sbd_far_load $input $load [sbd_load_count $input]]} continue
     set stage [expr {[sbd_slow_arrival [[sbd_clock_output $inst] getName]] - [sbd_slow_arrival [[sbd_clock_input $inst] getName]]}]
     if {$off - $stage < -$bound} continue
-    set load [lindex [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
     $load disconnect
     $load connect $input
     [sbd_clock_input $inst] disconnect
