@@ -453,6 +453,11 @@ timing repair:
    ``BUFx2`` delay buffers at its clock input. Moving whole
    branches onto other tree nets was tried first and diverged, because the
    load that a branch adds slows every branch already on that net.
+   A far-load repeater is never bypassed. A late group below one loses the
+   stage above the repeater instead, which moves onto the net that feeds
+   its driver, and no change may leave a load that the far-load step would
+   repeat. Bypassing the repeaters left ``clkbuf_leaf_11_clk`` 110 um from
+   its driver, at 110.9 ps at SS at sign-off.
 #. The ``axi_clk`` tree is small and sits at the west end, so its registers
    are clocked about 280 ps before the mean ``clk`` register at the slow
    corner. Buffers are added at the ``axi_clk`` root until its mean is
@@ -492,7 +497,11 @@ arrival against the mean arrival at the registers that write it and that
 read it, and stops the stage when a macro is clocked after its write
 registers. It also reports the worst clock-pin slew at TT and SS and the
 worst slew of every port group at SS (``4_slew.rpt``), and the global-route
-stage does the same on its parasitics (``5_1_slew.rpt``). Both stages also
+stage does the same on its parasitics (``5_1_slew.rpt``) and stops when a
+clock pin is over 100 ps at SS, since the tree is frozen from the detailed
+route on. The own check ``make clock-slew-REVISION`` judges every clock
+pin of a revision's final database against 100 ps at SS on its sign-off
+parasitics, because A0's sign-off judges clock nets at its 150 ps data limit. Both stages also
 write a clock report at SS, TT and FF (``4_clock_*.rpt`` and
 ``5_1_clock_*.rpt``), one openroad session a corner: both clocks' mean
 insertion delay, the spread of every register on ``clk``, the port

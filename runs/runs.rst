@@ -127,4 +127,10 @@ scratch place, frozen pins   see rec. global place      n/a      n/a   n/a      
 ``signoff run --record`` A0  23f73fb  full sign-off     +54.9    n/a   +8.2     n/a      0     17,398    *Reference origins, STATUS.busy and the SRAM check derate*
 ``make b0``, mended RTL      23f73fb  B0 ECO to GDS     +68.5    n/a   +5.0     n/a      0     17,400    *Reference origins, STATUS.busy and the SRAM check derate*
 ``signoff run --record`` B0  23f73fb  full sign-off     +55.1    n/a   +4.7     n/a      0     17,400    *Reference origins, STATUS.busy and the SRAM check derate*
+``make eco``, 80 um bar      see rec. route (stopped)   +45.9    n/a   +5.0     0        n/a   n/a       *Far-load repeaters and the clock-net slew*
+``make eco``, far loads      ae267f6  global route      +50.5    n/a   +5.0     0        n/a   n/a       *Far-load repeaters and the clock-net slew*
+``make eco``, far loads      ae267f6  ECO to GDS        +60.4    n/a   +3.4     n/a      0     17,375    *Far-load repeaters and the clock-net slew*
+``signoff run --record`` A0  ae267f6  full sign-off     +59.4    n/a   +8.4     n/a      0     17,375    *Far-load repeaters and the clock-net slew*
+``make b0``, far loads       ae267f6  B0 ECO to GDS     +60.4    n/a   +5.0     n/a      0     17,376    *Far-load repeaters and the clock-net slew*
+``signoff run --record`` B0  ae267f6  full sign-off     +59.4    n/a   +4.4     n/a      0     17,376    *Far-load repeaters and the clock-net slew*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

@@ -172,36 +172,37 @@ by `make spare-picture`: each red box is a spare group with its number,
 and the lattice is denser at the two control ends than along the bank
 row.
 
-The work-folder build ran `make eco` and `make b0` with `FLOW_THREADS=12`
-at 23f73fb, each followed by `signoff run --record` with 14 jobs, which
-wrote A0's and B0's rows of `runs/signoff.csv`, and the own checks of both
-(run record *Reference origins, STATUS.busy and the SRAM check derate*).
-**B0 is not signed off**: two nets of A0's clock tree, which B0 keeps
-frozen, reach 110.9 ps of slew at SS against B0's 100 ps:
+The work-folder build ran `make eco` with `FLOW_THREADS=14` at ae267f6,
+from the tree stage on 23f73fb's placement, and `make b0` on it, each
+followed by `signoff run --record` with 12 to 14 jobs, which wrote A0's
+and B0's rows of `runs/signoff.csv`, and the own checks of both (run
+record *Far-load repeaters and the clock-net slew*). The tree stage now
+keeps its far-load repeaters, so every clock net meets 100 ps at SS
+(67.1 ps worst on sign-off's parasitics, against 110.9 ps in the build
+before), and both revisions are signed off there:
 
 | Figure | Aim | 1.1 A0 / B0 | A0 | B0 |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS / PASS | PASS, 29 groups | FAIL on electrical alone, 28 groups passed, frozen 6 of 6 |
+| Sign-off | SIGNOFF PASS | PASS / PASS | PASS, 29 groups | PASS, 29 groups, frozen 6 of 6 with placement |
 | Bench on the RTL | every run passes | 11 of 11 runs | sign-off's bench group 15 of 15 items, with the lock's checks of origins from 8192 samples and of STATUS.busy | same RTL |
-| Setup at SS | +20 (A0), +15 ps (B0) | +44.3 / +47.1 | +54.9 | +55.1 |
-| Hold at FF, SRAM checks derated | at least 0 | +9.2 / +5.1, checks not derated | +8.2 | +4.7 |
-| Data slew | 150 (A0), 100 ps (B0) | met | met (110.9 ps worst, at `clkbuf_leaf_11_clk/A`) | 2 pins over: `clkbuf_leaf_11_clk/A` 110.9 ps and `sbd_leaf_split_19/A` 103.3 ps at SS, nets of A0's clock tree |
-| Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | 18.6 / 16.0 / 14.3 | A0's tree |
+| Setup at SS | +20 (A0), +15 ps (B0) | +44.3 / +47.1 | +59.4 | +59.4 |
+| Hold at FF, SRAM checks derated | at least 0 | +9.2 / +5.1, checks not derated | +8.4 | +4.4 |
+| Data slew at SS | 150 (A0), 100 ps (B0) | met | 114.9 ps worst | 99.8 ps worst |
+| Clock-net slew at SS | 100 ps | met | 67.1 ps worst (`make clock-slew-a0`) | 67.1 ps worst (`make clock-slew-b0`) |
+| Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | 21.1 / 19.8 / 19.2 | A0's tree |
 | `axi_clk` port skew, SS | reported | 2.9 | 2.7 | A0's tree |
-| Placed cells | reported | 59,032 / 59,035 | 60,721 (620 spares) | 60,756 (35 added, 0.058%) |
-| Hold buffers | under 8% of cell area | 2,270 / +1 | 2,996 (2.54%) | 3,028 (2.56%) |
-| SLVT share | at most 28% of cells | 3.29% | 7.63% | 7.62% |
+| Placed cells | reported | 59,032 / 59,035 | 60,380 (620 spares) | 60,394 (14 added, 0.023%) |
+| Hold buffers | under 8% of cell area | 2,270 / +1 | 2,668 (2.26%) | 2,679 (2.27%) |
+| SLVT share | at most 28% of cells | 3.29% | 7.61% | 7.61% |
 | Power, workload at SS | reported | 79.6 mW | 79.8 mW | 79.8 mW |
 | Static IR drop | 3% per rail | 1.37% | 1.37% | 1.37% |
 | Scan | 12 chains within 10%, shifted through | 12 chains of 839 and 840 | 12 chains of 842 and 841, each shifted through in simulation | the same 12 chains, each shifted through in simulation on B0's database |
 | Pins | 1.1's pin orders | handed over | equal on all edges | equal on all edges |
 
-A0 meets 1.1's margin aims: port skew at SS is 21.4 ps under its aim,
-and setup +54.9 ps. `make b0` on this A0 added 3 slew buffers and 32 hold
-buffers and meets every B0 target but the slew of two clock-tree nets.
-Those nets are A0's, and A0's sign-off judged them at its 150 ps, but the
-specification's clock-net limit is 100 ps for both revisions, so A0
-misses it too and the mend is in A0's tree stage.
+A0 meets 1.1's margin aims: port skew at SS is 18.9 ps under its aim,
+and setup +59.4 ps. `make b0` on this A0 added 3 slew buffers and 11 hold
+buffers, routed 30 nets again with no clock net among them, and kept
+frozen 6 of 6 with placement.
 B1's function passes its bench, mutants and coverage on the patched copy
 of the mended RTL (`make b1-checks`), and CI runs them.
 
@@ -231,12 +232,6 @@ the two releases signed off A0 but failed B0 on data slew (run record
   configuration and walks it on the new (interface, *Registers*). A
   directed simulation outside the repository showed it after this round's
   layout had started. No bench run checks it, and the RTL is unchanged.
-- B0 is not signed off, and A0 misses the clock-net slew limit: the net
-  into `clkbuf_leaf_11_clk` reaches 110.9 ps at SS (102.0 at TT) and the
-  net into `sbd_leaf_split_19` 103.3 ps, against 100 ps. A0's sign-off
-  judged these clock-tree buffer inputs at the 150 ps data limit and
-  passed. B0 keeps the tree frozen, so both rows in `signoff/pending` wait
-  for a tree stage that holds 100 ps on every clock net of A0.
 - B1 has not been made on the mended B0, and its stage's last run was on
   the previous B0.
 - `make b1` stops on B0 at its own slew check (run record *A0, B0 and B1
@@ -259,23 +254,23 @@ the two releases signed off A0 but failed B0 on data slew (run record
   (`make b1-saturation`), since a counter cannot be brought to saturation
   from the ports in a bench run. B1's clear timing is specified and checked
   on an idle block only.
-- The worst setup paths of A0 run from `rc_px_ready` and `rc_mi_ready` to
-  the output FIFOs' data registers (+54.9 to +58.2 ps, run record
-  *Reference origins, STATUS.busy and the SRAM check derate*).
-- A0's ECO stage redrew the wires of two clock nets beside new wires, and
-  B0's stage one, `u_pred_write.port_clk` (run record *Reference origins, STATUS.busy and
-  the SRAM check derate*; `clknet_leaf_24_clk_regs` in 1.1). Their cells and sinks are unchanged,
-  which is what sign-off's frozen check holds, and sign-off timed the
-  redrawn nets.
-- The placed cell count is 21% over the planned 50,000 (60,721 in A0 on
+- The worst setup paths of A0 and B0 run from `frag_ready` to the
+  fragment queue's output gate and head registers (+59.4 to +68.9 ps, run
+  record *Far-load repeaters and the clock-net slew*).
+- A0's ECO stage redrew the wires of one clock net beside new wires,
+  `clknet_1_1__leaf_u_sequencer.entry[12].entry_clk`, and B0's none (run
+  record *Far-load repeaters and the clock-net slew*). Its cells and sinks
+  are unchanged, which is what sign-off's frozen check holds, and sign-off
+  timed the redrawn net.
+- The placed cell count is 21% over the planned 50,000 (60,380 in A0 on
   main's head, 620 of them spares; 59,032 in 1.1). Synthesis gives 50,687
   cells with `SEQ_ENTRIES` at its default of 56 (the specification's
   section on the sequencer gives why 56 and not the plan's 64), and the
-  trees, repairs, hold buffers and spares add 10,034.
+  trees, repairs, hold buffers and spares add 9,693.
 - Release 1.0's clock-tree cells and clock power were not recorded and its
   databases were not kept, so they cannot be compared.
 - Sign-off's DRC deck runs on 65 of the die's 324 windows, and its
-  markers in rules that stock blocks break too (30,395 in A0 on main's
+  markers in rules that stock blocks break too (30,133 in A0 on main's
   head, 30,094 in 1.1) are not judged. The kit has
   no LVS deck, so LVS traces the GDS's metal to the cells' pins only.
 - The SRAM macros have typical-only views: every timing path through them
@@ -335,7 +330,7 @@ the models only, rumur.
 | `make b1`, `make signoff-b1` | the B1 metal-only ECO on B0's database into the flow variant `b1`, and its sign-off; `make b1-plan` prints the mapping and layer plan only, `make b1-trial` runs the patch on A0's database |
 | `make check-spares`, `make spare-picture` | the spare and ID tie cells of every stage's database against the placement stage's; a layout picture with the groups marked |
 | `make signoff` | A0's flow and ECO to GDS, `signoff run` on A0, the B0 ECO, `signoff run` on B0, B1's synthesis, the B1 ECO, `signoff run` on B1 and the own checks (release 1.1's A0 and B0 took 121 minutes with `FLOW_THREADS=12` and `SIGNOFF_THREADS=8`) |
-| `make own-checks` | scan shift through every chain, SLVT share and hold-buffer area on each revision's final database (`OWN_REVISIONS`, by default `a0 b0 b1`; keys of B0 and B1 carry `b0_` and `b1_`), starting utilization, the spare check and the four-state simulation, with their misses merged into `signoff/pending`; `make scan-shift-a0` or `check-layout-b0` runs one |
+| `make own-checks` | scan shift through every chain, SLVT share, hold-buffer area and clock-net slew (on the revision's sign-off parasitics) on each revision's final database (`OWN_REVISIONS`, by default `a0 b0 b1`; keys of B0 and B1 carry `b0_` and `b1_`), starting utilization, the spare check and the four-state simulation, with their misses merged into `signoff/pending`; `make scan-shift-a0`, `check-layout-b0` or `clock-slew-a0` runs one |
 | `make handoff` | the hand-off views of A0, B0 and B1 (above) |
 | `make pin-order` | the pin orders of A0, B0 and B1 written from their databases and compared with the ones in `doc/`, which went to the neighbours with release 1.0; `make pin-order-doc` writes `doc/` again from A0 |
 | `make clock-report` | the clock report (both clocks' mean insertion delay, register spread, port registers by branch, clock gates, SRAM table) of a routed database on extracted parasitics at SS, TT and FF, by default A0's signed-off one |
