@@ -321,8 +321,11 @@ Offset Name          Access Reset        Fields
                                          The frame_open bit rises one cycle
                                          after a frame's first record is taken
                                          and falls two cycles after its last
-                                         record is taken, when the walker holds
-                                         no earlier record.
+                                         record is taken if the conditions of
+                                         the record-to-request figure
+                                         (Throughput and latency) hold at that
+                                         record's handshake, and otherwise once
+                                         the walker has placed that record.
 0x00C  UNITS_OUT     RO     0            Units whose last beat has been
                                          sent, wrapping at 32 bits. A read
                                          handshaken after the edge of a unit's
