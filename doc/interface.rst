@@ -357,12 +357,8 @@ holds it from a frame's first record to the frame's end, so a write during a
 frame takes effect at the next frame. A write handshaken 4 or more cycles
 before a frame's first record applies to that frame, and a later one applies
 to it or to the next. An AXI reset edge 2 or more cycles before that record
-makes the frame wait for enable, and a later one may or may not. The frame
-mixes the two configurations, with an unspecified outcome, after a write
-handshaken exactly 4 cycles, or an AXI reset edge exactly 2 cycles, before the
-edge at which the walker opens the frame. That is the edge after the record's
-handshake when the walker holds no earlier record. While the copy of enable is
-0 no frame is opened and ``mi_ready`` stays low. Up to two records that follow
+makes the frame wait for enable, and a later one may or may not. While the
+copy of enable is 0 no frame is opened and ``mi_ready`` stays low. Up to two records that follow
 a frame's last record can still be taken, the second up to one cycle after
 frame_open falls. They wait, and their frame opens with the registers as they
 stand once enable is 1.

@@ -407,8 +407,8 @@ Between the two clocks         40 ps     15 ps     20 ps
 ============================== ========= ========= =========
 
 The configuration crosses into ``clk`` registers beside the AXI registers,
-reloaded every cycle, and the walker takes its own copy at a frame's first
-record, so no crossing path runs along the strip. Status bits and counters
+reloaded every cycle, and the walker keeps its own copy from a frame's first
+record to its end, so no crossing path runs along the strip. Status bits and counters
 stay in the ``clk`` domain, because a one-cycle core event can fall between two
 ``axi_clk`` edges, and are read over the same short path.
 

@@ -78,7 +78,7 @@ diff -ruN a/tb/sbd_tb.sv b/tb/sbd_tb.sv
  
    // Reconstruction model
    int rcm_unit = 0;
-@@ -469,6 +470,7 @@
+@@ -470,6 +471,7 @@
      last_progress = cycle;
      if (pred_bad) begin
        bad_sent++;
@@ -86,7 +86,7 @@ diff -ruN a/tb/sbd_tb.sv b/tb/sbd_tb.sv
        return;
      end
      mc_pos++;
-@@ -1501,7 +1503,8 @@
+@@ -1597,7 +1599,8 @@
    task automatic test_axi();
      logic [31:0] data;
      logic [1:0] resp;
@@ -96,7 +96,7 @@ diff -ruN a/tb/sbd_tb.sv b/tb/sbd_tb.sv
      logic [11:0] unmapped[4];
      int wait_cycles;
      int first_units;
-@@ -1510,7 +1513,8 @@
+@@ -1606,7 +1609,8 @@
      real fall_ns[4];
      string placements[4];
      int taken_before[4];
@@ -106,7 +106,7 @@ diff -ruN a/tb/sbd_tb.sv b/tb/sbd_tb.sv
      unmapped = '{12'h01C, 12'h020, 12'h400, 12'hFFC};
      feeder_on = 0;
  
-@@ -1556,6 +1560,10 @@
+@@ -1652,6 +1656,10 @@
        read_check(read_only[i], 32'hFFFF_FFFF, old_value, 2'b00);
      end
      foreach (unmapped[i]) write_check(unmapped[i], 32'hFFFF_FFFF, 4'hF, 2'b10);
@@ -117,8 +117,8 @@ diff -ruN a/tb/sbd_tb.sv b/tb/sbd_tb.sv
      read_check(A_CTRL, CTRL_MASK, 32'h0, 2'b00);
      read_check(A_FRAME_SIZE, FRAME_SIZE_MASK, 32'h04CC_05AB, 2'b00);
  
-@@ -1683,6 +1691,282 @@
-     if (bad_sent < 6) fail("axi: the bad-tag burst was not sent");
+@@ -1780,6 +1788,282 @@
+     check_config_race();
    endtask
  
 +  // Counter clears
@@ -400,7 +400,7 @@ diff -ruN a/tb/sbd_tb.sv b/tb/sbd_tb.sv
    // VERT_A at 128 with unit 0 intra and a gap before the second record. The case only tests the park
    // if unit 0 was out before that record, and then unit 1's fragment must still lead unit 2's.
    function automatic void check_vert_a(string name, int first_unit, int first_record);
-@@ -1970,6 +2254,7 @@
+@@ -2105,6 +2389,7 @@
        "badtags": test_badtags();
        "core_reset": test_core_reset();
        "axi": test_axi();

@@ -436,17 +436,23 @@ module walker
       error_mask <= open_go ? (opened & open_error) : '0;
 
       // Configuration copies
-      if (reload) begin
+      // The opening edge keeps the copies that its open phase has just
+      // used, so a write or AXI reset landing then waits for the next frame.
+      if (reload && !open_go) begin
         enable_copy <= cfg_enable;
         sb128 <= cfg_sb128;
         width4 <= cfg_width4;
-        sb_x4 <= 12'd0;
-        sb_y4 <= 12'd0;
         rem_x <= cfg_width4;
         rem_y <= cfg_height4;
         rem_xc <= clamped(cfg_width4);
         rem_yc <= clamped(cfg_height4);
         depth <= cfg_sb128 ? 3'd0 : 3'd1;
+      end
+
+      // Frame position
+      if (reload) begin
+        sb_x4 <= 12'd0;
+        sb_y4 <= 12'd0;
         need_open <= 1'b1;
         off_x <= 5'd0;
         off_y <= 5'd0;

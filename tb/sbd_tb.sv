@@ -258,6 +258,7 @@ module sbd_tb;
   int mi_mismatches = 0;
 
   // Record-to-request bound
+  bit bound_off = 0;
   bit bound_pending = 0;
   bit bound_late = 0;
   int bound_desc = 0;
@@ -407,7 +408,7 @@ module sbd_tb;
     // and its first fragment's unit u is admitted, which is taken as unit u-2 having sent its last record
     // on rc_mi (so its records have left the record store as well).
     if (first >= 0 && descs_accepted == first && cycle - last_mi_cycle >= RECORD_BOUND &&
-        frag_ready_pct == 100 && !bound_pending && tags_outstanding() <= TAG_LIMIT - 8) begin
+        frag_ready_pct == 100 && !bound_pending && !bound_off && tags_outstanding() <= TAG_LIMIT - 8) begin
       int unit;
       unit = model.desc_unit[first];
       if (unit < 2 || rcm_unit > unit - 2) begin
@@ -1506,6 +1507,93 @@ module sbd_tb;
              next_edge - release_edge);
   endtask
 
+  // CTRL written, or the AXI reset raised, around a frame's first record, swept cycle by cycle. The
+  // frame is 128x128 samples of four 64x64 inter blocks whose first record also carries
+  // part128 = SPLIT, so it walks to the same blocks, units and output records with 64x64 and with
+  // 128x128 superblocks, and after an AXI reset the test writes its configuration back. Whichever
+  // configuration the frame opens on, and whether or not it waits for enable, it must come out
+  // whole and leave the block idle.
+  realtime race_aw_at = 0;
+  realtime race_mi_at = 0;
+  bit race_watch = 0;
+
+  always @(posedge axi_clk)
+    if (race_watch && s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_awaddr == A_CTRL) race_aw_at = $realtime;
+
+  always @(posedge clk)
+    if (race_watch && mi_valid && mi_ready === 1'b1 && race_mi_at == 0) race_mi_at = $realtime;
+
+  task automatic check_config_race();
+    logic [127:0] recs[$];
+    logic [1:0] resp;
+    bit seen[int];
+    int first_record;
+    int offset;
+    feeder_on = 0;
+    mi_gap_pct = 0;
+    frag_ready_pct = 100;
+    rc_mi_ready_pct = 100;
+    rc_px_ready_pct = 100;
+    wait_traffic();
+    for (int reset = 0; reset < 2; reset++) begin
+      for (int delay = 0; delay < 16; delay++) begin
+        write_check(A_FRAME_SIZE, 32'h0010_0010, 4'hF, 2'b00);
+        write_check(A_CTRL, 32'h0000_0001, 4'hF, 2'b00);
+        prog_frame_size = 32'h0010_0010;
+        prog_ctrl = 32'h0000_0001;
+        repeat (20) @(posedge clk);
+        recs.delete();
+        for (int i = 0; i < 4; i++)
+          recs.push_back({72'({rnd(), rnd(), rnd()}), 16'(rnd_range(-64, 64)), 16'(rnd_range(-64, 64)), 3'd1, 1'b1,
+                          12'h000, 4'h0, (i == 0) ? 4'h3 : 4'h0});
+        first_record = tx_rec.size();
+        pause_at.push_back(first_record);
+        queue_frame(16, 16, 0, recs);
+        cfg_done = fr_width8.size() - 1;
+        race_aw_at = 0;
+        race_mi_at = 0;
+        race_watch = 1;
+        @(posedge clk);
+        fork
+          begin
+            if (reset) begin
+              // A record taken as the reset clears enable may wait for enable, so it is outside the bound
+              bound_off = 1;
+              repeat (4) @(posedge clk);
+              #(drive_delay);
+              axi_rst_n = 0;
+              repeat (4) @(posedge axi_clk);
+              #(drive_delay);
+              axi_rst_n = 1;
+              repeat (4) @(posedge axi_clk);
+              write_check(A_FRAME_SIZE, 32'h0010_0010, 4'hF, 2'b00);
+              write_check(A_CTRL, 32'h0000_0001, 4'hF, 2'b00);
+            end else begin
+              axi_write(A_CTRL, 32'h0000_0003, 4'hF, resp);
+              if (resp !== 2'b00) fail($sformatf("CTRL write answered %b", resp));
+              prog_ctrl = 32'h0000_0003;
+            end
+          end
+          begin
+            repeat (delay) @(posedge clk);
+            pause_at.delete(0);
+          end
+        join
+        wait_traffic();
+        race_watch = 0;
+        bound_off = 0;
+        if (!reset) begin
+          offset = int'((race_aw_at - race_mi_at) / period_ns);
+          seen[offset] = 1;
+          $display("NOTE CTRL write handshaken %0d cycles from a frame's first record", offset);
+        end
+        check_counters(bad_sent);
+      end
+    end
+    if (!seen.exists(-3)) fail("coverage: no CTRL write handshaken 3 cycles before a frame's first record");
+    feeder_on = 1;
+  endtask
+
   task automatic test_axi();
     logic [31:0] data;
     logic [1:0] resp;
@@ -1689,6 +1777,7 @@ module sbd_tb;
     wait_traffic();
     check_counters(bad_sent);
     if (bad_sent < 6) fail("axi: the bad-tag burst was not sent");
+    check_config_race();
   endtask
 
   // VERT_A at 128 with unit 0 intra and a gap before the second record. The case only tests the park

@@ -225,13 +225,6 @@ the two releases signed off A0 but failed B0 on data slew (run record
   checkout of main's head, no `--release` run has been made, and the tag
   `1.2` is not set. Until then release 1.1, with the two RTL defects that
   main's head mends, is the release.
-- A frame can mix two configurations. The walker takes its copies of CTRL
-  and FRAME_SIZE again at the edge at which it opens a frame's first
-  record, so a write handshaken exactly 4 cycles, or an AXI reset edge
-  exactly 2 cycles, before that edge opens the frame on the old
-  configuration and walks it on the new (interface, *Registers*). A
-  directed simulation outside the repository showed it after this round's
-  layout had started. No bench run checks it, and the RTL is unchanged.
 - B1 has not been made on the mended B0, and its stage's last run was on
   the previous B0.
 - `make b1` stops on B0 at its own slew check (run record *A0, B0 and B1
