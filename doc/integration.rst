@@ -227,7 +227,7 @@ is open while ``axi_clk`` is low. The kit's scan flop has only an inverting
 output, so a chain with an odd number of flops inverts.
 
 The chains hold 10,098 scan flops (``make scan-shift-a0`` on A0's database
-built from commit 23f73fb):
+built from commit 7221e25):
 
 =========== ========== ===========
 Chains      Length     Inverting

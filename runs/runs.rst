@@ -133,4 +133,11 @@ scratch place, frozen pins   see rec. global place      n/a      n/a   n/a      
 ``signoff run --record`` A0  ae267f6  full sign-off     +59.4    n/a   +8.4     n/a      0     17,375    *Far-load repeaters and the clock-net slew*
 ``make b0``, far loads       ae267f6  B0 ECO to GDS     +60.4    n/a   +5.0     n/a      0     17,376    *Far-load repeaters and the clock-net slew*
 ``signoff run --record`` B0  ae267f6  full sign-off     +59.4    n/a   +4.4     n/a      0     17,376    *Far-load repeaters and the clock-net slew*
+``make bench``, 32d71f2 RTL  see rec. RTL sim. (fails)  n/a      n/a   n/a      n/a      n/a   n/a       *Configuration copies at the opening edge*
+``make bench``, mended RTL   7221e25  RTL simulation    n/a      n/a   n/a      n/a      n/a   n/a       *Configuration copies at the opening edge*
+``make eco``, mended RTL     7221e25  global route      +50.2    n/a   +5.0     0        n/a   n/a       *Configuration copies at the opening edge*
+``make eco``, mended RTL     7221e25  ECO to GDS        +48.0    n/a   +4.3     n/a      0     17,327    *Configuration copies at the opening edge*
+``signoff run --record`` A0  7221e25  full sign-off     +48.0    n/a   +9.3     n/a      0     17,327    *Configuration copies at the opening edge*
+``make b0``, mended RTL      7221e25  B0 ECO to GDS     +48.0    n/a   +5.0     n/a      0     17,328    *Configuration copies at the opening edge*
+``signoff run --record`` B0  7221e25  full sign-off     +48.0    n/a   +5.0     n/a      0     17,328    *Configuration copies at the opening edge*
 ============================ ======== ================= ======== ===== ======== ======== ===== ========= ===============================

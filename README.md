@@ -11,8 +11,8 @@ eleven SRAM macros in a 4:1 strip, built for ASAP7 at 1.0 GHz.
 
 ![Routed design, west (AXI, clocks, scan) on the left](doc/layout.png)
 
-The picture is A0's signed-off database from the release run, with the
-filler cells left out, drawn by `make picture`: the eight prediction banks
+The picture is A0's database signed off in the work folder at commit
+7221e25 (below), with the filler cells left out, drawn by `make picture`: the eight prediction banks
 in facing pairs along the middle, the fragment queue east of them, and the
 two record macros upright side by side at the east edge. The yellow bars on
 the north and south edges are the pin groups, each over the registers that
@@ -129,10 +129,13 @@ corners, the path has +44.0 ps in both. Port skew at SS meets its aim with
 
 ## After release 1.1: mends, spares, revision ID and B1 (not released)
 
-Release 1.1 is still the release, and it carries two RTL defects that
-main's head mends (run record *Reference origins, STATUS.busy and the SRAM
-check derate*): reference origins lose 8192 samples from x or y = 8192 on,
-and STATUS.busy reads 0 while a unit is live. Main's head also adds the
+Release 1.1 is still the release, and it carries three RTL defects that
+main's head mends: reference origins lose 8192 samples from x or y = 8192
+on, STATUS.busy reads 0 while a unit is live (run record *Reference
+origins, STATUS.busy and the SRAM check derate*), and a CTRL or FRAME_SIZE
+write handshaken 3 cycles before a frame's first record, or an AXI reset
+edge 1 cycle before it, walks the frame on two configurations (run record
+*Configuration copies at the opening edge*). Main's head also adds the
 provision for a late fix and a third revision. A0 and B0, laid out again
 from the mended RTL, are signed off in a work folder. B1 is not made on
 them, and release 1.2 waits for B1 and for its release run from a clean
@@ -142,6 +145,9 @@ checkout:
   reference origin in x and in y, and STATUS.busy is high from a unit's
   first record until its last beat and its last record have been sent,
   or while the walker holds a record.
+- The walker keeps the configuration copies that a frame's first record
+  was opened on until the frame's end, so every frame takes one CTRL and
+  FRAME_SIZE whole.
 - The SRAM macros' own setup and hold checks carry the 10% derate of
   their typical-only view, as their arcs do, in both modes, so the 50 ps
   hold at their inputs is met as 55 ps.
@@ -172,37 +178,35 @@ by `make spare-picture`: each red box is a spare group with its number,
 and the lattice is denser at the two control ends than along the bank
 row.
 
-The work-folder build ran `make eco` with `FLOW_THREADS=14` at ae267f6,
-from the tree stage on 23f73fb's placement, and `make b0` on it, each
-followed by `signoff run --record` with 12 to 14 jobs, which wrote A0's
+The work-folder build ran `make eco` with `FLOW_THREADS=14` at 7221e25,
+from synthesis in an empty build folder, and `make b0` on it, each
+followed by `signoff run --record` with 13 and 14 jobs, which wrote A0's
 and B0's rows of `runs/signoff.csv`, and the own checks of both (run
-record *Far-load repeaters and the clock-net slew*). The tree stage now
-keeps its far-load repeaters, so every clock net meets 100 ps at SS
-(67.1 ps worst on sign-off's parasitics, against 110.9 ps in the build
-before), and both revisions are signed off there:
+record *Configuration copies at the opening edge*). Both revisions carry
+the walker's mend and are signed off there:
 
 | Figure | Aim | 1.1 A0 / B0 | A0 | B0 |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS / PASS | PASS, 29 groups | PASS, 29 groups, frozen 6 of 6 with placement |
-| Bench on the RTL | every run passes | 11 of 11 runs | sign-off's bench group 15 of 15 items, with the lock's checks of origins from 8192 samples and of STATUS.busy | same RTL |
-| Setup at SS | +20 (A0), +15 ps (B0) | +44.3 / +47.1 | +59.4 | +59.4 |
-| Hold at FF, SRAM checks derated | at least 0 | +9.2 / +5.1, checks not derated | +8.4 | +4.4 |
-| Data slew at SS | 150 (A0), 100 ps (B0) | met | 114.9 ps worst | 99.8 ps worst |
-| Clock-net slew at SS | 100 ps | met | 67.1 ps worst (`make clock-slew-a0`) | 67.1 ps worst (`make clock-slew-b0`) |
-| Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | 21.1 / 19.8 / 19.2 | A0's tree |
-| `axi_clk` port skew, SS | reported | 2.9 | 2.7 | A0's tree |
-| Placed cells | reported | 59,032 / 59,035 | 60,380 (620 spares) | 60,394 (14 added, 0.023%) |
-| Hold buffers | under 8% of cell area | 2,270 / +1 | 2,668 (2.26%) | 2,679 (2.27%) |
-| SLVT share | at most 28% of cells | 3.29% | 7.61% | 7.61% |
-| Power, workload at SS | reported | 79.6 mW | 79.8 mW | 79.8 mW |
+| Bench on the RTL | every run passes | 11 of 11 runs | sign-off's bench group 15 of 15 items, with the lock's checks of origins from 8192 samples, of STATUS.busy and of a CTRL write and an AXI reset swept across a frame's first record | same RTL |
+| Setup at SS | +20 (A0), +15 ps (B0) | +44.3 / +47.1 | +48.0 | +48.0 |
+| Hold at FF, SRAM checks derated | at least 0 | +9.2 / +5.1, checks not derated | +9.3 | +5.0 |
+| Data slew at SS | 150 (A0), 100 ps (B0) | met | 99.8 ps worst | 99.8 ps worst |
+| Clock-net slew at SS | 100 ps | met | 81.7 ps worst (`make clock-slew-a0`) | 81.7 ps worst (`make clock-slew-b0`) |
+| Port skew SS / TT / FF | at most 40 ps | 39.3 / 32.4 / 27.7 | 29.9 / 21.9 / 17.7 | A0's tree |
+| `axi_clk` port skew, SS | reported | 2.9 | 2.4 | A0's tree |
+| Placed cells | reported | 59,032 / 59,035 | 59,901 (620 spares) | 59,907 (6 added, 0.010%) |
+| Hold buffers | under 8% of cell area | 2,270 / +1 | 2,555 (2.18%) | 2,561 (2.19%) |
+| SLVT share | at most 28% of cells | 3.29% | 3.13% | 3.13% |
+| Power, workload at SS | reported | 79.6 mW | 79.5 mW | 79.5 mW |
 | Static IR drop | 3% per rail | 1.37% | 1.37% | 1.37% |
-| Scan | 12 chains within 10%, shifted through | 12 chains of 839 and 840 | 12 chains of 842 and 841, each shifted through in simulation | the same 12 chains, each shifted through in simulation on B0's database |
+| Scan | 12 chains within 10%, shifted through | 12 chains of 839 and 840 | 12 chains of 841 and 842, each shifted through in simulation | the same 12 chains, each shifted through in simulation on B0's database |
 | Pins | 1.1's pin orders | handed over | equal on all edges | equal on all edges |
 
-A0 meets 1.1's margin aims: port skew at SS is 18.9 ps under its aim,
-and setup +59.4 ps. `make b0` on this A0 added 3 slew buffers and 11 hold
-buffers, routed 30 nets again with no clock net among them, and kept
-frozen 6 of 6 with placement.
+A0 meets 1.1's margin aims: port skew at SS is 10.1 ps under its aim,
+and setup +48.0 ps. `make b0` on this A0 added 6 hold buffers, resized
+and removed nothing, routed 13 nets again with no clock net among them,
+and kept frozen 6 of 6 with placement.
 B1's function passes its bench, mutants and coverage on the patched copy
 of the mended RTL (`make b1-checks`), and CI runs them.
 
@@ -223,10 +227,10 @@ the two releases signed off A0 but failed B0 on data slew (run record
   work folder and `runs/signoff.csv` holds their figures, but B1 has no
   sign-off run and no row there. No `make signoff` has run from a clean
   checkout of main's head, no `--release` run has been made, and the tag
-  `1.2` is not set. Until then release 1.1, with the two RTL defects that
-  main's head mends, is the release.
-- B1 has not been made on the mended B0, and its stage's last run was on
-  the previous B0.
+  `1.2` is not set. Until then release 1.1, with the three RTL defects
+  that main's head mends, is the release.
+- B1 has not been made on main's B0, and its stage's last run was on
+  an earlier B0.
 - `make b1` stops on B0 at its own slew check (run record *A0, B0 and B1
   with the pins put back*). With a buffer after the clear flop and each
   counter's reset pins split between two BUFx6f, the clear net and the
@@ -247,23 +251,26 @@ the two releases signed off A0 but failed B0 on data slew (run record
   (`make b1-saturation`), since a counter cannot be brought to saturation
   from the ports in a bench run. B1's clear timing is specified and checked
   on an idle block only.
-- The worst setup paths of A0 and B0 run from `frag_ready` to the
-  fragment queue's output gate and head registers (+59.4 to +68.9 ps, run
-  record *Far-load repeaters and the clock-net slew*).
-- A0's ECO stage redrew the wires of one clock net beside new wires,
-  `clknet_1_1__leaf_u_sequencer.entry[12].entry_clk`, and B0's none (run
-  record *Far-load repeaters and the clock-net slew*). Its cells and sinks
-  are unchanged, which is what sign-off's frozen check holds, and sign-off
-  timed the redrawn net.
-- The placed cell count is 21% over the planned 50,000 (60,380 in A0 on
-  main's head, 620 of them spares; 59,032 in 1.1). Synthesis gives 50,687
+- The worst setup paths of A0 and B0 run from the bank writer's
+  `beat_slot` register to the return FIFO's `head_shadow` registers
+  (+48.0 to +52.1 ps), with 54.6 ps of clock skew against them (run
+  record *Configuration copies at the opening edge*).
+- A0's ECO stage redrew the wires of three clock nets beside new wires
+  (`clknet_3_6_0_u_drain.u_output_fifo.entry[0].entry_clk`,
+  `clknet_4_1__leaf_u_packer.u_output_fifo.entry[2].entry_clk` and
+  `clknet_leaf_64_clk_regs`), and B0's none (run record *Configuration
+  copies at the opening edge*). Their cells and sinks are unchanged,
+  which is what sign-off's frozen check holds, and sign-off timed the
+  redrawn nets.
+- The placed cell count is 20% over the planned 50,000 (59,901 in A0 on
+  main's head, 620 of them spares; 59,032 in 1.1). Synthesis gives 50,472
   cells with `SEQ_ENTRIES` at its default of 56 (the specification's
   section on the sequencer gives why 56 and not the plan's 64), and the
-  trees, repairs, hold buffers and spares add 9,693.
+  trees, repairs, hold buffers and spares add 9,429.
 - Release 1.0's clock-tree cells and clock power were not recorded and its
   databases were not kept, so they cannot be compared.
 - Sign-off's DRC deck runs on 65 of the die's 324 windows, and its
-  markers in rules that stock blocks break too (30,133 in A0 on main's
+  markers in rules that stock blocks break too (30,189 in A0 on main's
   head, 30,094 in 1.1) are not judged. The kit has
   no LVS deck, so LVS traces the GDS's metal to the cells' pins only.
 - The SRAM macros have typical-only views: every timing path through them
