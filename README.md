@@ -12,11 +12,11 @@ eleven SRAM macros in a 4:1 strip, built for ASAP7 at 1.0 GHz.
 ![Routed design, west (AXI, clocks, scan) on the left](doc/layout.png)
 
 The picture is A0's database signed off in the work folder at commit
-7221e25 (below), with the filler cells left out, drawn by `make picture`: the eight prediction banks
-in facing pairs along the middle, the fragment queue east of them, and the
-two record macros upright side by side at the east edge. The yellow bars on
-the north and south edges are the pin groups, each over the registers that
-drive or take it.
+7221e25 (below), with the filler cells left out, drawn by `make picture`:
+the eight prediction banks in facing pairs along the middle, the fragment
+queue east of them, and the two record macros upright side by side at the
+east edge. The yellow bars on the north and south edges are the pin groups,
+each over the registers that drive or take it.
 
 ## Release 1.1
 
