@@ -156,6 +156,13 @@ The spare check found 11 databases equal to the placement stage's, the
 four-state simulation passed, and the pin orders written from A0 and from
 B0 equal ``doc/`` on all three edges.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 3777265 with ``HOME`` unset ended
+with exit status 0 in 1,669 seconds, the new ``test=axi`` sweep, mutants
+and B1's checks on the patched copy included.
+
 Not run
 -------
 
